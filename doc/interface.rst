@@ -1,0 +1,330 @@
+Lourmarin-DDM interface
+=======================
+
+The block has three streams: samples in on ``smp_*``, replicas and
+configuration in on ``rep_*``, and map frames out on ``map_*``. All are
+synchronous to ``clk`` (122.76 MHz). A transfer on a valid/ready stream takes
+place in a cycle in which both valid and ready are high at the rising edge.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Function
+   * - ``clk``
+     - 1
+     - in
+     - clock, 8.145 ns in functional mode, 50 ns in scan shift
+   * - ``rst_n``
+     - 1
+     - in
+     - reset, active low, asserted asynchronously
+   * - ``smp_data``
+     - 8
+     - in
+     - sample, I in bits 7:4 and Q in bits 3:0, 4-bit two's complement each
+   * - ``smp_valid``
+     - 1
+     - in
+     - sample strobe, at most once in any six consecutive cycles
+   * - ``rep_data``
+     - 20
+     - in
+     - replica and configuration packet word
+   * - ``rep_valid``
+     - 1
+     - in
+     - word valid
+   * - ``rep_last``
+     - 1
+     - in
+     - last word of a packet
+   * - ``rep_ready``
+     - 1
+     - out
+     - block accepts a word
+   * - ``map_data``
+     - 32
+     - out
+     - frame word
+   * - ``map_valid``
+     - 1
+     - out
+     - word valid
+   * - ``map_last``
+     - 1
+     - out
+     - last word of a frame
+   * - ``map_ready``
+     - 1
+     - in
+     - hub accepts a word
+   * - ``test_mode``
+     - 1
+     - in
+     - test mode, bypasses the reset synchronizer; 0 in functional use
+   * - ``scan_en``
+     - 1
+     - in
+     - scan shift enable; 0 in functional use
+   * - ``scan_in``
+     - 8
+     - in
+     - scan chain inputs
+   * - ``scan_out``
+     - 8
+     - out
+     - scan chain outputs
+
+Every output comes from a flop. Every input reaches its first flop through at
+most a load-enable multiplexer, except ``map_ready``, which also drives the
+load enables of the map output register and its skid register.
+
+Samples
+-------
+
+The block registers ``smp_data`` in every cycle in which ``smp_valid`` is
+high. The hub delivers 20.46 Msps, one sample every six cycles. Sample
+numbers count from 0, the first sample accepted after reset. A faster
+sample rate is outside the specification, since T0 spacing relies on it.
+
+Packets on ``rep_*``
+--------------------
+
+A packet is a header word followed by its payload, with ``rep_last`` high on
+the last word. The header carries a tag in bits 19:16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tag
+     - Packet
+     - Header bits 15:0
+     - Payload
+   * - 1
+     - replica, code A
+     - window number (slot, low 16 bits)
+     - 256 words
+   * - 2
+     - replica, code B
+     - window number
+     - 256 words
+   * - 3
+     - configuration
+     - ignored
+     - 4 words
+
+A replica payload word ``k`` (0 to 255) holds bin ``k`` of the conjugate-free
+replica spectrum, I in bits 19:10 and Q in bits 9:0, 10-bit two's complement
+each. Bins are in natural order. With 128 points the payload is 128 words.
+
+A configuration payload has four words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+     - Reset value
+   * - 0
+     - 15:0
+     - Doppler centre step ``c``, signed, 2**-16 turn per window
+     - 0
+   * - 1
+     - 15:0
+     - Doppler bin spacing ``s``, signed, 2**-16 turn per window
+     - 0
+   * - 2
+     - 7:0
+     - lag offset in samples, 0 to 223 (0 to 111 with 128 points)
+     - 0
+   * - 2
+     - 8
+     - code A enable
+     - 0
+   * - 2
+     - 9
+     - code B enable
+     - 0
+   * - 3
+     - 7:0
+     - coherent length ``N`` less one (``N`` = 1 to 256 windows)
+     - 0
+   * - 3
+     - 17:8
+     - incoherent length ``M`` less one (``M`` = 1 to 1,024 coherent blocks)
+     - 0
+
+Other bits are ignored. The grid and the lag offset take effect at the next
+coherent block boundary, the enables and the lengths at the next incoherent
+block boundary (see the specification, Replicas and configuration).
+
+A packet is dropped whole, and counted in the drop counter, if its tag is
+unknown, if ``rep_last`` comes on a word other than its last, if its last
+word comes without ``rep_last``, or if a configuration packet holds a lag
+offset above the largest. After a dropped packet the block discards words up
+to and including the next word with ``rep_last``. A replica that is dropped
+leaves its bank invalid, so no words of it reach a correlation.
+
+Flow control
+~~~~~~~~~~~~
+
+``rep_ready`` is low for one cycle after every header is accepted, while the
+block decodes it. After the header of a replica for a code whose idle bank
+already holds a valid replica for a later window, ``rep_ready`` stays low
+until T0 of that window frees the bank. Otherwise ``rep_ready`` is high.
+
+Replica timing
+~~~~~~~~~~~~~~
+
+The replica for window ``w`` must be complete (last word accepted) before T0
+of window ``w``, and it can only be loaded after T0 of window ``w - 1``, when
+the banks swap. A replica that is not complete at T0 misses its window and is
+discarded later as stale.
+
+Map frames on ``map_*``
+-----------------------
+
+A frame is sent after the last dump of each incoherent block. It has three
+header words, then 1,024 data words, with ``map_last`` on the last data word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Content
+   * - header 0
+     - 31:28
+     - 0xA
+   * -
+     - 27:16
+     - frame number, from 0 after reset, modulo 4,096
+   * -
+     - 15:0
+     - slot number of the last window in the frame
+   * - header 1
+     - 31:24
+     - code A replica skips, modulo 256
+   * -
+     - 23:16
+     - code B replica skips, modulo 256
+   * -
+     - 15:8
+     - dropped packets, modulo 256
+   * -
+     - 7:0
+     - skipped slots, modulo 256
+   * - header 2
+     - 31:24
+     - lag offset of the frame
+   * -
+     - 23:16
+     - ``N - 1`` of the frame
+   * -
+     - 15:6
+     - ``M - 1`` of the frame
+   * -
+     - 5
+     - code A enabled in the frame
+   * -
+     - 4
+     - code B enabled in the frame
+   * -
+     - 3:0
+     - 0
+
+The four counters in header 1 count from reset and are read at T0 of the
+window whose zoom pass makes the frame's last dump.
+
+Data word ``d`` (0 to 1,023) holds entry ``e = d >> 1``, code A for even ``d``
+and code B for odd ``d``. Entry ``e`` is lag position ``m = e >> 4`` and bin
+``b = e & 15``. Lag position ``m`` is lag ``bitrev5(m)``, so the lags leave in
+bit-reversed order: 0, 16, 8, 24, 4 and so on. Bin 8 is the centre of the
+Doppler grid and bin ``b`` lies ``(b - 8)·s`` from it.
+
+With 128 points there are 16 lags, 256 entries and 512 data words, and lag
+position ``m`` is lag ``bitrev4(m)``.
+
+Truncated frames
+~~~~~~~~~~~~~~~~
+
+A frame is truncated when the first dump of the next incoherent block is
+about to overwrite an entry that has not been read out. The words already
+fetched are still sent, and then a trailer word, with ``map_last``, ends the
+frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 31:28
+     - 0xF
+   * - 27:16
+     - frame number
+   * - 15:11
+     - 0
+   * - 10:0
+     - number of data words sent in the frame
+
+A frame has a trailer only when it is truncated. The next frame starts with
+its header, intact.
+
+Flow control
+~~~~~~~~~~~~
+
+Once ``map_valid`` is high, ``map_data`` and ``map_last`` hold until the word
+is taken. With ``map_ready`` held high the block sends one word a cycle from
+the first header word to the last word of a frame. The hub may take words at
+any pace; a frame is lost only by truncation.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - replica completes in the cycle of T0 of its window
+     - the replica misses the window; it must be complete one cycle before T0
+   * - configuration packet completes in the cycle of the T0 that builds the
+       next record
+     - the packet applies from the boundary after that record
+   * - replica for a window whose slot is skipped
+     - discarded when the skip is decided, or at once if it completes later
+   * - a header arrives while the idle bank holds a future replica of its
+       code
+     - the header is taken, ``rep_ready`` stays low until the bank is freed,
+       and then the payload is written
+   * - ``map_valid`` and ``map_ready`` high in one cycle
+     - the word is taken and the next word, if any, is offered in the next
+       cycle
+   * - a first dump reaches an entry not yet read out
+     - the frame is truncated with a trailer
+   * - a further frame completes while a truncated frame still waits for its
+       trailer
+     - the newer frame waits and follows the trailer
+   * - two-port macro read and written at one address in one cycle
+     - never happens; the RTL asserts it
+   * - reset during a packet or a frame
+     - the packet is lost, the frame ends without a trailer; after reset the
+       first frame is frame 0
+
+Reset
+-----
+
+While ``rst_n`` is low, and in the cycle in which the synchronized reset is
+released, ``rep_ready`` and ``map_valid`` are low and ``smp_valid`` is
+ignored. A transfer is therefore never accepted on any port while the logic
+behind it is in reset. After reset the configuration is at its reset values
+(both codes disabled, ``N = M = 1``, offset 0, grid 0), sample and slot
+numbers start from 0, and frame numbers start from 0. With ``test_mode`` high
+the synchronizer is bypassed.
