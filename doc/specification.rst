@@ -171,7 +171,8 @@ correlator feeds the engine with ``conj(S·conj(R)) = conj(S)·R``::
 
 shifted right by 8 with rounding and saturated to 12 bits. The inverse pass
 halves only in the first stage of each pair (stages 1, 3, 5 and 7), a gain of
-1/16, and saturates every stage output. Halving every stage would put the
+1/16, and saturates every stage output. With 128 points the lone stage 7
+halves too, so the gain is again 1/16. Halving every stage would put the
 lags below the engine's own rounding noise, because correlation noise grows
 only 16 times over 256 points. A lag is the conjugate of the engine output,
 ``(y.re, sat12(-y.im))``, so conjugation of -2048 saturates to 2047.
@@ -202,7 +203,7 @@ Each lag ``L`` is multiplied by the phasor of each bin::
     p.im = (L.re·P.im + L.im·P.re + 128) >> 8
 
 A product component is at most 2048·511·2/256 = 8176 in magnitude. The
-longest coherent block is 256 windows, so a sum stays below 2,093,312 and
+longest coherent block is 256 windows, so a sum stays within 2,093,056 and
 the 24-bit accumulators cannot overflow. The bound would allow blocks of up to
 1,024 windows; the coherent-length field stops at 256.
 
@@ -369,10 +370,217 @@ One clock, one domain. Clock gates are ``sg13g2_slgcp_1`` cells behind
 ``ddm_clock_gate``, with the test enable ``SCE`` on ``scan_en``. Gates sit at
 unit level and below: one for each FFT stage and each word of its 64- and
 32-word circular buffers, one for the correlator, one for each code's lag
-buffer and multiply-accumulate, and one for each register group of eight or
-more flops. At least 90% of the flops are behind a gate. Every enable is a
+buffer (one for each lag) and multiply-accumulate, and one for each register
+group of eight or more flops. At least 90% of the flops are behind a gate.
+Two further rules follow from the power estimate below: no more than about
+220 flops may be clocked in every cycle, and the power and map-add path of a
+code that is disabled must not be clocked, or the open-service ratio rises to
+about 72%. Every enable is a
 flop output or at most two gate levels from registered state, because the
 gate's clock arrives earlier than the clock of its registers.
+
+SRAM interface timing
+---------------------
+
+Every macro input (address, data and enables) is driven from a flop, and every
+read lands in the capture register of its wrapper with no logic in between. The
+macros need their inputs held for a long time after the clock edge, longer than
+the clock-to-output of the flops that drive them. We therefore clock every
+macro a fixed time ``t`` ahead of its interface flops, which are the flops that
+drive its pins and its capture register. The figures in this section are
+printed by ``scripts/sram_timing.py``, which reads them from the kit's Liberty
+files.
+
+The slow corner is 1.08 V and 125 °C for macros and cells alike. The fast
+corner is 1.32 V, with the macros at -55 °C and the cells at -40 °C, because the
+kit has no SRAM Liberty at -40 °C. The fast corner needs far less advance than
+the slow one, so this mismatch does not affect the choice of ``t``.
+
+Every table is read at a slew of 0.1 ns on clock and data pins and at a load of
+10 fF on each output, which is one pin and a short wire. Values between table
+points are interpolated. A light load gives the shortest clock-to-output and is
+therefore the worst case for hold.
+
+Kit figures
+~~~~~~~~~~~
+
+The address and enable pins have the same figures on all four macros (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - ``A_ADDR``, ``B_ADDR``
+     - -0.60
+     - 0.85
+     - -0.18
+     - 0.34
+   * - ``MEN``
+     - 0.45
+     - 0.38
+     - 0.21
+     - 0.18
+   * - ``WEN``
+     - 0.44
+     - 0.38
+     - 0.20
+     - 0.17
+   * - ``REN``
+     - 0.12
+     - 0.41
+     - 0.08
+     - 0.19
+
+The data pins and the read access time differ between macros. The bit mask has
+the same figures as the data pins and is tied high in every wrapper. The table
+gives the longest access at the slow corner and the shortest at the fast
+corner, since those are the values the checks use (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Used for
+     - Access, slow
+     - Data setup / hold, slow
+     - Access, fast
+     - Data setup / hold, fast
+   * - 1P_256x32
+     - window ring
+     - 5.19
+     - -0.69 / 0.85
+     - 1.87
+     - -0.17 / 0.30
+   * - 2P_256x32
+     - FFT delay, spectrum
+     - 5.32
+     - -0.81 / 0.98
+     - 1.91
+     - -0.21 / 0.34
+   * - 2P_512x32
+     - replicas A and B
+     - 6.62
+     - -0.81 / 0.98
+     - 2.38
+     - -0.21 / 0.34
+   * - 1P_512x64
+     - accumulators A and B, map
+     - 6.48
+     - -0.77 / 0.99
+     - 2.35
+     - -0.20 / 0.35
+
+The flops, with the functional (``SCE`` low) arcs of the scan flop (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Corner
+     - Clock to Q
+     - Setup
+     - Hold
+   * - ``sg13g2_sdfrbpq_1``
+     - slow
+     - 0.37
+     - 0.34
+     - -0.24
+   * - ``sg13g2_sdfrbpq_1``
+     - fast
+     - 0.17
+     - 0.14
+     - -0.10
+   * - ``sg13g2_dfrbpq_1``
+     - slow
+     - 0.32
+     - 0.21
+     - -0.06
+   * - ``sg13g2_dfrbpq_1``
+     - fast
+     - 0.15
+     - 0.09
+     - -0.03
+
+After scan replacement every flop is an ``sg13g2_sdfrbpq_1``. We still take the
+shorter clock-to-output of the two cells for hold and the longer setup for the
+read path, so the numbers hold for either mapping.
+
+The wrappers tie ``A_DLY`` and ``B_DLY`` to 1. No arc in the Liberty files
+depends on these pins, so we take the figures as valid for that setting.
+
+Checks
+~~~~~~
+
+The checks use the period of 8.145 ns, a setup uncertainty of 0.25 ns, a hold
+uncertainty of 0.05 ns and a 5% derate on cells and nets (1.05 on late paths,
+0.95 on early ones). Wire delay is taken as zero, which is the worst case for
+hold. Four paths touch a macro, and the advance ``t`` helps two of them and
+hurts the other two.
+
+The read path runs from the macro clock through the access time into the
+capture register. The advance helps it::
+
+    read slack = 8.145 - 0.25 - setup(flop) - 1.05·access + t
+
+The hold at a macro input is set by the flop that drives it. The advance helps
+here as well, and this check sets the lower bound::
+
+    t >= hold(macro pin) + 0.05 - 0.95·clock_to_q(flop)
+
+The read data must also hold at the capture register, which now sees it ``t``
+earlier. This sets the upper bound::
+
+    t <= 0.95·access(fast) - hold(flop) - 0.05
+
+Finally the logic between an interface flop and a macro input loses ``t`` from
+its budget::
+
+    input budget = 8.145 - t - 0.25 - setup(macro pin) - 1.05·clock_to_q(flop)
+
+The script prints these per macro and corner. At ``t`` = 1.0 ns:
+
+.. code-block:: text
+
+   macro      corner  read slack at 0  at 1.00  read hold at 1.00  input budget at 1.00  least advance
+   1P_256x32  slow              2.103    3.103            3.829               6.058        0.598 DIN
+   1P_256x32  fast              5.754    6.754            0.757               6.510        0.244 ADDR
+   2P_256x32  slow              1.968    2.968            3.952               6.058        0.726 DIN
+   2P_256x32  fast              5.720    6.720            0.788               6.510        0.244 ADDR
+   2P_512x32  slow              0.605    1.605            5.185               6.058        0.724 DIN
+   2P_512x32  fast              5.217    6.217            1.243               6.510        0.244 ADDR
+   1P_512x64  slow              0.751    1.751            5.053               6.058        0.738 DIN
+   1P_512x64  fast              5.255    6.255            1.208               6.510        0.257 DIN
+
+   advance window 0.738 to 1.757 ns
+
+Without an advance, the data pins fail hold by about 0.7 ns at the slow corner
+(a hold of 0.99 ns against a clock-to-output of 0.32 ns). The read path of the
+two 512-word macros then keeps only 0.61 ns and 0.75 ns of slack, and that
+slack must also pay for the wire from the macro pins to the capture register.
+This is why no logic may sit between a macro output and its capture register.
+
+The input budget is about 6 ns at either corner, so logic in front of the
+macros (the scan-enable gating in the wrappers and any address multiplexer) is
+not what limits ``t``.
+
+Chosen advance
+~~~~~~~~~~~~~~
+
+The advance must lie between 0.74 ns, set by the data hold of the 1P_512x64 at
+the slow corner, and 1.76 ns, set by the read-data hold of the window ring at
+the fast corner. We clock all eight macros 1.0 ns ahead of their interface
+flops. This keeps 0.26 ns of hold margin at the worst macro pin and 0.76 ns at
+the worst capture register, so the clock tree can miss the target by 0.2 ns in
+either direction and still leave room for the clock-path variation that the
+figures above leave out.
+
+After clock tree synthesis, the advance at every macro clock pin must lie
+between 0.8 ns and 1.6 ns, measured against the clock at its interface flops.
+Sign-off timing at both corners remains the final check.
 
 Reset
 -----
@@ -390,3 +598,473 @@ Scan is full, with mux-D flops (``sg13g2_sdfrbpq_1``) in eight chains
 balanced within 10%, stitched by placement. No chain ends on a synchronizer's
 first stage. The scan ports stand in the RTL, with ``scan_out`` tied low, and
 the flow rewires them.
+
+Floorplan
+---------
+
+The block is a rectangle twice as wide as it is high, with its long edge to the
+north, where all ports are placed. The eight macros stand in three tiers across
+the core with their pins facing north. Standard cells fill three horizontal
+bands: the north band under the ports, a middle channel and a south channel.
+Each band faces the pin edges of the tier below it, so every unit is placed
+next to the macros it reads and writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (µm)
+     - Area (mm²)
+     - Count
+     - Used for
+   * - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 416.64 x 118.78
+     - 0.0495
+     - 1
+     - window ring
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97
+     - 0.0963
+     - 2
+     - FFT delay, spectrum
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 685.49 x 219.77
+     - 0.1507
+     - 2
+     - replicas A and B
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - 0.1501
+     - 3
+     - accumulators A and B, map
+   * - total
+     -
+     - 0.9936
+     - 8
+     -
+
+The sizes are those of the kit's LEF files. The LEF places all signal pins on
+the south edge (Metal2), so every macro is mirrored about the x axis (``MX``,
+``FS`` in DEF) to bring its pins to the north.
+
+From north to south the floorplan holds:
+
+* the north band: sample input, FFT engine, sequencer, replica parser and map
+  unit, below the ports
+* the north tier: window ring, FFT delay and map, west to east
+* the middle channel: correlator and replica writes
+* the middle tier: replica A, spectrum and replica B, west to east
+* the south channel: the two multiply-accumulates, the phasor generator and
+  the lag buffers
+* the south tier: accumulators A and B, flush with the south edge
+
+The macros of the two upper tiers are 60 µm apart, so that vertical routes can
+pass between them (the lag data from the engine to the lag buffers, for
+example). A 40 µm halo free of cells runs along every pin edge, and every
+logic band is at least 80 µm high. No macro lies under the ports, because the
+north band runs along the whole north edge.
+
+Core size
+~~~~~~~~~
+
+The core starts at 53% utilization, counting cells and macros together::
+
+    core area = (cell area + 0.9936 mm²) / 0.53
+    width     = sqrt(2 · core area)
+    height    = width / 2
+
+Until the first synthesis we use 0.75 mm² of cells. This gives a core of
+3.290 mm², 2,565 µm wide and 1,282.5 µm high. The cell area of the first
+synthesis replaces the 0.75 mm² in the formulas, and the rest of this section
+follows from them.
+
+Tiers
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tier
+     - Width with gaps (µm)
+     - Spare width at 2,565 µm (µm)
+     - Height (µm)
+   * - north
+     - 416.64 + 702.83 + 784.48 + 2·60 = 2,023.95
+     - 541
+     - 191.34
+   * - middle
+     - 685.49 + 702.83 + 685.49 + 2·60 = 2,193.81
+     - 371
+     - 219.77
+   * - south
+     - 2·784.48 = 1,568.96
+     - 996
+     - 191.34
+
+The middle tier is the widest, so every tier fits as long as the core is at
+least 2,194 µm wide. That takes 2.41 mm² of core, which any cell area above
+0.28 mm² gives. The macros of a tier are aligned on their pin edges, so the
+pockets under the shorter macros join the band below.
+
+The tiers and halos take a fixed height of 191.34 + 219.77 + 191.34 + 3·40 =
+722.45 µm. The three bands share the rest, 1,282.5 - 722.45 = 560.1 µm in the
+example.
+
+Band heights
+~~~~~~~~~~~~
+
+Each band is sized for the cell area of the units it holds, at a placement
+density of 65%::
+
+    band height = max(80 µm, share · cell area / (0.65 · width))
+
+The shares are rough figures from the planned flop counts (a scan flop is
+63.5 µm²) and the main arithmetic. The FFT engine holds half of all flops and
+three twiddle multipliers. The lag buffers hold 1,536 flops with their read
+multiplexers, and the zoom holds two complex multipliers. Clock gates, clock
+buffers and hold buffers are spread in proportion. Every SRAM capture register
+is placed in the band that faces its macro's pins. After the first synthesis
+the shares are taken from the area of each unit in the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Units and share of cell area
+     - Share
+   * - north band
+     - FFT engine 44%, sequencer 7%, map unit 7%, replica parser 3%, sample
+       input 2%, capture registers of ring, FFT delay and map 1.5%
+     - 64.5%
+   * - middle channel
+     - correlator 5%, replica writes 1%, capture registers of spectrum and
+       replicas 1%
+     - 7%
+   * - south channel
+     - lag buffers 17%, multiply-accumulates and phasor generator 10%,
+       capture registers of the accumulators 1.5%
+     - 28.5%
+
+With 0.75 mm² of cells the north band needs 290 µm, the middle channel 31.5 µm
+(so 80 µm) and the south channel 128 µm. The total of 498 µm leaves 62 µm of
+the 560 µm free. At 60% density the bands would need 533 µm, which still fits.
+We give the spare height to the north band and the south channel in proportion
+to their cells, which puts both at about the same density:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From (µm)
+     - To (µm)
+     - Content
+   * - 0
+     - 191.34
+     - south tier
+   * - 191.34
+     - 231.34
+     - halo
+   * - 231.34
+     - 381.34
+     - south channel, 150 µm, 56% density
+   * - 381.34
+     - 601.11
+     - middle tier, pin edges at 601.11
+   * - 601.11
+     - 641.11
+     - halo
+   * - 641.11
+     - 721.11
+     - middle channel, 80 µm, 26% density
+   * - 721.11
+     - 912.45
+     - north tier, pin edges at 912.45
+   * - 912.45
+     - 952.45
+     - halo
+   * - 952.45
+     - 1,282.45
+     - north band, 330 µm, 57% density
+
+The space at the ends of each tier and the pockets under the shorter macros
+are not counted in these densities. They give the placer extra room.
+
+The same arithmetic for other cell areas, with the middle channel at its
+80 µm minimum:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell area (mm²)
+     - Core (mm²)
+     - Width x height (µm)
+     - Free height (µm)
+     - Bands at 65% (µm)
+   * - 0.50
+     - 2.818
+     - 2,374 x 1,187
+     - 465
+     - 381
+   * - 0.75
+     - 3.290
+     - 2,565 x 1,283
+     - 560
+     - 498
+   * - 1.00
+     - 3.762
+     - 2,743 x 1,371
+     - 649
+     - 602
+
+At 65% the bands fit for any likely cell area, because the free height grows
+with the core. At 60% they fill the free height at about 1.05 mm² of cells. Beyond that
+the starting utilization must come down.
+
+Power estimate
+--------------
+
+Nearly all flops sit behind clock gates, so the dynamic power of the block
+follows the number of flops that actually receive a clock edge. We count these
+as clocked flop-cycles over one window of 1,344 cycles and compare three
+workloads. The targets are at most 15% of full load when idle and at most 70%
+of full load with only the open-service code. This is an estimate from clocked
+flop-cycles, not a power analysis. It leaves out the SRAM accesses, the clock
+tree and the combinational logic, and it uses planned flop counts (about 7,000
+flops in all) that will be replaced by the counts from the synthesized
+netlist. The power runs ``workload``, ``open_service`` and ``idle`` on the
+final netlist give the figures that count.
+
+The three workloads are those of the power runs:
+
+* Full load (``workload``) has both codes enabled, ``N = M = 1``, a replica
+  for each code in every window, and one frame a window taken at one word a
+  cycle.
+* Open service (``open_service``) has code A only and is otherwise the same.
+* Idle (``idle``) has both codes disabled. Samples keep arriving, and the hub
+  sends no replicas.
+
+``N = M = 1`` is the heaviest case for the map, since every window then dumps
+and sends a frame.
+
+FFT engine
+~~~~~~~~~~
+
+The engine runs three transforms a window at full load, two with one code and
+none when idle. During a transform, stage ``s`` is clocked for ``256 + D``
+cycles, where ``D`` is its delay. The 128-word delay of stage 1 is in the
+two-port macro and has no flops. The 64- and 32-word delays are circular
+buffers with a clock gate on each word, so only the word being written is
+clocked. The shorter delays are shift registers, in which every word is clocked
+in every active cycle. A delay word is 24 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Delay ``D``
+     - Storage
+     - Flops
+     - Flop-cycles a transform
+   * - 1
+     - 128
+     - macro
+     - 0
+     - 0
+   * - 2
+     - 64
+     - circular buffer
+     - 1,536
+     - 24·320 = 7,680
+   * - 3
+     - 32
+     - circular buffer
+     - 768
+     - 24·288 = 6,912
+   * - 4
+     - 16
+     - shift register
+     - 384
+     - 384·272 = 104,448
+   * - 5
+     - 8
+     - shift register
+     - 192
+     - 192·264 = 50,688
+   * - 6
+     - 4
+     - shift register
+     - 96
+     - 96·260 = 24,960
+   * - 7
+     - 2
+     - shift register
+     - 48
+     - 48·258 = 12,384
+   * - 8
+     - 1
+     - shift register
+     - 24
+     - 24·257 = 6,168
+   * - all
+     -
+     - butterflies, twiddle multipliers, control
+     - 450
+     - 129,544
+   * - total
+     -
+     -
+     - 3,498
+     - 342,784
+
+The 450 datapath flops are taken as spread evenly over the eight stages, each
+share clocked with its own stage. Had the 64- and 32-word delays been shift
+registers, they would add about 698,000 flop-cycles to every transform.
+
+Flop-cycles a window
+~~~~~~~~~~~~~~~~~~~~
+
+Figures are in thousands of flop-cycles a window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Clocked
+     - Full load
+     - Open service
+     - Idle
+   * - sample input: register, packing, ring write
+     - 48
+     - each sample (224 a window)
+     - 10.8
+     - 10.8
+     - 10.8
+   * - sample input: ring read
+     - 32
+     - forward input (256 cycles)
+     - 8.2
+     - 8.2
+     - 0
+   * - sequencer: sample and slot counters
+     - 60
+     - each sample
+     - 13.4
+     - 13.4
+     - 13.4
+   * - sequencer: schedule, gate enables
+     - 60
+     - every cycle
+     - 80.6
+     - 80.6
+     - 80.6
+   * - sequencer: window records, status counters
+     - 330
+     - at T0 and on events (about 4 cycles)
+     - 1.3
+     - 1.3
+     - 1.3
+   * - replica input: control, ``rep_ready``
+     - 20
+     - every cycle
+     - 26.9
+     - 26.9
+     - 26.9
+   * - replica input: word path, banks, shadow registers
+     - 130
+     - each accepted word (514 or 257)
+     - 41.3
+     - 20.7
+     - 0
+   * - FFT engine
+     - 3,498
+     - per stage, as above
+     - 1,028.4
+     - 685.6
+     - 0
+   * - correlator
+     - 250
+     - spectrum write and inverse input (768 or 512 cycles)
+     - 192.0
+     - 128.0
+     - 0
+   * - lag buffers
+     - 1,536
+     - the lag being written (32 a code)
+     - 1.5
+     - 0.8
+     - 0
+   * - zoom: phasor generator, pass control
+     - 100
+     - zoom pass (1,040 cycles)
+     - 104.0
+     - 104.0
+     - 0
+   * - zoom: multiply-accumulates
+     - 300
+     - zoom pass, enabled codes only
+     - 312.0
+     - 156.0
+     - 0
+   * - map: power and saturating add
+     - 200
+     - dump pass (1,024 cycles), enabled codes only
+     - 204.8
+     - 102.4
+     - 0
+   * - map: readout, output and skid registers
+     - 100
+     - frame pending or sent (1,027 cycles)
+     - 102.7
+     - 102.7
+     - 0
+   * - SRAM capture registers
+     - 352
+     - cycle after each read
+     - 172.0
+     - 110.6
+     - 0
+   * - read strobes, reset synchronizer
+     - 10
+     - every cycle
+     - 13.4
+     - 13.4
+     - 13.4
+   * - total
+     - 7,026
+     -
+     - 2,313.4
+     - 1,565.4
+     - 146.5
+
+The capture registers count the reads of one window at full load: 128 from
+the window ring, 384 from the FFT delay for each transform, 256 from the
+spectrum and from each replica for each inverse transform, 512 from each
+accumulator and 512 from the map for the readout. Sample packing and ring
+writes run on every ``smp_valid``, also with both codes disabled, so they
+appear in the idle column.
+
+Result
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ratio
+     - Estimate
+     - Target
+   * - idle / full load
+     - 146.5 / 2,313.4 = 6.3%
+     - at most 15%
+   * - open service / full load
+     - 1,565.4 / 2,313.4 = 67.7%
+     - at most 70%
+
+Both targets are met on this count, and two design rules carry the margin.
+First, the power-and-add lane of a code that was disabled in the dumped block
+must not be clocked. It writes or adds zero anyway, and clocking it would
+raise the open-service ratio to 72.1%. Second, the flops clocked in every cycle
+must stay few. This plan has 90 of them, and each further one adds 1.3
+thousand flop-cycles to every workload. The open-service ratio reaches 70% at
+about 220 such flops and the idle ratio reaches 15% at about 265, so at most
+about 220 flops may run ungated. That is a much tighter bound than the 10% of
+ungated flops that the clock-gating rule allows.

@@ -20,17 +20,17 @@ Runs
    * - ``workload``
      - sustained full load, both codes, ``N = M = 1``, prints the figures
        ``window_cycles`` and ``window_latency_cycles``
-     - R2
+     - R2, R10
    * - ``open_service``
      - code A only, otherwise as ``workload``
      - R10
    * - ``idle``
-     - both codes disabled throughout
-     - R10
+     - both codes disabled throughout, samples only, no replicas
+     - R6, R10
    * - ``reenable``
      - idle, both codes on, off, on again; a replica missing in the first
        window of a block; first window after idle
-     - R6
+     - R6, C1, C5
    * - ``reset``
      - reset in mid-packet and mid-frame, then an access on every input in
        the first cycle after reset ends
@@ -38,11 +38,11 @@ Runs
    * - ``ready``
      - ``map_ready`` high through a frame, low for 40 cycles, low for 2,000
        cycles, and a hub that takes a word every other cycle
-     - R2, R7
+     - R2, R7, C2
    * - ``replicas``
      - a late replica for each code, unknown tags, short and long packets,
        a hub that sends replicas ahead
-     - R4
+     - R4, C3
    * - ``settings``
      - changes of Doppler grid, code enables and integration lengths at block
        boundaries
@@ -50,7 +50,7 @@ Runs
    * - ``offsets``
      - lag offset decreases 20 to 0, 120 to 60 and 223 to 0, with replicas
        numbered by slot across each skip
-     - R3
+     - R3, C4
    * - ``lengths``
      - integration lengths at 1 and at their largest
      -
@@ -74,6 +74,15 @@ Checks in the bench
 * With ``map_ready`` high, a frame's words come one a cycle.
 * While ``rst_n`` is low, ``rep_ready`` and ``map_valid`` are low.
 * A watchdog ends every run.
+
+Power runs
+----------
+
+The runs ``workload``, ``open_service`` and ``idle`` also give the activity
+for the three standard-cell power figures. Each is simulated on the final
+netlist, and its power is computed with the parasitics of the final layout.
+The SRAMs are left out. Idle must be at most 15% of full load and open
+service only at most 70%.
 
 Checks inside the RTL
 ---------------------

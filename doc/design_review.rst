@@ -1,0 +1,166 @@
+Lourmarin-DDM design review
+===========================
+
+The plan was reviewed by working concrete cases through it, and every finding
+listed here was checked against the plan and against the kit's files. R1 to
+R11 are the findings of that review, and C1 to C5 are cases that failed when
+they were worked through the revised plan. Each row names the fix that the
+specification now carries and the run or check that covers it. Runs are named
+as in the verification plan (section Runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - What fails
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An inverse transform scaled by 1/256 leaves the lags below the
+       engine's rounding noise (the noise of 4-bit samples is about 2.5
+       codes), losing 1.7 to 11 dB. Round half up also leaves a bias that
+       builds a false peak near 0 Hz. A bias of 2 LSB sums over a 91-window
+       block to 257, against 7.6 rms of noise.
+     - high
+     - The forward pass halves every stage and the inverse pass halves
+       alternate stages (gain 1/16). Conjugate products, engine outputs and
+       conjugation saturate, and the input has headroom.
+     - Model scaling report (bias and SNR loss). Runs ``scaling`` and
+       ``transforms``, bit-exact.
+   * - R2
+     - A registered ``map_ready`` halves the frame rate.
+     - high
+     - ``map_ready`` drives the load enables of the output and skid
+       registers directly.
+     - Run ``ready`` at full rate, and the bench check of one word a cycle.
+   * - R3
+     - Lowering the lag offset shortens one window spacing. With a decrease
+       of 11 a lag is rewritten before the zoom reads it, with 49 the banks
+       swap while they are read, and a change from 223 to 0 lands inside the
+       previous forward transform.
+     - high
+     - A decrease of ``D`` skips one slot, so the next window starts
+       ``448 - D`` samples after the last, and the skip is counted. T0
+       spacing never falls below 1,344 cycles.
+     - RTL assertion on T0 spacing. Run ``offsets`` (20 to 0, 120 to 60,
+       223 to 0).
+   * - R4
+     - Replicas are matched by arrival order only. A late replica is used
+       for the next window, 224 samples stale, and no counter moves.
+     - high
+     - The replica header carries the window number, and a bank is taken at
+       T0 only on a match. Missing, incomplete and stale replicas are
+       discarded and counted.
+     - Run ``replicas`` (a late replica for each code, skip counter).
+   * - R5
+     - One set of active settings serves two windows in flight. A grid
+       switched at T0 rotates most entries of the previous window with the
+       new grid, and a change of incoherent length overwrites the map in
+       mid-frame.
+     - high
+     - A window record is latched at T0 and travels with the window. A dump
+       uses the record of the block it dumps.
+     - Run ``settings``.
+   * - R6
+     - Idle cannot be left, entering it loses the last frame, and stale sums
+       reach the map.
+     - high
+     - Sample and window counters are always clocked. The first window of
+       the next block flushes the last one, and a per-code finished flag
+       comes from the previous block's record, cleared by reset.
+     - Runs ``reenable`` and ``idle``.
+   * - R7
+     - The map FIFO absorbs a total of gap cycles rather than short gaps.
+       Drops shift words, and a lost ``map_last`` merges two frames.
+     - medium
+     - Superseded by the fix of C2. A frame that the next incoherent block's
+       first dump overtakes is truncated with a trailer, and the next frame
+       is intact.
+     - Run ``ready`` (a 40-cycle gap loses nothing, a 2,000-cycle gap
+       truncates with a trailer).
+   * - R8
+     - The read offset of the 128-word delay line ignores the flops in its
+       loop. The loop becomes 130 cycles long and every transform is wrong.
+     - medium
+     - The read offset is derived from the number of flops in the loop.
+     - Run ``transforms`` (impulse, tone and noise, bit-exact) and the FFT
+       unit test.
+   * - R9
+     - The outline was sized from too little cell area. The scan flops alone
+       take 0.44 mm².
+     - medium
+     - The floorplan starts from 0.75 mm² of cells and about 3.3 mm² of
+       core, and the band heights follow the units' area after the first
+       synthesis.
+     - First synthesis and floorplan run, with the floorplan check.
+   * - R10
+     - The open-service power ratio has no margin (0.69 to 0.71 against
+       0.70).
+     - medium
+     - The 64- and 32-word delays are circular buffers gated word by word,
+       and clocked flop-cycles are counted per unit.
+     - Power estimate in the specification. Power runs of ``workload``,
+       ``open_service`` and ``idle`` on the final netlist (not yet run).
+   * - R11
+     - The SRAM read margin was overstated, and SRAM hold fails with the
+       macros clocked on time. At the slow corner the address hold is
+       0.85 ns and the data hold about 1.0 ns, against 0.3 to 0.4 ns of
+       flop clock-to-output.
+     - medium
+     - Every macro is clocked ahead of its interface flops by the advance
+       derived from the Liberty files of both corners (specification, SRAM
+       interface timing).
+     - Sign-off timing at the slow and fast corners. The flow's macro clock
+       arrival report (not yet run).
+   * - C1
+     - A replica missing in the first window of a block merges two coherent
+       blocks. That code neither dumps nor overwrites, so the following
+       windows add into the previous block's sums.
+     - high
+     - The zoom pass runs in every window for every enabled code, and a
+       missing replica gives zero products. Every block boundary therefore
+       dumps and overwrites.
+     - Run ``reenable`` (a replica missing in the first window of a block).
+   * - C2
+     - Ordinary back-pressure, such as a hub that takes a word every other
+       cycle, either truncates frames or, without truncation, lets the next
+       window overwrite lags before the zoom reads them.
+     - high
+     - The readout is separate from the zoom and reads the map in free
+       cycles at the hub's pace. The zoom never stalls, and a frame stays
+       readable until the first dump of the next incoherent block
+       overwrites it.
+     - Run ``ready`` (a hub taking every other cycle, ``N`` of 2 or more,
+       no truncation).
+   * - C3
+     - ``rep_ready`` never falls, so a replica sent ahead overwrites the one
+       waiting. A staging area large enough would not fit in flops.
+     - high
+     - After a replica header, ``rep_ready`` is held low while that code's
+       idle bank holds a future replica. The payload is written straight
+       into the idle bank and marked valid only at a last word of the
+       correct length, so no staging area is needed.
+     - Run ``replicas`` (a hub running ahead).
+   * - C4
+     - Window numbers across a lag-offset skip were undefined. A hub that
+       numbers 224-sample slots and a block that counts processed windows
+       disagree after a skip, and every later replica is 224 samples off
+       with no error counted.
+     - high
+     - The skipped slot keeps its number, and its replica is discarded when
+       the skip is decided. The next processed window is the first of its
+       block, since offset changes apply at coherent boundaries.
+     - Run ``offsets``.
+   * - C5
+     - The first window after idle transforms samples that were never
+       stored, because ring writes stop while both codes are off. This
+       corrupts the first block after every idle period.
+     - medium
+     - Sample packing and ring writes run on every ``smp_valid``, also with
+       both codes off. Their flops are counted in the idle power estimate.
+     - Run ``reenable``.
+
+The runs and checks above are defined, and none of them is claimed as passed
+here. Their results are recorded in ``runs/`` once they have run.
