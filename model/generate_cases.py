@@ -1,0 +1,591 @@
+#!/usr/bin/env python3
+"""Write every bench case into tests/cases/NAME/ from the reference model."""
+
+import math
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import ddm_model as ddm  # noqa: E402
+
+POINTS = 256
+ADVANCE = 224
+CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+# lengths run, in windows per coherent block and blocks per frame
+LENGTHS_COHERENT = 256
+LENGTHS_INCOHERENT = 1024
+
+NOISE_SIGMA = 2.5
+CENTRE = 1500
+SPACING = 4096
+
+# A single-window map keeps only the top 16 bits of each sum, so the codes
+# are made strong enough to leave a peak even at N = 1.
+CODE_LEVEL = (3.0, 2.0)
+WEAK = (1.2, 1.2)
+
+READY_ALWAYS, READY_HALF, READY_STALL = 0, 1, 3
+FLAG_TRUNCATION, FLAG_FIGURES = 1, 2
+
+
+# Signals
+
+chip_rng = np.random.default_rng(20460)
+CHIPS = [chip_rng.choice([-1.0, 1.0], POINTS), chip_rng.choice([-1.0, 1.0], POINTS)]
+
+
+class Signal:
+    """4-bit I/Q noise carrying each code at a delay and a Doppler step."""
+
+    def __init__(self, seed, count, amplitude=CODE_LEVEL, delay=(5, 19),
+                 step=(CENTRE, CENTRE + 2 * SPACING), sigma=NOISE_SIGMA):
+        rng = np.random.default_rng(seed)
+        index = np.arange(count)
+        value = rng.normal(0.0, sigma, count) + 1j * rng.normal(0.0, sigma, count)
+        for code in range(2):
+            turns = step[code] / 65536.0 / ADVANCE * index
+            for lag in np.atleast_1d(delay[code]):
+                chips = CHIPS[code][(index - lag) % POINTS]
+                value = value + amplitude[code] * chips * np.exp(2j * math.pi * turns)
+        self.values = quantize(value)
+
+    def put(self, start, values):
+        self.values[start:start + len(values)] = values
+
+    def packed(self, start=0, stop=None):
+        part = self.values[start:stop]
+        return ddm.pack_samples(part.real, part.imag)
+
+
+def quantize(value):
+    i_part = np.clip(np.rint(value.real), -8, 7)
+    q_part = np.clip(np.rint(value.imag), -8, 7)
+    return i_part + 1j * q_part
+
+
+def replica_spectrum(code, slot):
+    chips = CHIPS[code][(ADVANCE * slot + np.arange(POINTS)) % POINTS]
+    return scale_spectrum(np.fft.fft(chips))
+
+
+def scale_spectrum(spectrum):
+    largest = max(np.abs(spectrum.real).max(), np.abs(spectrum.imag).max())
+    scaled = spectrum * 511.0 / largest
+    return np.clip(np.rint(scaled.real), -512, 511), np.clip(np.rint(scaled.imag), -512, 511)
+
+
+# Packets
+
+def config_packet(centre=CENTRE, spacing=SPACING, offset=0, enable=(True, True),
+                  coherent=1, incoherent=1, extra=0, last_at=None):
+    words = [centre & 0xFFFF, spacing & 0xFFFF,
+             (offset & 0xFF) | int(enable[0]) << 8 | int(enable[1]) << 9,
+             (coherent - 1) | (incoherent - 1) << 8]
+    words += [0] * extra
+    return packet(3, 0, words, last_at)
+
+
+def replica_packet(code, slot, spectrum=None, length=POINTS, last_at=None):
+    if spectrum is None:
+        spectrum = replica_spectrum(code, slot)
+    words = ddm.pack_replica(*spectrum)
+    words = (words * 2)[:length]
+    return packet(code + 1, slot & 0xFFFF, words, last_at)
+
+
+def packet(tag, field, words, last_at=None):
+    if last_at is not None:
+        words = words[:last_at + 1]
+    entries = [ddm.word_entry(tag << 16 | field)]
+    entries += [ddm.word_entry(word, index == len(words) - 1) for index, word in enumerate(words)]
+    return entries
+
+
+class Life:
+    """Packets of one life of the block, placed window by window."""
+
+    def __init__(self, sample_base=0):
+        self.base = sample_base
+        self.entries = []
+        self.scheduler = ddm.Scheduler(POINTS, None, sample_base)
+        self.seen = 0
+
+    def next_window(self):
+        while len(self.scheduler.windows) <= self.seen:
+            self.scheduler.step()
+        window = self.scheduler.windows[self.seen]
+        self.seen += 1
+        return window
+
+    def send(self, entries):
+        self.entries += entries
+        self.scheduler.feed(entries)
+
+    def at(self, sample):
+        self.send([ddm.marker_entry(sample + self.base)])
+
+    def after(self, window, samples=10):
+        self.at(window.start + POINTS - 1 + samples)
+
+    @property
+    def next_slot(self):
+        return self.scheduler.next_slot
+
+    @property
+    def next_start(self):
+        return self.scheduler.window_end() - POINTS + 1
+
+    def replicas(self, codes=(0, 1), slot=None):
+        slot = self.next_slot if slot is None else slot
+        for code in codes:
+            self.send(replica_packet(code, slot))
+
+
+# Cases
+
+class Case:
+    def __init__(self, name, life, signal, ready=READY_ALWAYS, ready_args=(0, 0, 0),
+                 flags=0, figure_offset=0):
+        self.name = name
+        self.life = life
+        self.signal = signal
+        self.ready = ready
+        self.ready_args = ready_args
+        self.flags = flags
+        self.figure_offset = figure_offset
+        self.before = None
+        self.reset_index = 0
+        self.reset_cycles = 0
+
+    def write(self, tail=8):
+        # samples end a little after the last window the case asked for
+        last = self.life.scheduler.windows[self.life.seen - 1]
+        samples = self.signal.packed(0, self.life.base + last.start + POINTS + tail)
+        block_samples = samples[self.life.base:]
+        result = ddm.simulate(block_samples, self.life.entries + [ddm.END << 28], POINTS,
+                              self.life.base)
+
+        entries = []
+        if self.before is not None:
+            entries = self.before + [ddm.BARRIER << 28]
+        entries += self.life.entries + [ddm.END << 28]
+        params = [len(samples), self.ready, *self.ready_args, self.reset_index,
+                  self.reset_cycles, len(result.frames), self.flags, self.figure_offset]
+
+        folder = os.path.join(CASES_DIR, self.name)
+        os.makedirs(folder, exist_ok=True)
+        write_hex(os.path.join(folder, "params.hex"), params, 8)
+        write_hex(os.path.join(folder, "samples.hex"), samples, 2)
+        write_hex(os.path.join(folder, "packets.hex"), entries, 8)
+        write_hex(os.path.join(folder, "frames.hex"), [w for f in result.frames for w in f], 8)
+        print("%-12s windows %5d  frames %4d  packets %5d  samples %7d"
+              % (self.name, len(result.windows), len(result.frames), result.packets,
+                 len(samples)))
+        return result
+
+
+def write_hex(path, values, digits):
+    with open(path, "w") as handle:
+        for value in values:
+            handle.write("%0*x\n" % (digits, int(value) & ((1 << (4 * digits)) - 1)))
+
+
+def standard(life, windows, offset=0, codes=(0, 1), coherent=1):
+    """Slots 0 and 1 run on reset settings, and the configuration goes out after T0 of slot 0."""
+    enable = (0 in codes, 1 in codes)
+    window = life.next_window()
+    life.after(window)
+    life.send(config_packet(offset=offset, enable=enable, coherent=coherent))
+    window = life.next_window()
+    for _ in range(windows):
+        life.after(window)
+        life.replicas(codes)
+        window = life.next_window()
+    return window
+
+
+def signal_for(seed, windows, offset, **options):
+    options.setdefault("delay", (offset + 5, offset + 19))
+    return Signal(seed, (windows + 6) * ADVANCE + 2 * POINTS, **options)
+
+
+def case_workload():
+    offset = 100
+    life = Life()
+    standard(life, 30, offset=offset)
+    return Case("workload", life, signal_for(101, 32, offset),
+                flags=FLAG_FIGURES, figure_offset=offset)
+
+
+def case_open_service():
+    offset = 100
+    life = Life()
+    standard(life, 30, offset=offset, codes=(0,))
+    return Case("open_service", life, signal_for(102, 32, offset))
+
+
+def case_idle():
+    life = Life()
+    window = life.next_window()
+    life.after(window)
+    life.send(config_packet(offset=60, enable=(False, False), coherent=4, incoherent=2))
+    window = life.next_window()
+    for index in range(20):
+        life.after(window)
+        if index % 3 == 0:
+            life.replicas()
+        window = life.next_window()
+    return Case("idle", life, signal_for(103, 22, 60))
+
+
+def case_reenable():
+    life = Life()
+    off = config_packet(offset=30, enable=(False, False), coherent=3, incoherent=1)
+    window = life.next_window()
+    life.after(window)
+    life.send(off)
+    window = life.next_window()
+
+    # idle, both codes at N = 3, idle, both codes at N = 3 and M = 2
+    phases = [(4, None), (10, config_packet(offset=30, coherent=3)), (6, off),
+              (14, config_packet(offset=30, coherent=3, incoherent=2))]
+    missing = False
+    for count, change in phases:
+        for index in range(count):
+            life.after(window)
+            if index == 0 and change is not None:
+                life.send(change)
+            record = life.scheduler.record
+            if not missing and any(record.enable) and record.first_of_block() and record.block == 1:
+                # code A missing in the first window of the second block of a frame
+                missing = True
+                life.replicas(codes=(1,))
+            else:
+                life.replicas()
+            window = life.next_window()
+    life.next_window()
+    return Case("reenable", life, signal_for(104, 44, 30))
+
+
+def case_reset():
+    offset = 40
+
+    # life before reset, cut in mid-packet and mid-frame
+    before = Life()
+    window = standard(before, 6, offset=offset)
+    before.after(window, 4)
+    before.replicas()
+    reset_index = window.start + POINTS - 1 + 10
+
+    # life after reset, first word in the first cycle with reset released
+    life = Life(reset_index + 1)
+    life.replicas(slot=2)
+    window = life.next_window()
+    life.after(window)
+    life.send(config_packet(offset=offset))
+    window = life.next_window()
+    for _ in range(16):
+        window = life.next_window()
+        life.after(window)
+        life.replicas()
+    life.next_window()
+
+    signal = signal_for(105, 12, offset)
+    after = signal_for(205, 22, offset)
+    values = np.concatenate([signal.values[:reset_index + 1], after.values])
+    signal.values = values
+    case = Case("reset", life, signal)
+    case.before = before.entries
+    case.reset_index = reset_index
+    case.reset_cycles = 20
+    return case
+
+
+def case_ready(name, pattern, arguments, flags=0, coherent=1, windows=20):
+    life = Life()
+    standard(life, windows, offset=10, coherent=coherent)
+    return Case(name, life, signal_for(106, windows + 2, 10), ready=pattern,
+                ready_args=arguments, flags=flags)
+
+
+def case_replicas():
+    life = Life()
+    window = life.next_window()
+    life.after(window)
+    life.send(config_packet(offset=70, coherent=2))
+    window = life.next_window()
+
+    def normal():
+        life.after(window)
+        life.replicas()
+
+    for _ in range(3):
+        normal()
+        window = life.next_window()
+
+    # code A completes after T0 of its window
+    life.after(window)
+    life.replicas(codes=(1,))
+    life.at(life.next_start + POINTS - 1 - 20)
+    life.replicas(codes=(0,))
+    window = life.next_window()
+    normal()
+    window = life.next_window()
+
+    # code B late
+    life.after(window)
+    life.replicas(codes=(0,))
+    life.at(life.next_start + POINTS - 1 - 20)
+    life.replicas(codes=(1,))
+    window = life.next_window()
+    normal()
+    window = life.next_window()
+
+    # unknown tags, short and long packets, then the good replicas
+    life.after(window)
+    life.send(packet(0, 0, [1, 2, 3, 4, 5]))
+    life.send(packet(5, 7, list(range(20))))
+    life.send(replica_packet(0, life.next_slot, length=100))
+    life.send(replica_packet(1, life.next_slot, length=POINTS + 1, last_at=POINTS))
+    life.replicas()
+    window = life.next_window()
+    life.after(window)
+    life.send(config_packet(offset=70, coherent=2, extra=1))
+    life.send(config_packet(centre=-3000, offset=70, coherent=2, last_at=2))
+    life.send(config_packet(centre=-3000, offset=230, coherent=2))
+    life.replicas()
+    window = life.next_window()
+    life.after(window)
+    life.send(packet(15, 0, [0] * 3, last_at=1))
+    life.send(packet(2, 0, [0] * 3))
+    life.replicas()
+    window = life.next_window()
+
+    # hub two windows ahead, held back by rep_ready
+    life.after(window)
+    slot = life.next_slot
+    for ahead in range(3):
+        life.replicas(slot=slot + ahead)
+    for _ in range(3):
+        window = life.next_window()
+    for _ in range(8):
+        normal()
+        window = life.next_window()
+    return Case("replicas", life, signal_for(107, 32, 70))
+
+
+def case_settings():
+    life = Life()
+    settings = dict(offset=40, coherent=2, incoherent=2)
+    window = life.next_window()
+    life.after(window)
+    life.send(config_packet(**settings))
+    window = life.next_window()
+
+    changes = {
+        3: dict(centre=-1200, spacing=900),
+        6: dict(enable=(True, False), coherent=3, incoherent=1, centre=CENTRE, spacing=SPACING),
+        13: dict(centre=2500, spacing=-300),
+        17: dict(enable=(True, True), coherent=1, incoherent=3),
+        24: dict(enable=(False, True), coherent=4, incoherent=1, centre=CENTRE, spacing=SPACING),
+        33: dict(enable=(True, True), coherent=2, incoherent=1),
+    }
+    for index in range(40):
+        life.after(window)
+        if index in changes:
+            settings.update(changes[index])
+            life.send(config_packet(**settings))
+        life.replicas()
+        window = life.next_window()
+    return Case("settings", life, signal_for(108, 44, 40))
+
+
+def case_offsets():
+    life = Life()
+    window = life.next_window()
+    life.after(window)
+    life.send(config_packet(offset=20, coherent=2))
+    window = life.next_window()
+
+    plan = {4: 0, 8: 120, 12: 60, 16: 223, 20: 0, 24: 90}
+    decreases = 0
+    for index in range(30):
+        life.after(window)
+        if index in plan:
+            life.send(config_packet(offset=plan[index], coherent=2))
+        record = life.scheduler.record
+        skip_next = record.last_of_block() and life.scheduler.shadow["offset"] < record.offset
+        skipped = life.next_slot == window.record.slot + 2
+        if skip_next:
+            decreases += 1
+        if skip_next and decreases == 2:
+            # B for the slot that the coming skip drops, instead of B for the next window
+            life.replicas(codes=(0,))
+            life.replicas(codes=(1,), slot=life.next_slot + 1)
+        elif skipped and decreases == 3:
+            # A for the skipped slot, sent after the skip was decided
+            life.send(replica_packet(0, life.next_slot - 1))
+            life.replicas()
+        else:
+            life.replicas()
+        window = life.next_window()
+
+    # one copy of each code a little past every offset in use, so every frame has peaks
+    offsets = [20] + list(plan.values())
+    delay = ([offset + 5 for offset in offsets], [offset + 19 for offset in offsets])
+    signal = signal_for(109, 40, 0, amplitude=(1.2, 1.0), delay=delay)
+    return Case("offsets", life, signal)
+
+
+def case_lengths():
+    # code B stays enabled without replicas, so its skip counter wraps
+    life = Life()
+    window = life.next_window()
+    life.after(window)
+    life.send(config_packet(offset=8, coherent=1, incoherent=1))
+    window = life.next_window()
+    phases = [(4, None),
+              (LENGTHS_COHERENT, dict(coherent=LENGTHS_COHERENT, incoherent=1)),
+              (LENGTHS_INCOHERENT, dict(coherent=1, incoherent=LENGTHS_INCOHERENT))]
+    for count, change in phases:
+        for index in range(count):
+            life.after(window)
+            if index == 0 and change is not None:
+                life.send(config_packet(offset=8, **change))
+            life.replicas(codes=(0,))
+            window = life.next_window()
+    life.after(window)
+    life.send(config_packet(offset=8))
+    life.replicas(codes=(0,))
+    life.next_window()
+    life.next_window()
+    windows = LENGTHS_COHERENT + LENGTHS_INCOHERENT + 12
+    signal = signal_for(110, windows, 8, amplitude=(4.0, 0.0), sigma=1.0, step=(CENTRE, CENTRE))
+    return Case("lengths", life, signal)
+
+
+def case_scaling():
+    rng = np.random.default_rng(111)
+    life = Life()
+    window = life.next_window()
+    life.after(window)
+    life.send(config_packet(offset=0, coherent=1))
+    window = life.next_window()
+    signal = signal_for(111, 40, 0, amplitude=WEAK)
+
+    def full_scale(kind, start):
+        if kind == "dc":
+            return np.full(POINTS, -8 - 8j)
+        if kind == "corner":
+            return np.full(POINTS, 7 - 8j)
+        if kind == "random":
+            return rng.choice([-8, 7], POINTS) + 1j * rng.choice([-8, 7], POINTS)
+        if kind == "code":
+            chips = CHIPS[0][(start - 3 + np.arange(POINTS)) % POINTS]
+            return quantize(7.5 * chips + 7.5j * chips)
+        turns = 37 * np.arange(POINTS) / POINTS
+        return quantize(8.0 * np.exp(2j * math.pi * turns))
+
+    # full-scale windows with matched and full-scale replicas
+    kinds = ["dc", None, "corner", None, "random", None, "code", None, "tone", None,
+             "code", None, "random", None, "dc", None]
+    for kind in kinds:
+        life.after(window)
+        if kind is None:
+            life.replicas()
+            window = life.next_window()
+            continue
+        start = life.next_start
+        values = full_scale(kind, ADVANCE * life.next_slot)
+        signal.put(start, values)
+        spectrum = ddm.forward_spectrum(signal.packed(start, start + POINTS))
+        angle = np.angle(spectrum[0] + 1j * spectrum[1])
+        matched = (np.rint(511 * np.cos(angle)), np.rint(511 * np.sin(angle)))
+        corner = (rng.choice([-512, 511], POINTS), rng.choice([-512, 511], POINTS))
+        life.send(replica_packet(0, life.next_slot, spectrum=matched))
+        life.send(replica_packet(1, life.next_slot, spectrum=corner))
+        window = life.next_window()
+
+    # weak codes in noise, N = 8 and M = 2
+    life.after(window)
+    life.send(config_packet(offset=0, coherent=8, incoherent=2))
+    for _ in range(18):
+        life.replicas()
+        window = life.next_window()
+        life.after(window)
+    life.next_window()
+    return Case("scaling", life, signal)
+
+
+def case_transforms():
+    rng = np.random.default_rng(112)
+    life = Life()
+    window = life.next_window()
+    life.after(window)
+    life.send(config_packet(centre=0, offset=0, coherent=4))
+    window = life.next_window()
+    signal = signal_for(112, 50, 0, amplitude=(0.0, 0.0))
+    span = 4 * ADVANCE + POINTS
+    index = np.arange(span)
+
+    patterns = []
+    for position in (40, 100, 223):
+        patterns.append(np.where(index % ADVANCE == position, 7 - 8j, 0))
+    for frequency in (0, 1, 31, 128):
+        patterns.append(quantize(6.0 * np.exp(2j * math.pi * frequency * index / POINTS)))
+    for sigma in (1.0, 2.5, 6.0):
+        patterns.append(quantize(rng.normal(0, sigma, span) + 1j * rng.normal(0, sigma, span)))
+
+    # one pattern a block, code A matched to each window and delayed
+    written = 0
+    for count in range(4 * len(patterns)):
+        life.after(window)
+        start = life.next_start
+        if count % 4 == 0:
+            keep = max(written - start, 0)
+            signal.put(start + keep, patterns[count // 4][keep:])
+            written = start + span
+        spectrum = ddm.forward_spectrum(signal.packed(start, start + POINTS))
+        delay = 7 * (count // 4) % 32
+        angle = np.angle(spectrum[0] + 1j * spectrum[1])
+        angle = angle + 2 * math.pi * delay * np.arange(POINTS) / POINTS
+        matched = (np.rint(511 * np.cos(angle)), np.rint(511 * np.sin(angle)))
+        random = (rng.integers(-512, 512, POINTS), rng.integers(-512, 512, POINTS))
+        life.send(replica_packet(0, life.next_slot, spectrum=matched))
+        life.send(replica_packet(1, life.next_slot, spectrum=random))
+        window = life.next_window()
+    life.next_window()
+    return Case("transforms", life, signal)
+
+
+CASES = {
+    "workload": case_workload,
+    "open_service": case_open_service,
+    "idle": case_idle,
+    "reenable": case_reenable,
+    "reset": case_reset,
+    "ready": lambda: case_ready("ready", READY_STALL, (500, 40, 2)),
+    "ready_stall": lambda: case_ready("ready_stall", READY_STALL, (100, 2000, 2),
+                                      flags=FLAG_TRUNCATION),
+    "ready_half": lambda: case_ready("ready_half", READY_HALF, (0, 0, 0), coherent=2,
+                                     windows=24),
+    "replicas": case_replicas,
+    "settings": case_settings,
+    "offsets": case_offsets,
+    "lengths": case_lengths,
+    "scaling": case_scaling,
+    "transforms": case_transforms,
+}
+
+
+def main():
+    names = sys.argv[1:] or list(CASES)
+    for name in names:
+        CASES[name]().write()
+
+
+if __name__ == "__main__":
+    main()
