@@ -64,7 +64,7 @@ module ddm_map #(
 
   ddm_clock_gate u_read_entry_gate (
     .clk       (clk),
-    .enable    (dump_request),
+    .enable    (dump_request | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (read_entry_clk)
   );
@@ -79,7 +79,7 @@ module ddm_map #(
 
   ddm_clock_gate u_write_entry_gate (
     .clk       (clk),
-    .enable    (write_strobe),
+    .enable    (write_strobe | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (write_entry_clk)
   );
@@ -116,7 +116,7 @@ module ddm_map #(
 
   ddm_clock_gate u_address_gate (
     .clk       (clk),
-    .enable    (dump_request | write_strobe | active),
+    .enable    (dump_request | write_strobe | active | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (address_clk)
   );
@@ -142,7 +142,7 @@ module ddm_map #(
 
   ddm_clock_gate u_write_data_gate (
     .clk       (clk),
-    .enable    (write_strobe),
+    .enable    (write_strobe | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (write_data_clk)
   );
@@ -197,7 +197,7 @@ module ddm_map #(
 
   ddm_clock_gate u_frame_gate (
     .clk       (clk),
-    .enable    (complete),
+    .enable    (complete | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (frame_clk)
   );
@@ -226,7 +226,7 @@ module ddm_map #(
 
   ddm_clock_gate u_active_gate (
     .clk       (clk),
-    .enable    (start),
+    .enable    (start | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (active_clk)
   );
@@ -260,7 +260,7 @@ module ddm_map #(
 
   ddm_clock_gate u_readout_gate (
     .clk       (clk),
-    .enable    (active | pending | map_valid | skid_valid),
+    .enable    (active | pending | map_valid | skid_valid | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (readout_clk)
   );
@@ -339,7 +339,7 @@ module ddm_map #(
 
     ddm_clock_gate u_slot_gate (
       .clk       (clk),
-      .enable    (fetch_land & (write_slot == 2'(slot))),
+      .enable    ((fetch_land & (write_slot == 2'(slot))) | ~rst_n),
       .scan_en   (scan_en),
       .gated_clk (slot_clk)
     );

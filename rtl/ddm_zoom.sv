@@ -59,7 +59,7 @@ module ddm_zoom #(
   // Pass sequencing
   ddm_clock_gate u_count_gate (
     .clk       (clk),
-    .enable    (pass_start | running),
+    .enable    (pass_start | running | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (count_clk)
   );
@@ -114,7 +114,7 @@ module ddm_zoom #(
 
   ddm_clock_gate u_phase_gate (
     .clk       (clk),
-    .enable    (pass_start),
+    .enable    (pass_start | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (phase_clk)
   );
@@ -207,7 +207,7 @@ module ddm_zoom #(
 
   ddm_clock_gate u_address_gate (
     .clk       (clk),
-    .enable    (stage[1] | stage[4]),
+    .enable    (stage[1] | stage[4] | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (address_clk)
   );

@@ -1,0 +1,355 @@
+// Replica input: parses rep_* packets, writes replicas into the idle bank of
+// their code and holds the shadow configuration.
+//
+// A word is registered when it is accepted and decoded in the next cycle,
+// while its bank write, if any, is already under way. A replica becomes valid
+// only when its last word arrives at the right length, and the bank pair of
+// its code swaps at the T0 of its window. A packet that breaks the format is
+// dropped and the words up to its rep_last are thrown away.
+module ddm_replica_in #(
+  parameter int POINTS = 256
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // packets
+  input  logic [19:0] rep_data,
+  input  logic        rep_valid,
+  input  logic        rep_last,
+  output logic        rep_ready,
+
+  // window events from the sequencer
+  input  logic        window_update,
+  input  logic [15:0] window_slot,
+  input  logic        slot_skip,
+  output logic [1:0]  matched,
+  output logic        packet_dropped,
+
+  // shadow configuration
+  output logic [15:0] shadow_center,
+  output logic [15:0] shadow_spacing,
+  output logic [7:0]  shadow_offset,
+  output logic [1:0]  shadow_enables,
+  output logic [7:0]  shadow_coherent,
+  output logic [9:0]  shadow_incoherent,
+
+  // bank reads for the correlator
+  input  logic        bank_read_a,
+  input  logic        bank_read_b,
+  input  logic [7:0]  bank_read_index,
+  output logic [19:0] bank_data_a,
+  output logic [19:0] bank_data_b
+);
+
+  localparam int INDEX_BITS     = $clog2(POINTS);
+  localparam int LARGEST_OFFSET = ddm_pkg::window_advance(POINTS) - 1;
+
+  typedef enum logic [1:0] {
+    PACKET_NONE,
+    PACKET_REPLICA,
+    PACKET_CONFIG,
+    PACKET_DISCARD
+  } packet_t;
+
+  logic       accept;
+  logic       at_header;
+  packet_t    packet_kind;
+  logic       packet_code;
+  logic [8:0] payload_count;
+  logic [1:0] active_bank;
+  logic [1:0] idle_valid;
+
+  assign accept = rep_valid && rep_ready;
+
+  // accepted word, and its bank write in the next cycle
+  logic        input_clk;
+  logic [19:0] word;
+  logic        word_valid;
+  logic        word_last;
+  logic        word_header;
+  logic [8:0]  write_address;
+  logic        write_a;
+  logic        write_b;
+  logic        replica_payload;
+  logic        idle_bank;
+
+  assign replica_payload = !at_header && packet_kind == PACKET_REPLICA && payload_count < 9'(POINTS);
+  assign idle_bank       = !active_bank[packet_code];
+
+  // Gates in front of reset flops stay open while rst_n is low. The
+  // synchronized reset can be low from power-up with no falling edge, and
+  // the flops behind a closed gate would then keep their power-up state.
+  ddm_clock_gate u_input_gate (
+    .clk       (clk),
+    .enable    (rep_ready | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (input_clk)
+  );
+
+  always_ff @(posedge input_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      at_header <= 1'b1;
+    end else if (accept) begin
+      at_header <= rep_last;
+    end
+  end
+
+  always_ff @(posedge input_clk) begin
+    if (accept) begin
+      word          <= rep_data;
+      word_last     <= rep_last;
+      word_header   <= at_header;
+      write_address <= {idle_bank, 8'(payload_count[INDEX_BITS-1:0])};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+      write_a    <= 1'b0;
+      write_b    <= 1'b0;
+    end else begin
+      word_valid <= accept;
+      write_a    <= accept && replica_payload && !packet_code;
+      write_b    <= accept && replica_payload && packet_code;
+    end
+  end
+
+  // decode
+  logic [3:0]            tag;
+  logic                  tag_replica;
+  logic                  tag_config;
+  logic [INDEX_BITS-1:0] word_index;
+  logic                  header_word;
+  logic                  payload_word;
+  logic                  replica_done;
+  logic                  config_done;
+  logic                  drop;
+
+  assign tag          = word[19:16];
+  assign tag_replica  = tag == 4'd1 || tag == 4'd2;
+  assign tag_config   = tag == 4'd3;
+  assign word_index   = write_address[INDEX_BITS-1:0];
+  assign header_word  = word_valid && word_header;
+  assign payload_word = word_valid && !word_header;
+
+  always_comb begin
+    replica_done = 1'b0;
+    config_done  = 1'b0;
+    drop         = 1'b0;
+    if (header_word) begin
+      drop = word_last || !(tag_replica || tag_config);
+    end else if (payload_word && packet_kind == PACKET_REPLICA) begin
+      replica_done = word_last && word_index == INDEX_BITS'(POINTS - 1);
+      drop         = (word_last || word_index == INDEX_BITS'(POINTS - 1)) && !replica_done;
+    end else if (payload_word && packet_kind == PACKET_CONFIG) begin
+      config_done = word_last && word_index == INDEX_BITS'(3);
+      drop        = (word_last || word_index == INDEX_BITS'(3)) && !config_done;
+    end
+  end
+
+  // packet state and configuration staging
+  logic        packet_clk;
+  logic [15:0] packet_number;
+  logic [15:0] staged_center;
+  logic [15:0] staged_spacing;
+  logic [9:0]  staged_control;
+  logic        offset_allowed;
+
+  ddm_clock_gate u_packet_gate (
+    .clk       (clk),
+    .enable    (word_valid | rep_ready | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_kind   <= PACKET_NONE;
+      packet_code   <= 1'b0;
+      payload_count <= '0;
+    end else begin
+      if (header_word) begin
+        payload_count <= '0;
+        packet_code   <= tag[1];
+        if (word_last) begin
+          packet_kind <= PACKET_NONE;
+        end else if (tag_replica) begin
+          packet_kind <= PACKET_REPLICA;
+        end else if (tag_config) begin
+          packet_kind <= PACKET_CONFIG;
+        end else begin
+          packet_kind <= PACKET_DISCARD;
+        end
+      end else begin
+        if (accept && !at_header && (packet_kind == PACKET_REPLICA || packet_kind == PACKET_CONFIG)) begin
+          payload_count <= payload_count + 9'd1;
+        end
+        if (payload_word && word_last) begin
+          packet_kind <= PACKET_NONE;
+        end else if (drop) begin
+          packet_kind <= PACKET_DISCARD;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge packet_clk) begin
+    if (header_word) begin
+      packet_number <= word[15:0];
+    end
+    if (payload_word && packet_kind == PACKET_CONFIG) begin
+      case (word_index[1:0])
+        2'd0: staged_center <= word[15:0];
+        2'd1: staged_spacing <= word[15:0];
+        2'd2: begin
+          staged_control <= word[9:0];
+          offset_allowed <= word[7:0] <= 8'(LARGEST_OFFSET);
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // shadow configuration, loaded while the last word of a good packet is
+  // decoded
+  logic config_last;
+  logic shadow_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      config_last    <= 1'b0;
+      packet_dropped <= 1'b0;
+    end else begin
+      config_last    <= accept && !at_header && packet_kind == PACKET_CONFIG && payload_count == 9'd3;
+      packet_dropped <= drop || (config_done && !offset_allowed);
+    end
+  end
+
+  ddm_clock_gate u_shadow_gate (
+    .clk       (clk),
+    .enable    ((config_last & word_last & offset_allowed) | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shadow_center     <= '0;
+      shadow_spacing    <= '0;
+      shadow_offset     <= '0;
+      shadow_enables    <= '0;
+      shadow_coherent   <= '0;
+      shadow_incoherent <= '0;
+    end else begin
+      shadow_center     <= staged_center;
+      shadow_spacing    <= staged_spacing;
+      shadow_offset     <= staged_control[7:0];
+      shadow_enables    <= staged_control[9:8];
+      shadow_coherent   <= word[7:0];
+      shadow_incoherent <= word[17:8];
+    end
+  end
+
+  // banks: match and swap at T0, validate on completion
+  logic        bank_clk;
+  logic [15:0] idle_number [2];
+  logic [1:0]  swap;
+  logic [1:0]  stale;
+  logic        completion_late;
+  logic        holding;
+  logic        hold_next;
+
+  // Window numbers wrap at 16 bits, so "below" is taken as a negative
+  // 16-bit distance.
+  always_comb begin
+    for (int code = 0; code < 2; code++) begin
+      logic signed [15:0] distance;
+      distance    = $signed(idle_number[code] - window_slot);
+      swap[code]  = idle_valid[code] && distance == 16'sd0;
+      stale[code] = idle_valid[code] && (distance < 16'sd0 || (slot_skip && distance == 16'sd1));
+    end
+  end
+
+  assign completion_late = $signed(packet_number - window_slot) < 16'sd0;
+
+  ddm_clock_gate u_bank_gate (
+    .clk       (clk),
+    .enable    (window_update | word_valid | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (bank_clk)
+  );
+
+  always_ff @(posedge bank_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_bank <= '0;
+      idle_valid  <= '0;
+      matched     <= '0;
+    end else begin
+      if (window_update) begin
+        matched     <= swap;
+        active_bank <= active_bank ^ swap;
+        idle_valid  <= idle_valid & ~swap & ~stale;
+      end
+      if (replica_done && !completion_late) begin
+        idle_valid[packet_code] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge bank_clk) begin
+    if (replica_done) begin
+      idle_number[packet_code] <= packet_number;
+    end
+  end
+
+  // flow control
+  always_comb begin
+    if (header_word) begin
+      hold_next = !word_last && tag_replica && idle_valid[tag[1]];
+    end else begin
+      hold_next = holding && idle_valid[packet_code];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      holding   <= 1'b0;
+      rep_ready <= 1'b0;
+    end else begin
+      holding   <= hold_next;
+      rep_ready <= !(accept && at_header) && !hold_next;
+    end
+  end
+
+  // replica banks
+  logic [31:0] bank_word_a;
+  logic [31:0] bank_word_b;
+
+  assign bank_data_a = bank_word_a[19:0];
+  assign bank_data_b = bank_word_b[19:0];
+
+  ddm_sram_2p_512x32 u_bank_a (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .write_enable  (write_a),
+    .write_address (write_address),
+    .write_data    ({12'd0, word}),
+    .read_enable   (bank_read_a),
+    .read_address  ({active_bank[0], bank_read_index}),
+    .read_data     (bank_word_a)
+  );
+
+  ddm_sram_2p_512x32 u_bank_b (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .write_enable  (write_b),
+    .write_address (write_address),
+    .write_data    ({12'd0, word}),
+    .read_enable   (bank_read_b),
+    .read_address  ({active_bank[1], bank_read_index}),
+    .read_data     (bank_word_b)
+  );
+
+endmodule
