@@ -55,13 +55,13 @@
       "+test=idle",
       "+test=reenable",
       "+test=reset",
-      "+test=ready",
-      "+test=ready_half",
+      "+test=ready,ready_stall,ready_half",
       "+test=replicas",
       "+test=settings",
       "+test=offsets",
       "+test=lengths",
-      "+test=scaling"
+      "+test=scaling",
+      "+test=transforms"
     ]
   },
   "spec": "doc/specification.rst",
