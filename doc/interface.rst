@@ -163,13 +163,17 @@ A configuration payload has four words:
 
 Other bits are ignored. The grid and the lag offset take effect at the next
 coherent block boundary, the enables and the lengths at the next incoherent
-block boundary (see the specification, Replicas and configuration).
+block boundary (see the specification, Replicas and configuration). The
+record of a window is built at T0 of the window before it, and slot 0 has no
+window before it, so slot 0 always runs with the reset values. A
+configuration that completes before T0 of slot 0 applies from slot 1.
 
 A packet is dropped whole, and counted in the drop counter, if its tag is
 unknown, if ``rep_last`` comes on a word other than its last, if its last
 word comes without ``rep_last``, or if a configuration packet holds a lag
 offset above the largest. After a dropped packet the block discards words up
-to and including the next word with ``rep_last``. A replica that is dropped
+to and including the next word with ``rep_last``. If the word that causes the
+drop carries ``rep_last`` itself, the dropped packet ends there. A replica that is dropped
 leaves its bank invalid, so no words of it reach a correlation.
 
 Flow control
@@ -182,6 +186,10 @@ until T0 of that window frees the bank. Otherwise ``rep_ready`` is high.
 
 Replica timing
 ~~~~~~~~~~~~~~
+
+Window numbers are compared as a signed 16-bit distance, so slot numbers may
+wrap. A replica numbered up to 32,767 slots ahead of a window is a future
+replica, and any other is stale.
 
 The replica for window ``w`` must be complete (last word accepted) before T0
 of window ``w``, and it can only be loaded after T0 of window ``w - 1``, when
@@ -240,8 +248,11 @@ header words, then 1,024 data words, with ``map_last`` on the last data word.
      - 3:0
      - 0
 
-The four counters in header 1 count from reset and are read at T0 of the
-window whose zoom pass makes the frame's last dump.
+The four counters in header 1 count from reset. They are read at T0 of the
+window whose zoom pass makes the frame's last dump, before the skips decided
+at that T0 are added. Header 2 gives the lag offset of the frame's last
+window. A frame is sent only if some code was enabled in its last coherent
+block, so a block with both codes disabled produces no frame.
 
 Data word ``d`` (0 to 1,023) holds entry ``e = d >> 1``, code A for even ``d``
 and code B for odd ``d``. Entry ``e`` is lag position ``m = e >> 4`` and bin
@@ -309,9 +320,14 @@ Where requests meet
        cycle
    * - a first dump reaches an entry not yet read out
      - the frame is truncated with a trailer
+   * - a first dump reaches a frame that has not started
+     - the frame is sent as its header and a trailer with a count of 0
    * - a further frame completes while a truncated frame still waits for its
        trailer
      - the newer frame waits and follows the trailer
+   * - a third frame completes while one frame is sending and one waits
+     - the waiting frame, already overwritten, is dropped, and its frame
+       number never appears on the port
    * - two-port macro read and written at one address in one cycle
      - never happens; the RTL asserts it
    * - reset during a packet or a frame

@@ -109,7 +109,8 @@ All values are two's complement unless stated.
 
 Rounding is round half up everywhere: a value is shifted right by ``s`` bits
 as ``(x + 2**(s-1)) >> s`` with an arithmetic shift. Saturation to 12 bits
-clamps to the range -2048 to 2047.
+clamps to the range -2048 to 2047. Note that a halved butterfly output can
+still saturate: a difference of 4,095 halves to 2,048, which clamps to 2,047.
 
 Forward transform
 ~~~~~~~~~~~~~~~~~
@@ -177,6 +178,40 @@ lags below the engine's own rounding noise, because correlation noise grows
 only 16 times over 256 points. A lag is the conjugate of the engine output,
 ``(y.re, sat12(-y.im))``, so conjugation of -2048 saturates to 2047.
 
+The model's scaling report (``python3 model/report_scaling.py``, 4,000
+windows of 4-bit noise at σ 2.5 codes carrying a code at 0.5 codes, replica
+peak 511) compares the two schedules against floating point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inverse halving
+     - Lag noise
+     - Rounding error
+     - Lag 0 bias
+     - Bias / noise
+     - SNR loss
+   * - stages 1, 3, 5, 7 (gain 1/16)
+     - 17.2 LSB
+     - 2.1 LSB
+     - +7.6 - 7.6j LSB
+     - 0.44
+     - 0.10 dB
+   * - every stage (gain 1/256)
+     - 1.1 LSB
+     - 1.1 LSB
+     - +2.0 - 2.0j LSB
+     - 1.86
+     - 3.08 dB
+
+The bias comes from rounding half up and is the same in every window, so in a
+Doppler bin whose phase does not turn it adds ``N`` times while the noise adds
+``√N`` times. At ``N = 91`` it stands about four noise deviations above the
+floor at lag 0. This happens only when the grid holds a bin with zero rotation
+(``c + (b - 8)·s = 0`` modulo one turn), which the hub avoids by keeping the
+specular Doppler off zero or by reading lag 0 of that bin with care. Odd lags
+carry up to 6.2 LSB of bias too.
+
 Lags 0 to 31 are the engine outputs at positions ``8m`` for ``m`` = 0 to 31,
 and position ``8m`` holds lag ``bitrev5(m)``. We call ``m`` the lag position.
 The lag buffers and the zoom keep the lags in lag-position order. With 128
@@ -227,46 +262,63 @@ reset. T0 of a window is the cycle in which its last sample (sample
 arrive at most once every six cycles, so consecutive T0 are at least 1,344
 cycles apart.
 
-With ``L`` the engine latency (first input point to first output position)
-the steps of one window are:
+The engine latency ``L``, from the cycle in which input point 0 enters to the
+cycle in which output position 0 leaves, is 270 cycles at 256 points: one
+input register, ``D + 1`` cycles for each stage of delay ``D``, and two cycles
+for each of the three twiddle multipliers (``L = 1 + (N - 1) + log2 N + 6``).
+The steps of one window, from the RTL and measured in simulation, are:
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - From
-     - To
+     - First cycle
+     - Last cycle
    * - forward input, ring read
      - T0 + 4
-     - T0 + 260
-   * - spectrum written
-     - T0 + 4 + L
-     - T0 + 260 + L
+     - T0 + 259
+   * - forward output, spectrum written
+     - T0 + 274
+     - T0 + 529
    * - inverse input, code A
-     - T0 + 264 + L
-     - T0 + 520 + L
+     - T0 + 534
+     - T0 + 789
    * - inverse input, code B
-     - T0 + 520 + L
-     - T0 + 776 + L
-   * - lags of code A complete
+     - T0 + 790
+     - T0 + 1045
+   * - lags of code A captured
+     - T0 + 806
+     - T0 + 1054
+   * - lags of code B captured
+     - T0 + 1062
+     - T0 + 1310
+   * - zoom pass, both codes (``Z = 1061``)
+     - T0 + 1061
+     - T0 + 2084
+   * - last accumulator write
      -
-     - T0 + 512 + 2L
-   * - lags of code B complete
+     - T0 + 2089
+   * - first frame word, when the pass ends a frame
+     - T0 + 2095
      -
-     - T0 + 768 + 2L
-   * - zoom pass, both codes
-     - T0 + Z
-     - T0 + Z + 1024, plus pipeline
    * - next window's forward input
      - T0 + 1348 or later
      -
 
+Lag position ``m`` of a code reaches its buffer two cycles after the engine
+puts it out, so code B's lag ``m`` lands at ``T0 + 1062 + 8m``. The zoom pass
+starts exactly when code B's lag position 0 lands (``Z = 2L + 2·256 + 9``), and
+from there the zoom reads position ``m`` at ``T0 + 1061 + 32m``, which leaves
+``24m`` cycles of slack. The latency from T0 to the last zoom update is 2,089
+cycles, against the limit of 2,688. With 128 points ``L`` is 141, ``Z`` is 547
+and the last update comes at ``T0 + 1063``.
+
 The engine takes transforms in bursts of 256 points. Bursts follow each other
 either back to back or after a gap of at least 128 cycles, so that every
-stage has drained its delay line before the next burst. The inverse bursts of
-a code that is disabled or has no replica for the window are left out, and
-the engine is idle in their place. The exact values of ``L`` and ``Z`` are
-fixed by the RTL and given in the section on final latencies below.
+stage has drained its delay line before the next burst. The forward burst
+runs only if some code is enabled in the window, and an inverse burst only
+for a code that is enabled and has its replica. The engine is idle in the
+place of a burst that is left out.
 
 Two windows are in flight at once, since a window's zoom pass runs while the
 next window is transformed. The settings in force are therefore copied into a
@@ -278,10 +330,13 @@ Lag-buffer release
 
 The zoom visits entries in the order ``e = 16·m + b`` (lag position ``m``,
 bin ``b``), two cycles an entry, so lag position ``m`` is last read at
-``T0 + Z + 32·m + 31`` plus pipeline. The next window rewrites lag position
-``m`` of code A at ``T0' + 264 + 2L + 8m`` or later, with ``T0' ≥ T0 + 1344``.
-The release must come first for every ``m``; the worst case is ``m = 31``. The
-RTL asserts that no lag is rewritten before its last zoom read.
+``T0 + 1092 + 32m``. The next window rewrites lag position ``m`` of code A at
+``T0' + 806 + 8m``, with ``T0' ≥ T0 + 1344``. The margin is therefore
+``1058 - 24m`` cycles, smallest at ``m = 31``, where it is 312 cycles in the
+RTL (152 cycles at 128 points). The RTL asserts that no lag is rewritten
+before its last zoom read, with a flag for each lag that the zoom has yet to
+read, since code B's lags are still being written while the pass reads the
+first positions.
 
 Lag offset changes
 ~~~~~~~~~~~~~~~~~~
