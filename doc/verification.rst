@@ -6,7 +6,12 @@ The block is checked at its ports by one self-checking testbench,
 It drives samples, packets and ``map_ready`` from the files of a test case and
 compares every frame with the frames that the Python reference model expects.
 The model (``model/``) writes the cases with ``model/generate_cases.py`` into
-``tests/cases/``. Each bench run is one case, chosen by ``+test=NAME``.
+``tests/cases/``.
+
+A bench run is chosen by ``+test=``, which names one case or a comma list of
+cases (``+test=ready,ready_stall,ready_half``). The cases of a list run one
+after the other, each from its own reset, and the run passes only if every
+case passes.
 
 Runs
 ----
@@ -28,20 +33,22 @@ Runs
      - both codes disabled throughout, samples only, no replicas
      - R6, R10
    * - ``reenable``
-     - idle, both codes on, off, on again; a replica missing in the first
-       window of a block; first window after idle
+     - idle, both codes on, off, on again, a replica missing in the first
+       window of a block, and the first window after idle
      - R6, C1, C5
    * - ``reset``
      - reset in mid-packet and mid-frame, then an access on every input in
        the first cycle after reset ends
      -
    * - ``ready``
-     - ``map_ready`` high through a frame, low for 40 cycles, low for 2,000
-       cycles, and a hub that takes a word every other cycle
+     - ``map_ready`` low for 40 cycles in a frame (``ready``), low for 2,000
+       cycles, which truncates two frames (``ready_stall``), and high every
+       other cycle with ``N = 2`` (``ready_half``)
      - R2, R7, C2
    * - ``replicas``
-     - a late replica for each code, unknown tags, short and long packets,
-       a hub that sends replicas ahead
+     - a late replica for each code, unknown tags, short and long packets of
+       each kind, lone headers with ``rep_last``, and a hub that sends
+       replicas ahead
      - R4, C3
    * - ``settings``
      - changes of Doppler grid, code enables and integration lengths at block
@@ -55,25 +62,36 @@ Runs
      - integration lengths at 1 and at their largest
      -
    * - ``scaling``
-     - full-scale inputs and a weak code in noise
+     - full-scale inputs, matched and full-scale replicas, a lag that
+       saturates at -2048, and a weak code in noise
      - R1
    * - ``transforms``
-     - impulse, tone and noise windows
+     - impulse, tone and noise windows, with code A matched to each window
+       at a known delay
      - R8
 
 Checks in the bench
 -------------------
 
-* Every frame matches the model's frame of the same number, header and data.
-  A truncated frame must match the model's frame word for word up to its
+* Every frame matches the model's frame of the same number, header and data,
+  with ``map_last`` on its last data word. Frame numbers follow each other
+  from 0 after the last reset.
+* A truncated frame must match the model's frame word for word up to its
   trailer, and the trailer must carry the frame number and the count of data
-  words sent. Truncation fails a run unless the case allows it.
-* Each run receives at least the number of frames that the case names.
+  words sent. Truncation fails a case unless the case allows it.
+* Each case receives exactly the number of frames given in ``params.hex``,
+  and no frame is left unfinished at its end.
 * ``map_data`` and ``map_last`` hold while ``map_valid`` is high and
   ``map_ready`` is low.
-* With ``map_ready`` high, a frame's words come one a cycle.
+* While ``map_ready`` stays high from the first header word of a frame, the
+  words of that frame come one a cycle.
+* ``rep_ready`` is low in the cycle after each header word is taken.
 * While ``rst_n`` is low, ``rep_ready`` and ``map_valid`` are low.
-* A watchdog ends every run.
+* A watchdog ends every case.
+
+In the ``reset`` case the bench also drives a sample in the cycle that
+releases reset. The model leaves that sample out, so a block that took it
+would fail the frame comparison.
 
 Power runs
 ----------
@@ -93,6 +111,49 @@ assertion fails the bench run. They check that consecutive T0 are at least
 1,344 cycles apart, that no lag is rewritten before its last zoom read, and
 that no two-port macro is read and written at one address in one cycle.
 
+Mutants
+-------
+
+The mutants check draws its mutants from the text of the RTL, so the same
+mutants come back until that text changes. Three of them survive all runs.
+None of them changes what the ports show for inputs that keep to the
+interface, so we answer them with the arguments below rather than with a
+test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - Why no port shows it
+   * - 91, ``ddm_sequencer.sv`` line 138
+     - ``forward_start`` ignores the code enables, so windows with both codes
+       disabled are also transformed.
+     - Such a window runs no inverse burst, so its spectrum is never read,
+       and the next enabled window writes all 256 bins before its own
+       inverse reads. The lag buffers take only inverse outputs. Only power
+       changes.
+   * - 97, ``ddm_fft_stage.sv`` line 109
+     - Stage 7 loads ``tail_kind`` in every cycle instead of on the last
+       point of a burst.
+     - Only the kind of output positions 254 and 255 changes. When code B
+       follows code A back to back, these two points of code A are marked as
+       code B, and after the last inverse burst of a window they are marked
+       forward. Neither
+       position holds a lag. As forward points they write spectrum bins 127
+       and 255 after the last spectrum read of the window, and the next
+       forward burst rewrites both bins before any read.
+   * - 98, ``ddm_fft_stage.sv`` line 59
+     - Stage 8 leaves ``tail`` out of its clock-gate enable.
+     - In a stage of span 1, ``tail`` is high only in the cycle after the
+       last point of a burst, and ``out_valid`` is high in that cycle too, so
+       the enable never changes.
+
+The arguments for 97 and 98 rely on the window schedule, in which every burst
+has 256 points and a forward burst never follows another burst back to back.
+A sample rate above the interface limit breaks that schedule, and the RTL
+asserts it.
+
 Case files
 ----------
 
@@ -107,11 +168,9 @@ text, one value a line.
    * - Index
      - Meaning
    * - 0
-     - number of samples to drive
+     - number of lines of ``samples.hex`` to drive
    * - 1
-     - ``map_ready`` pattern: 0 always high, 1 high every other cycle,
-       2 pseudo-random with the duty in index 2 (percent), 3 low for
-       index 3 cycles starting index 2 words into frame index 4
+     - ``map_ready`` pattern, 0 to 3
    * - 2
      - pattern parameter A
    * - 3
@@ -119,20 +178,20 @@ text, one value a line.
    * - 4
      - pattern parameter C
    * - 5
-     - sample index at which reset is asserted, 0 for none
+     - sample index at which reset is asserted in traffic, 0 for none
    * - 6
-     - reset length in cycles
+     - length of that reset in cycles
    * - 7
-     - least number of frames expected after the last reset
+     - number of frames expected after the last reset
    * - 8
      - flags: bit 0 truncation allowed, bit 1 print the throughput and
        latency figures
    * - 9
-     - lag offset in force during the figure measurement
+     - lag offset of the frames used for the figures
 
-``samples.hex`` holds one 8-bit sample a line. Sample ``i`` is driven with
+``samples.hex`` holds one 8-bit sample a line. Line ``i`` is driven with
 ``smp_valid`` high in cycle ``C0 + 6·i``. If ``Cr`` is the first cycle in
-which ``rst_n`` is high after the reset at the start of the run, ``C0`` is
+which ``rst_n`` is high after the reset at the start of the case, ``C0`` is
 ``Cr + 6``. T0 of the window that ends with sample ``j`` is then cycle
 ``C0 + 6·j + 1``.
 
@@ -144,12 +203,13 @@ which ``rst_n`` is high after the reset at the start of the run, ``C0`` is
    * - Bits 31:28
      - Meaning
    * - 1
-     - bits 27:0 are a sample index; the next packet starts no earlier than
-       the cycle in which that sample is driven
+     - sample marker: bits 27:0 are a line number of ``samples.hex``, and the
+       next packet word is offered no earlier than the cycle in which that
+       line is driven
    * - 2
      - a packet word: bit 20 is ``rep_last`` and bits 19:0 are ``rep_data``
    * - 3
-     - reset barrier: words after it are sent after the reset of the run
+     - reset barrier: words after it are sent after the reset in traffic
    * - F
      - end of the list
 
@@ -158,11 +218,72 @@ Words are offered in order, one a cycle while ``rep_ready`` allows.
 ``frames.hex`` holds the expected frames after the last reset, in frame
 number order, each as its three header words and all its data words.
 
-When a case resets the block, the sample at the reset index is driven in
-cycle ``Cr``, the first cycle with ``rst_n`` high again, where the block must
-ignore it, and the samples after it follow every six cycles from there. The
-next sample, in cycle ``Cr + 6``, is sample 0 of the block after reset. ``rep_valid`` (with the first word after
-the barrier) and ``map_ready`` are also high in that first cycle.
+``map_ready``
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pattern
+     - ``map_ready``
+   * - 0
+     - always high
+   * - 1
+     - high in the cycle that releases reset and in every other cycle after it
+   * - 2
+     - high in each cycle with a chance of A percent, from a pseudo-random
+       sequence that is the same in every run
+   * - 3
+     - high, except for B cycles that start once A words of frame C have been
+       taken
+
+For pattern 3, words are counted from the first header word and frames from 0
+after the last reset. With A at 0 the stall starts when the first header word
+of frame C is offered. The stall happens once in a case. In every pattern
+``map_ready`` is high while reset is held and in the cycle that releases it.
+
+Reset in traffic
+~~~~~~~~~~~~~~~~
+
+A case with a reset index ``R`` drives lines 0 to ``R - 1`` of
+``samples.hex`` and then stops the samples while packets and frames go on.
+The bench asserts reset at the first of these moments:
+
+* three words of a packet have been taken while a frame is being received
+* 3,000 cycles have passed and a packet or a frame is in progress
+* 6,000 cycles have passed
+
+Reset is held for the length in ``params.hex`` (at least 2 cycles). Packet
+words still waiting before the reset barrier are never sent. Frames received
+before this reset are not compared, since the model covers only the block
+after it.
+
+Line ``R`` is driven in cycle ``Cr``, the first cycle with ``rst_n`` high
+again, where the block must ignore it, and the following lines come every six
+cycles from there. The next line, in cycle ``Cr + 6``, is sample 0 of the
+block after reset. ``rep_valid`` (with the first word after the barrier) and
+``map_ready`` are also high in cycle ``Cr``. Sample markers keep counting
+lines of ``samples.hex``, including the ignored line ``R``, so sample ``k``
+of the block after such a reset is line ``R + 1 + k``.
+
+End of a case
+~~~~~~~~~~~~~
+
+After the last sample the bench waits 8,000 cycles and then ends the case in
+the first cycle with no frame in progress and ``map_valid`` low. A case whose
+``map_*`` is still busy 200,000 cycles later fails.
+
+Figures
+~~~~~~~
+
+With flag bit 1 set, the bench prints two figures from the frames whose
+header 2 carries the lag offset in index 9. ``window_cycles`` is the mean
+spacing, rounded, of the first header words of consecutive frames.
+``window_latency_cycles`` is the largest number of cycles from T0 of the
+window whose zoom pass completes a frame (the slot after the frame's last
+slot) to the cycle in which the frame's first header word is offered. The
+header follows the last accumulator write of that pass by a few cycles, so
+the figure is an upper bound to the latency from T0 to the last zoom update.
 
 Timing of packets in the model
 ------------------------------

@@ -99,7 +99,7 @@ def replica_packet(code, slot, spectrum=None, length=POINTS, last_at=None):
 def packet(tag, field, words, last_at=None):
     if last_at is not None:
         words = words[:last_at + 1]
-    entries = [ddm.word_entry(tag << 16 | field)]
+    entries = [ddm.word_entry(tag << 16 | field, not words)]
     entries += [ddm.word_entry(word, index == len(words) - 1) for index, word in enumerate(words)]
     return entries
 
@@ -361,6 +361,11 @@ def case_replicas():
     life.after(window)
     life.send(packet(15, 0, [0] * 3, last_at=1))
     life.send(packet(2, 0, [0] * 3))
+
+    # lone headers carrying rep_last, one for each known tag
+    life.send(packet(1, life.next_slot, []))
+    life.send(packet(3, 0, []))
+    life.send(packet(2, life.next_slot, []))
     life.replicas()
     window = life.next_window()
 
@@ -483,7 +488,7 @@ def case_scaling():
             return np.full(POINTS, 7 - 8j)
         if kind == "random":
             return rng.choice([-8, 7], POINTS) + 1j * rng.choice([-8, 7], POINTS)
-        if kind == "code":
+        if kind in ("code", "turned code"):
             chips = CHIPS[0][(start - 3 + np.arange(POINTS)) % POINTS]
             return quantize(7.5 * chips + 7.5j * chips)
         turns = 37 * np.arange(POINTS) / POINTS
@@ -491,7 +496,7 @@ def case_scaling():
 
     # full-scale windows with matched and full-scale replicas
     kinds = ["dc", None, "corner", None, "random", None, "code", None, "tone", None,
-             "code", None, "random", None, "dc", None]
+             "turned code", None, "random", None, "dc", None]
     for kind in kinds:
         life.after(window)
         if kind is None:
@@ -503,6 +508,12 @@ def case_scaling():
         signal.put(start, values)
         spectrum = ddm.forward_spectrum(signal.packed(start, start + POINTS))
         angle = np.angle(spectrum[0] + 1j * spectrum[1])
+
+        # A quarter turn back drives the engine output for lag 0 of code A to
+        # -2048 on the imaginary axis, so the lag buffer must clamp its
+        # conjugate to 2047.
+        if kind == "turned code":
+            angle = angle - math.pi / 2
         matched = (np.rint(511 * np.cos(angle)), np.rint(511 * np.sin(angle)))
         corner = (rng.choice([-512, 511], POINTS), rng.choice([-512, 511], POINTS))
         life.send(replica_packet(0, life.next_slot, spectrum=matched))
