@@ -3,11 +3,15 @@ Lourmarin-DDM specification
 
 Lourmarin-DDM turns a stream of 4-bit complex samples into a delay-Doppler
 map for two ranging codes, the wide open-service code (code A) and the
-authorized code (code B). Each window of 256 samples is transformed once,
-multiplied by the conjugate replica spectrum of each enabled code and
-transformed back. The first 32 lags of each inverse transform are rotated by
-16 Doppler phasors and accumulated coherently, and the power of each bin is
-accumulated into a 32 by 16 map for each code. The block runs on one clock,
+authorized code (code B). Each window of ``FFT_POINTS`` samples is
+transformed once, multiplied by the conjugate replica spectrum of each enabled
+code and transformed back. The first ``FFT_POINTS/8`` lags of each inverse
+transform are rotated by 16 Doppler phasors and accumulated coherently, and the
+power of each bin is accumulated into a map of those lags by 16 bins for each
+code. The block is built with ``FFT_POINTS = 128`` (16 lags, a map of 16 by
+16), for the reason given under Build size. The text below describes the
+256-point design of the plan, which the RTL also builds, and gives the
+128-point figures wherever they differ. The block runs on one clock,
 ``clk``, at 122.76 MHz (8.145 ns), which is six cycles per input sample. It is
 hardened flat as the level ``ddm`` with top module ``ddm``, because the chip
 places four copies of it as a hard macro beside the channel hub.
@@ -79,6 +83,36 @@ asserts this in the wrappers.
 The FFT length is the top parameter ``FFT_POINTS``, 256 or 128. The lag count
 and the window advance follow it (32 lags and 224 samples, or 16 lags and 112
 samples). The macros keep their sizes in both cases.
+
+Build size
+~~~~~~~~~~
+
+The plan puts the block at about 32,000 placed cells and lets the first
+synthesis choose the FFT length that comes nearest. That synthesis (Yosys with
+the slow-corner Liberty, scan flops in, recorded in runs/) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FFT_POINTS``
+     - Logic cells without buffers and ties
+     - Flops
+     - Logic area
+   * - 256
+     - 44,077
+     - 7,955
+     - 0.868 mm²
+   * - 128
+     - 35,824
+     - 5,525
+     - 0.646 mm²
+
+Ties, the repair buffers and the clock tree come on top of both, so 128
+points comes nearer 32,000 and the block is built at 128. The window then
+advances 112 samples, T0 comes every 672 cycles, there are 16 lags, the lag
+offset runs from 0 to 111, a replica is 128 words, and a frame holds 512 data
+words. The sample throughput and the limits on window spacing (at most 1,344
+cycles) and latency (at most 2,688 cycles) are unchanged.
 
 Number formats
 --------------
@@ -260,7 +294,8 @@ sample ``224·w + offset``, where ``offset`` is the lag offset in force
 reset. T0 of a window is the cycle in which its last sample (sample
 ``224·w + offset + 255``) has just been registered at the input. Samples
 arrive at most once every six cycles, so consecutive T0 are at least 1,344
-cycles apart.
+cycles apart (672 cycles in the 128-point build, where a slot is 112
+samples).
 
 The engine latency ``L``, from the cycle in which input point 0 enters to the
 cycle in which output position 0 leaves, is 270 cycles at 256 points: one
@@ -310,8 +345,14 @@ puts it out, so code B's lag ``m`` lands at ``T0 + 1062 + 8m``. The zoom pass
 starts exactly when code B's lag position 0 lands (``Z = 2L + 2·256 + 9``), and
 from there the zoom reads position ``m`` at ``T0 + 1061 + 32m``, which leaves
 ``24m`` cycles of slack. The latency from T0 to the last zoom update is 2,089
-cycles, against the limit of 2,688. With 128 points ``L`` is 141, ``Z`` is 547
-and the last update comes at ``T0 + 1063``.
+cycles, against the limit of 2,688.
+
+In the 128-point build the same rules give ``L = 141`` and ``Z = 547``. The
+forward input runs from T0 + 4 to T0 + 131, inverse A from T0 + 277 and
+inverse B from T0 + 405, code B's lag ``m`` lands at ``T0 + 548 + 8m``, the zoom
+pass covers T0 + 548 to T0 + 1059 (256 entries), the last accumulator write is
+at T0 + 1063, and a frame's first word leaves at T0 + 1070. The next T0 comes
+672 cycles after the last.
 
 The engine takes transforms in bursts of 256 points. Bursts follow each other
 either back to back or after a gap of at least 128 cycles, so that every

@@ -8,6 +8,13 @@ compares every frame with the frames that the Python reference model expects.
 The model (``model/``) writes the cases with ``model/generate_cases.py`` into
 ``tests/cases/``.
 
+The cases are written for the FFT length of the design, 128 points, which is
+one constant at the top of the generator (``POINTS``, 128 or 256). Each case
+records its length in ``params.hex``, and the bench takes the frame length,
+the window advance and the T0 of every window from there. The bench never
+sets a design parameter, so a case written for the other length fails at its
+first frame.
+
 A bench run is chosen by ``+test=``, which names one case or a comma list of
 cases (``+test=ready,ready_stall,ready_half``). The cases of a list run one
 after the other, each from its own reset, and the run passes only if every
@@ -41,25 +48,27 @@ Runs
        the first cycle after reset ends
      -
    * - ``ready``
-     - ``map_ready`` low for 40 cycles in a frame (``ready``), low for 2,000
-       cycles, which truncates two frames (``ready_stall``), and high every
-       other cycle with ``N = 2`` (``ready_half``)
+     - ``map_ready`` low for 40 cycles in mid-frame (``ready``), low for
+       2,000 cycles in mid-frame with ``N = 2``, which truncates that frame
+       and leaves the next one intact (``ready_stall``), and high every other
+       cycle with ``N = 2`` (``ready_half``)
      - R2, R7, C2
    * - ``replicas``
      - a late replica for each code, unknown tags, short and long packets of
-       each kind, lone headers with ``rep_last``, and a hub that sends
-       replicas ahead
+       each kind, a lag offset one above the largest, lone headers with
+       ``rep_last``, and a hub that sends replicas ahead
      - R4, C3
    * - ``settings``
      - changes of Doppler grid, code enables and integration lengths at block
        boundaries
      - R5
    * - ``offsets``
-     - lag offset decreases 20 to 0, 120 to 60 and 223 to 0, with replicas
-       numbered by slot across each skip
+     - lag offset decreases 20 to 0, 110 to 55 and 111 to 0 (the largest),
+       with replicas numbered by slot across each skip (120 to 60 and 223
+       to 0 in the place of the last two at 256 points)
      - R3, C4
    * - ``lengths``
-     - integration lengths at 1 and at their largest
+     - ``N`` and ``M`` at 1 and at their largest (256 and 1,024)
      -
    * - ``scaling``
      - full-scale inputs, matched and full-scale replicas, a lag that
@@ -108,15 +117,16 @@ Checks inside the RTL
 The bench sees only the ports, so the checks that need internal state are
 immediate assertions in the RTL, next to the logic they watch. A failed
 assertion fails the bench run. They check that consecutive T0 are at least
-1,344 cycles apart, that no lag is rewritten before its last zoom read, and
-that no two-port macro is read and written at one address in one cycle.
+six times the window advance apart (672 cycles at 128 points), that no lag is
+rewritten before its last zoom read, and that no two-port macro is read and
+written at one address in one cycle.
 
 Mutants
 -------
 
 The mutants check draws its mutants from the text of the RTL, so the same
-mutants come back until that text changes. Three of them survive all runs.
-None of them changes what the ports show for inputs that keep to the
+mutants come back until that text changes. At 128 points two of them survive
+all runs. Neither changes what the ports show for inputs that keep to the
 interface, so we answer them with the arguments below rather than with a
 test.
 
@@ -130,29 +140,24 @@ test.
      - ``forward_start`` ignores the code enables, so windows with both codes
        disabled are also transformed.
      - Such a window runs no inverse burst, so its spectrum is never read,
-       and the next enabled window writes all 256 bins before its own
+       and the next enabled window writes all 128 bins before its own
        inverse reads. The lag buffers take only inverse outputs. Only power
        changes.
-   * - 97, ``ddm_fft_stage.sv`` line 109
-     - Stage 7 loads ``tail_kind`` in every cycle instead of on the last
-       point of a burst.
-     - Only the kind of output positions 254 and 255 changes. When code B
-       follows code A back to back, these two points of code A are marked as
-       code B, and after the last inverse burst of a window they are marked
-       forward. Neither
-       position holds a lag. As forward points they write spectrum bins 127
-       and 255 after the last spectrum read of the window, and the next
-       forward burst rewrites both bins before any read.
-   * - 98, ``ddm_fft_stage.sv`` line 59
-     - Stage 8 leaves ``tail`` out of its clock-gate enable.
+   * - 94, ``ddm_fft_stage.sv`` line 109
+     - Stage 7, which is the last stage and has a span of 1 at 128 points,
+       loads ``tail_kind`` in every cycle instead of on the last point of a
+       burst.
      - In a stage of span 1, ``tail`` is high only in the cycle after the
-       last point of a burst, and ``out_valid`` is high in that cycle too, so
-       the enable never changes.
+       last point of a burst, and only then does ``tail_kind`` reach a valid
+       output. In that cycle the mutant holds the kind of that last point,
+       as the design does. In every other cycle the changed ``out_kind``
+       goes with ``out_valid`` low, and the correlator and the lag buffers
+       both qualify the kind with ``out_valid``.
 
-The arguments for 97 and 98 rely on the window schedule, in which every burst
-has 256 points and a forward burst never follows another burst back to back.
-A sample rate above the interface limit breaks that schedule, and the RTL
-asserts it.
+The argument for 91 relies on the window schedule, in which the forward burst
+of a disabled window takes the place that it would take if a code were
+enabled, so it meets no other burst. A sample rate above the interface limit
+breaks that schedule, and the RTL asserts it.
 
 Case files
 ----------
@@ -188,6 +193,8 @@ text, one value a line.
        latency figures
    * - 9
      - lag offset of the frames used for the figures
+   * - 10
+     - FFT points of the design, 128 or 256
 
 ``samples.hex`` holds one 8-bit sample a line. Line ``i`` is driven with
 ``smp_valid`` high in cycle ``C0 + 6·i``. If ``Cr`` is the first cycle in
@@ -216,7 +223,9 @@ which ``rst_n`` is high after the reset at the start of the case, ``C0`` is
 Words are offered in order, one a cycle while ``rep_ready`` allows.
 
 ``frames.hex`` holds the expected frames after the last reset, in frame
-number order, each as its three header words and all its data words.
+number order, each as its three header words and all its data words. A frame
+is ``3 + 4·P`` words long for ``P`` points, which is 515 words at 128 points
+and 1,027 at 256.
 
 ``map_ready``
 ~~~~~~~~~~~~~
@@ -284,6 +293,17 @@ window whose zoom pass completes a frame (the slot after the frame's last
 slot) to the cycle in which the frame's first header word is offered. The
 header follows the last accumulator write of that pass by a few cycles, so
 the figure is an upper bound to the latency from T0 to the last zoom update.
+
+For ``P`` points the window advance is ``A = P - P/8`` samples, and the bench
+takes T0 of slot ``w`` at lag offset ``o`` to be cycle::
+
+    T0 = C0 + 6·(A·w + o + P - 1) + 1
+
+At 128 points and ``o = 100`` (the ``workload`` case), T0 of slot 5 is cycle
+``C0 + 6·787 + 1``. The run gives ``window_cycles`` 672, which is six cycles
+for each of the 112 samples of the advance, and
+``window_latency_cycles`` 1,070, seven cycles after the last zoom update at
+``T0 + 1063``.
 
 Timing of packets in the model
 ------------------------------

@@ -10,8 +10,10 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import ddm_model as ddm  # noqa: E402
 
-POINTS = 256
-ADVANCE = 224
+POINTS = 128
+ADVANCE = POINTS - POINTS // 8
+LAGS = POINTS // 8
+LARGEST_OFFSET = ADVANCE - 1
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
 # lengths run, in windows per coherent block and blocks per frame
@@ -27,7 +29,16 @@ SPACING = 4096
 CODE_LEVEL = (3.0, 2.0)
 WEAK = (1.2, 1.2)
 
+# code delays past the lag offset, both within the captured lags
+DELAY = (5, LAGS // 2 + 3)
+
+# lag offsets of the offsets run, which fall from 20 to 0, by half, and from
+# the largest offset to 0
+OFFSET_STEPS = {256: (0, 120, 60, 223, 0, 90), 128: (0, 110, 55, 111, 0, 45)}[POINTS]
+
 READY_ALWAYS, READY_HALF, READY_STALL = 0, 1, 3
+FRAME_WORDS = 3 + 2 * 16 * LAGS
+WINDOW_CYCLES = 6 * ADVANCE
 FLAG_TRUNCATION, FLAG_FIGURES = 1, 2
 
 
@@ -40,7 +51,7 @@ CHIPS = [chip_rng.choice([-1.0, 1.0], POINTS), chip_rng.choice([-1.0, 1.0], POIN
 class Signal:
     """4-bit I/Q noise carrying each code at a delay and a Doppler step."""
 
-    def __init__(self, seed, count, amplitude=CODE_LEVEL, delay=(5, 19),
+    def __init__(self, seed, count, amplitude=CODE_LEVEL, delay=DELAY,
                  step=(CENTRE, CENTRE + 2 * SPACING), sigma=NOISE_SIGMA):
         rng = np.random.default_rng(seed)
         index = np.arange(count)
@@ -173,7 +184,7 @@ class Case:
             entries = self.before + [ddm.BARRIER << 28]
         entries += self.life.entries + [ddm.END << 28]
         params = [len(samples), self.ready, *self.ready_args, self.reset_index,
-                  self.reset_cycles, len(result.frames), self.flags, self.figure_offset]
+                  self.reset_cycles, len(result.frames), self.flags, self.figure_offset, POINTS]
 
         folder = os.path.join(CASES_DIR, self.name)
         os.makedirs(folder, exist_ok=True)
@@ -208,7 +219,7 @@ def standard(life, windows, offset=0, codes=(0, 1), coherent=1):
 
 
 def signal_for(seed, windows, offset, **options):
-    options.setdefault("delay", (offset + 5, offset + 19))
+    options.setdefault("delay", (offset + DELAY[0], offset + DELAY[1]))
     return Signal(seed, (windows + 6) * ADVANCE + 2 * POINTS, **options)
 
 
@@ -326,10 +337,13 @@ def case_replicas():
         normal()
         window = life.next_window()
 
+    # A late replica starts about half a packet before T0, so it completes well after it.
+    late = POINTS // 12
+
     # code A completes after T0 of its window
     life.after(window)
     life.replicas(codes=(1,))
-    life.at(life.next_start + POINTS - 1 - 20)
+    life.at(life.next_start + POINTS - 1 - late)
     life.replicas(codes=(0,))
     window = life.next_window()
     normal()
@@ -338,7 +352,7 @@ def case_replicas():
     # code B late
     life.after(window)
     life.replicas(codes=(0,))
-    life.at(life.next_start + POINTS - 1 - 20)
+    life.at(life.next_start + POINTS - 1 - late)
     life.replicas(codes=(1,))
     window = life.next_window()
     normal()
@@ -355,7 +369,7 @@ def case_replicas():
     life.after(window)
     life.send(config_packet(offset=70, coherent=2, extra=1))
     life.send(config_packet(centre=-3000, offset=70, coherent=2, last_at=2))
-    life.send(config_packet(centre=-3000, offset=230, coherent=2))
+    life.send(config_packet(centre=-3000, offset=LARGEST_OFFSET + 1, coherent=2))
     life.replicas()
     window = life.next_window()
     life.after(window)
@@ -415,7 +429,7 @@ def case_offsets():
     life.send(config_packet(offset=20, coherent=2))
     window = life.next_window()
 
-    plan = {4: 0, 8: 120, 12: 60, 16: 223, 20: 0, 24: 90}
+    plan = dict(zip(range(4, 28, 4), OFFSET_STEPS))
     decreases = 0
     for index in range(30):
         life.after(window)
@@ -440,7 +454,7 @@ def case_offsets():
 
     # one copy of each code a little past every offset in use, so every frame has peaks
     offsets = [20] + list(plan.values())
-    delay = ([offset + 5 for offset in offsets], [offset + 19 for offset in offsets])
+    delay = ([offset + DELAY[0] for offset in offsets], [offset + DELAY[1] for offset in offsets])
     signal = signal_for(109, 40, 0, amplitude=(1.2, 1.0), delay=delay)
     return Case("offsets", life, signal)
 
@@ -506,15 +520,16 @@ def case_scaling():
         start = life.next_start
         values = full_scale(kind, ADVANCE * life.next_slot)
         signal.put(start, values)
-        spectrum = ddm.forward_spectrum(signal.packed(start, start + POINTS))
+        spectrum = ddm.forward_spectrum(signal.packed(start, start + POINTS), POINTS)
         angle = np.angle(spectrum[0] + 1j * spectrum[1])
-
-        # A quarter turn back drives the engine output for lag 0 of code A to
-        # -2048 on the imaginary axis, so the lag buffer must clamp its
-        # conjugate to 2047.
-        if kind == "turned code":
-            angle = angle - math.pi / 2
         matched = (np.rint(511 * np.cos(angle)), np.rint(511 * np.sin(angle)))
+
+        # Each bin takes the replica corner that turns conj(S)·R furthest toward -j.
+        # This drives the engine output for lag 0 of code A to -2048 on the imaginary
+        # axis, so the lag buffer must clamp its conjugate to 2047. A matched replica
+        # turned a quarter back would reach only about -1690 at 128 points.
+        if kind == "turned code":
+            matched = (np.where(spectrum[1] < 0, -512, 511), np.where(spectrum[0] > 0, -512, 511))
         corner = (rng.choice([-512, 511], POINTS), rng.choice([-512, 511], POINTS))
         life.send(replica_packet(0, life.next_slot, spectrum=matched))
         life.send(replica_packet(1, life.next_slot, spectrum=corner))
@@ -543,9 +558,9 @@ def case_transforms():
     index = np.arange(span)
 
     patterns = []
-    for position in (40, 100, 223):
+    for position in (40, 100, ADVANCE - 1):
         patterns.append(np.where(index % ADVANCE == position, 7 - 8j, 0))
-    for frequency in (0, 1, 31, 128):
+    for frequency in (0, 1, 31, POINTS // 2):
         patterns.append(quantize(6.0 * np.exp(2j * math.pi * frequency * index / POINTS)))
     for sigma in (1.0, 2.5, 6.0):
         patterns.append(quantize(rng.normal(0, sigma, span) + 1j * rng.normal(0, sigma, span)))
@@ -559,8 +574,8 @@ def case_transforms():
             keep = max(written - start, 0)
             signal.put(start + keep, patterns[count // 4][keep:])
             written = start + span
-        spectrum = ddm.forward_spectrum(signal.packed(start, start + POINTS))
-        delay = 7 * (count // 4) % 32
+        spectrum = ddm.forward_spectrum(signal.packed(start, start + POINTS), POINTS)
+        delay = 7 * (count // 4) % LAGS
         angle = np.angle(spectrum[0] + 1j * spectrum[1])
         angle = angle + 2 * math.pi * delay * np.arange(POINTS) / POINTS
         matched = (np.rint(511 * np.cos(angle)), np.rint(511 * np.sin(angle)))
@@ -578,9 +593,9 @@ CASES = {
     "idle": case_idle,
     "reenable": case_reenable,
     "reset": case_reset,
-    "ready": lambda: case_ready("ready", READY_STALL, (500, 40, 2)),
+    "ready": lambda: case_ready("ready", READY_STALL, (FRAME_WORDS // 2, 40, 2)),
     "ready_stall": lambda: case_ready("ready_stall", READY_STALL, (100, 2000, 2),
-                                      flags=FLAG_TRUNCATION),
+                                      flags=FLAG_TRUNCATION, coherent=2, windows=24),
     "ready_half": lambda: case_ready("ready_half", READY_HALF, (0, 0, 0), coherent=2,
                                      windows=24),
     "replicas": case_replicas,

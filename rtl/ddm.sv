@@ -1,6 +1,6 @@
 // Lourmarin-DDM delay-Doppler map processor
 module ddm #(
-  parameter int FFT_POINTS = 256
+  parameter int FFT_POINTS = 128
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -49,3 +49,14 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the synchronizer, so the tester drives the reset directly"
+
+# coverage
+[[coverage.exclude]]
+module = "ddm_map"
+text = ["total_a[32] ? '1", "total_b[32] ? '1"]
+reason = "a map entry saturates only after at least 33 dumps of full-scale coherent sums at N = 256, about 8,400 windows or 5.7 million cycles, far beyond a bench run"
+
+[[coverage.exclude]]
+module = "ddm_reset_sync"
+text = ["test_mode ? rst_n"]
+reason = "test_mode is high only in scan test; in functional use, which the bench drives, it is held at 0"

@@ -4,14 +4,11 @@
 module ddm_tb;
 
   localparam int HEADER_WORDS = 3;
-  localparam int FRAME_WORDS = HEADER_WORDS + 1024;
   localparam int MAX_SAMPLES = 1 << 19;
   localparam int MAX_PACKET_ENTRIES = 1 << 20;
   localparam int MAX_FRAME_ENTRIES = 1 << 21;
   localparam int MAX_FRAMES = 4096;
   localparam int SAMPLE_SPACING = 6;
-  localparam int WINDOW_ADVANCE = 224;
-  localparam int WINDOW_POINTS = 256;
   localparam int START_RESET_CYCLES = 6;
   localparam int RESET_SEARCH_CYCLES = 3000;
   localparam int DRAIN_CYCLES = 8000;
@@ -82,6 +79,9 @@ module ddm_tb;
   int    frames_wanted = 0;
   int    flags = 0;
   int    figure_offset = 0;
+  int    fft_points = 0;
+  int    window_advance = 0;
+  int    frame_length = 0;
   int    file_frames = 0;
 
   // run state
@@ -265,10 +265,20 @@ module ddm_tb;
     frames_wanted = int'(params[7]);
     flags = int'(params[8]);
     figure_offset = int'(params[9]);
+    fft_points = int'(params[10]);
+
+    if (fft_points != 128 && fft_points != 256) begin
+      fail($sformatf("params.hex gives %0d FFT points", fft_points));
+      return;
+    end
+
+    // sizes that follow the FFT length
+    window_advance = fft_points - fft_points / 8;
+    frame_length = HEADER_WORDS + 2 * 16 * (fft_points / 8);
 
     // Expected frames are counted by their header 0 tag, because the file has no length field.
-    while ((file_frames + 1) * FRAME_WORDS <= MAX_FRAME_ENTRIES &&
-           frames[file_frames * FRAME_WORDS][31:28] == 4'ha)
+    while ((file_frames + 1) * frame_length <= MAX_FRAME_ENTRIES &&
+           frames[file_frames * frame_length][31:28] == 4'ha)
       file_frames++;
 
     if (sample_total <= 0 || sample_total > MAX_SAMPLES)
@@ -291,8 +301,8 @@ module ddm_tb;
 
     deadline_ns = $realtime + period_ns * (START_RESET_CYCLES + SAMPLE_SPACING * sample_total + reset_length +
                                            2 * RESET_SEARCH_CYCLES + DRAIN_CYCLES + DRAIN_EXTENSION_CYCLES + 1000);
-    $display("case %s: %0d samples, %0d frames expected, map_ready pattern %0d",
-             case_name, sample_total, frames_wanted, ready_pattern);
+    $display("case %s: %0d points, %0d samples, %0d frames expected, map_ready pattern %0d",
+             case_name, fft_points, sample_total, frames_wanted, ready_pattern);
   endtask
 
   // reset control
@@ -479,8 +489,8 @@ module ddm_tb;
     end
 
     if (compare && !finished) begin
-      expected = frames[frame_number * FRAME_WORDS + frame_words];
-      if (last && frame_words != FRAME_WORDS - 1) begin
+      expected = frames[frame_number * frame_length + frame_words];
+      if (last && frame_words != frame_length - 1) begin
         sent = frame_words > HEADER_WORDS ? frame_words - HEADER_WORDS : 0;
         expected = {4'hf, 12'(frame_number), 5'd0, 11'(sent)};
         if (frame_words < HEADER_WORDS || word != expected)
@@ -490,7 +500,7 @@ module ddm_tb;
         frames_truncated++;
       end else if (word != expected) begin
         fail($sformatf("frame %0d word %0d: expected %08h, got %08h", frame_number, frame_words, expected, word));
-      end else if (frame_words == FRAME_WORDS - 1 && !last) begin
+      end else if (frame_words == frame_length - 1 && !last) begin
         fail($sformatf("frame %0d word %0d without map_last", frame_number, frame_words));
       end
       if (frame_words == 2)
@@ -498,7 +508,7 @@ module ddm_tb;
     end
 
     frame_words++;
-    if (last || frame_words == FRAME_WORDS) begin
+    if (last || frame_words == frame_length) begin
       in_frame = 1'b0;
       frames_received++;
     end
@@ -559,7 +569,7 @@ module ddm_tb;
       for (int f = 0; f < frames_received; f++) begin
         if (header_offset[f] != figure_offset)
           continue;
-        t0 = first_sample_cycle + SAMPLE_SPACING * (WINDOW_ADVANCE * (header_slot[f] + 1) + figure_offset + WINDOW_POINTS - 1) + 1;
+        t0 = first_sample_cycle + SAMPLE_SPACING * (window_advance * (header_slot[f] + 1) + figure_offset + fft_points - 1) + 1;
         latency = header_cycle[f] - t0;
         if (frames_measured == 0 || latency > worst_latency)
           worst_latency = latency;
