@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 THREADS ?= 8
-FFT_POINTS ?= 256
+FFT_POINTS ?= 128
 
 .PHONY: all test ci cases bench early signoff clean
 

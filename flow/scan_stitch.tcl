@@ -1,0 +1,70 @@
+# Scan chains by location: eight chains of equal length, each in a vertical strip of the
+# core that it climbs on its west half and descends on its east half, so that both of its
+# ends lie near the scan pins on the south edge.
+set block [ord::get_db_block]
+set chains 8
+set band [expr {round(3 * 3.78 * [$block getDbUnitsPerMicron])}]
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $x $y $inst]
+  }
+}
+set flops [lsort -integer -index 0 $flops]
+set total [llength $flops]
+
+proc serpentine {flops band descending} {
+  set rows {}
+  foreach flop $flops { dict lappend rows [expr {[lindex $flop 1] / $band}] $flop }
+  set order {}
+  set forward 1
+  foreach row [lsort -integer [dict keys $rows]] {
+    set sorted [lsort -integer -index 0 [dict get $rows $row]]
+    lappend order {*}[expr {$forward ? $sorted : [lreverse $sorted]}]
+    set forward [expr {!$forward}]
+  }
+  return [expr {$descending ? [lreverse $order] : $order}]
+}
+
+set lengths {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first [expr {$chain * $total / $chains}]
+  set last [expr {($chain + 1) * $total / $chains - 1}]
+  set strip [lrange $flops $first $last]
+  set half [expr {[llength $strip] / 2}]
+  set order [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] $band 0] \
+    [serpentine [lrange $strip $half end] $band 1]]
+
+  # No chain may end on the reset synchronizer
+  if {[string match *reset_sync* [[lindex $order end 2] getName]]} {
+    set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
+  }
+
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach flop $order {
+    set inst [lindex $flop 2]
+    set scan_input [$inst findITerm SCD]
+    set tie_net [$scan_input getNet]
+    $scan_input disconnect
+    $scan_input connect $previous
+    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+      set tie [[lindex [$tie_net getITerms] 0] getInst]
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tie_net
+    }
+    set previous [[$inst findITerm Q] getNet]
+  }
+
+  set output [$block findBTerm "scan_out\[$chain\]"]
+  set old_net [$output getNet]
+  $output disconnect
+  $output connect $previous
+  if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {
+    odb::dbInst_destroy [[lindex [$old_net getITerms] 0] getInst]
+    odb::dbNet_destroy $old_net
+  }
+  lappend lengths [llength $order]
+}
+puts "scan: $chains chains of [join $lengths { }] flops"

@@ -1,0 +1,45 @@
+# Lourmarin-DDM flow settings, read by every OpenROAD stage and by the floorplan check
+
+# Kit
+set pdk_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set site CoreSite
+set macro_masters {
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+}
+set corners {slow fast}
+set cell_libs(slow) $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_libs(fast) $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set macro_suffix(slow) slow_1p08V_125C
+set macro_suffix(fast) fast_1p32V_m55C
+
+# Floorplan
+set target_utilization 0.53
+set aspect_ratio 0.5
+set core_margin 10.08
+set macro_gap 80.0
+set min_macro_gap 60.0
+set macro_halo 40.0
+set min_channel 80.0
+set pin_layer Metal2
+set pin_file pins.cfg
+
+# Routing
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+
+# Placement
+set place_density 0.60
+
+# Wire estimates, the kit's fitted layer values (kohm and pF per um)
+set layer_rc {
+  Metal1 8.54576E-03 1e-10
+  Metal2 2.53519E-03 1.69121E-04
+  Metal3 1.54329E-03 1.82832E-04
+  Metal4 6.31424E-04 1.66454E-04
+  Metal5 6.84051E-04 8.57431E-05
+}

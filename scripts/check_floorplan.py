@@ -1,0 +1,396 @@
+#!/usr/bin/env python3
+"""Hold a placed ddm database to the floorplan and scan rules of the flow settings."""
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+try:
+    import odb
+except ImportError:
+    odb = None
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+FLOW = os.path.join(ROOT, "flow")
+
+
+def read_settings(path):
+    """The scalar 'set name value' lines and the macro list of settings.tcl."""
+    text = open(path).read()
+    settings = {}
+    for name, value in re.findall(r"^set (\w+) ([^\s{]+)\s*$", text, re.M):
+        settings[name] = value
+    masters = re.search(r"^set macro_masters \{([^}]*)\}", text, re.M)
+    settings["macro_masters"] = masters.group(1).split() if masters else []
+    return settings
+
+
+def read_table(path):
+    rows = []
+    for line in open(path):
+        line = line.split("#", 1)[0].strip()
+        if line:
+            rows.append(line.split())
+    return rows
+
+
+def expand_pins(rows):
+    pins = {}
+    for row in rows:
+        edge = row[0]
+        for item in row[1:]:
+            bus = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", item)
+            if bus:
+                first, last = int(bus.group(2)), int(bus.group(3))
+                step = 1 if last >= first else -1
+                pins.setdefault(edge, []).extend(
+                    "%s[%d]" % (bus.group(1), bit) for bit in range(first, last + step, step))
+            else:
+                pins.setdefault(edge, []).append(item)
+    return pins
+
+
+class Report:
+    def __init__(self):
+        self.lines = []
+        self.failed = 0
+        self.open = []
+
+    def item(self, ok, name, detail=""):
+        self.lines.append("%s %s%s" % ("PASS" if ok else "FAIL", name, ": " + detail if detail else ""))
+        if not ok:
+            self.failed += 1
+
+    def note(self, name, detail):
+        self.lines.append("OPEN %s: %s" % (name, detail))
+        self.open.append(name)
+
+
+def load(path, settings):
+    db = odb.dbDatabase.create()
+    if path.endswith(".def"):
+        pdk = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
+        odb.read_lef(db, os.path.join(pdk, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"))
+        odb.read_lef(db, os.path.join(pdk, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"))
+        for master in settings["macro_masters"]:
+            odb.read_lef(db, os.path.join(pdk, "sg13g2_sram", "lef", master + ".lef"))
+        odb.read_def(db.getTech(), path)
+    else:
+        odb.read_db(db, path)
+    return db.getChip().getBlock()
+
+
+def box_um(box, dbu):
+    return (box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu)
+
+
+def overlap_area(a, b):
+    width = min(a[2], b[2]) - max(a[0], b[0])
+    height = min(a[3], b[3]) - max(a[1], b[1])
+    return max(width, 0.0) * max(height, 0.0)
+
+
+def is_scan_tie(inst):
+    """A tie whose only load is a scan input, which stitching removes."""
+    if inst.getMaster().getName() != "sg13g2_tielo":
+        return False
+    output = inst.findITerm("L_LO")
+    net = output.getNet() if output else None
+    if net is None:
+        return False
+    loads = [iterm for iterm in net.getITerms() if iterm.getInst().getName() != inst.getName()]
+    return len(loads) == 1 and loads[0].getMTerm().getName() == "SCD"
+
+
+def check_outline(block, dbu, settings, report):
+    die = box_um(block.getDieArea(), dbu)
+    core = box_um(block.getCoreArea(), dbu)
+    width, height = core[2] - core[0], core[3] - core[1]
+    target = 1.0 / float(settings["aspect_ratio"])
+    ratio = width / height
+    report.item(abs(ratio - target) <= 0.02 * target and width > height, "outline",
+                "core %.2f x %.2f um, %.3f:1 with the long edge north (target %.0f:1)" % (width, height, ratio, target))
+
+    cells = macros = buffers = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = master.getWidth() * master.getHeight() / dbu / dbu
+        if master.isBlock():
+            macros += area
+        elif master.getName().startswith("sg13g2_buf_") or is_scan_tie(inst):
+            buffers += area
+        elif not master.getName().startswith(("sg13g2_fill", "sg13g2_decap")):
+            cells += area
+    target_util = float(settings["target_utilization"])
+    start = (cells + macros) / (width * height)
+    report.item(abs(start - target_util) <= 0.015, "starting utilization",
+                "%.1f%% of the core without buffers and scan ties (target %.0f%% +- 1.5), %.1f%% with them"
+                % (100 * start, 100 * target_util, 100 * (cells + macros + buffers) / (width * height)))
+    return die, core
+
+
+def pins_face_north(inst, dbu):
+    """Fraction of the macro's signal pin shapes that lie along its north edge."""
+    box = box_um(inst.getBBox(), dbu)
+    north = total = 0
+    for iterm in inst.getITerms():
+        if iterm.getMTerm().getSigType() != "SIGNAL":
+            continue
+        pin = box_um(iterm.getBBox(), dbu)
+        total += 1
+        if box[3] - pin[3] < 1.0:
+            north += 1
+    return north, total
+
+
+def check_macros(block, dbu, settings, core, report):
+    rows = read_table(os.path.join(FLOW, "macros.cfg"))
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    report.item(len(macros) == len(rows), "macro count", "%d placed, %d planned" % (len(macros), len(rows)))
+    tiers = {}
+    for tier, master, pattern in rows:
+        regex = re.compile("^" + re.escape(pattern).replace(r"\*", ".*") + "$")
+        found = [inst for inst in macros if inst.getMaster().getName() == master and regex.match(inst.getName())]
+        report.item(len(found) == 1, "macro %s" % pattern.strip("*"), "%d instance(s) of %s" % (len(found), master))
+        if len(found) == 1:
+            tiers.setdefault(tier, []).append(found[0])
+
+    halo = float(settings["macro_halo"])
+    blockages = [(box_um(blockage.getBBox(), dbu), blockage.isSoft()) for blockage in block.getBlockages()]
+    for inst in macros:
+        box = box_um(inst.getBBox(), dbu)
+        name = inst.getName()
+        inside = box[0] >= core[0] and box[1] >= core[1] and box[2] <= core[2] and box[3] <= core[3]
+        report.item(inside, "macro in core %s" % name, "(%.2f %.2f) (%.2f %.2f)" % box)
+        north, total = pins_face_north(inst, dbu)
+        report.item(total > 0 and north == total, "orientation %s" % name,
+                    "%s, %d of %d signal pins on the north edge" % (inst.getOrient(), north, total))
+        strip = (box[0], box[3], box[2], box[3] + halo)
+        covered = sum(overlap_area(strip, area) for area, soft in blockages if not soft)
+        report.item(covered >= 0.99 * (strip[2] - strip[0]) * halo, "pin halo %s" % name,
+                    "%.0f%% of the %.0f um strip above the pins kept out" % (100 * covered / ((strip[2] - strip[0]) * halo), halo))
+        intruders = 0
+        for cell in block.getInsts():
+            if cell.getMaster().isBlock() or not cell.isPlaced():
+                continue
+            if overlap_area(strip, box_um(cell.getBBox(), dbu)) > 0:
+                intruders += 1
+        report.item(intruders == 0, "pin halo clear %s" % name, "%d cells inside" % intruders)
+        for other in macros:
+            if other.getName() > name and overlap_area(box, box_um(other.getBBox(), dbu)) > 0:
+                report.item(False, "macro overlap", "%s and %s" % (name, other.getName()))
+    return tiers, blockages
+
+
+def check_tiers(tiers, blockages, dbu, settings, core, report):
+    if set(tiers) != {"north", "middle", "south"}:
+        report.item(False, "tiers", "found %s" % sorted(tiers))
+        return
+    boxes = {tier: [box_um(inst.getBBox(), dbu) for inst in insts] for tier, insts in tiers.items()}
+    for tier, insts in tiers.items():
+        order = [box[0] for box in boxes[tier]]
+        report.item(order == sorted(order), "tier order %s" % tier,
+                    " ".join(inst.getName().replace(".u_macro", "") for inst in insts) + " west to east")
+
+    gap_min = float(settings["min_macro_gap"])
+    for tier in ("north", "middle"):
+        for west, east in zip(boxes[tier], boxes[tier][1:]):
+            gap = east[0] - west[2]
+            region = (west[2], min(west[1], east[1]), east[0], max(west[3], east[3]))
+            soft = sum(overlap_area(region, area) for area, is_soft in blockages if is_soft)
+            full = (region[2] - region[0]) * (region[3] - region[1])
+            report.item(gap >= gap_min and soft >= 0.99 * full, "gap %s at x %.0f" % (tier, west[2]),
+                        "%.2f um (at least %.0f), %.0f%% under a soft blockage" % (gap, gap_min, 100 * soft / full if full else 0))
+
+    channel_min = float(settings["min_channel"])
+    halo = float(settings["macro_halo"])
+    bands = [
+        ("north band", core[3], max(box[3] for box in boxes["north"]), halo),
+        ("north-middle channel", min(box[1] for box in boxes["north"]), max(box[3] for box in boxes["middle"]), halo),
+        ("middle-south channel", min(box[1] for box in boxes["middle"]), max(box[3] for box in boxes["south"]), halo),
+    ]
+    for name, top, bottom, pin_halo in bands:
+        height = top - bottom
+        report.item(height >= channel_min + pin_halo, name,
+                    "%.2f um high, at least %.0f of logic above a %.0f um pin halo" % (height, channel_min, pin_halo))
+    south = min(box[1] for box in boxes["south"])
+    report.item(abs(south - core[1]) < 0.5 and all(abs(box[1] - core[1]) < 0.5 for box in boxes["south"]),
+                "south tier flush", "south edges at y %.2f, core at %.2f" % (south, core[1]))
+    return boxes
+
+
+def check_pins(block, dbu, settings, die, boxes, report):
+    planned = expand_pins(read_table(os.path.join(FLOW, settings["pin_file"])))
+    placed = {}
+    layers = set()
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                placed[bterm.getName()] = box_um(box, dbu)
+                layers.add(box.getTechLayer().getName())
+    names = [name for edge in planned.values() for name in edge]
+    ports = set(b.getName() for b in block.getBTerms() if b.getSigType() not in ("POWER", "GROUND"))
+    unplanned = sorted(ports - set(names))
+    absent = sorted(set(names) - ports)
+    detail = "%d ports, %d planned" % (len(ports), len(names))
+    if unplanned:
+        detail += ", not planned: " + " ".join(unplanned[:6])
+    if absent:
+        detail += ", not in the netlist: " + " ".join(absent[:6])
+    report.item(not unplanned and not absent and len(names) == len(set(names)), "pin list", detail)
+    allowed = {"Metal2", "Metal3"}
+    report.item(layers <= allowed, "pin layers", " ".join(sorted(layers)))
+    for edge, y_edge in (("north", die[3]), ("south", die[1])):
+        pins = planned.get(edge, [])
+        where = [placed.get(name) for name in pins]
+        on_edge = [name for name, box in zip(pins, where) if box and abs((box[3] if edge == "north" else box[1]) - y_edge) < 0.01]
+        report.item(len(on_edge) == len(pins), "%s pins on edge" % edge, "%d of %d" % (len(on_edge), len(pins)))
+        present = [(box[0], name) for name, box in zip(pins, where) if box]
+        swapped = [(a[1], b[1]) for a, b in zip(present, present[1:]) if a[0] >= b[0]]
+        if swapped:
+            detail = "%s is not west of %s" % swapped[0]
+        elif len(present) < len(pins):
+            detail = "%d of %d placed" % (len(present), len(pins))
+        else:
+            detail = "%s ... %s west to east" % (pins[0], pins[-1]) if pins else "none"
+        report.item(pins and not swapped and len(present) == len(pins), "%s pin order" % edge, detail)
+    if boxes and "south" in boxes and len(boxes["south"]) == 2:
+        left = min(box[2] for box in boxes["south"])
+        right = max(box[0] for box in boxes["south"])
+        south = [placed[name] for name in planned.get("south", []) if name in placed]
+        report.item(all(left < box[0] and box[2] < right for box in south), "south pins free stretch",
+                    "between x %.2f and %.2f" % (left, right))
+    if boxes:
+        top = min(box[3] for box in boxes["north"])
+        report.item(die[3] - top >= float(settings["min_channel"]), "no macro under north pins",
+                    "%.2f um from the north edge to the highest macro" % (die[3] - top))
+
+
+def check_layers(block, settings, report):
+    report.item(settings.get("max_signal_layer") == "Metal5", "max signal layer", settings.get("max_signal_layer", "unset"))
+    upper = set()
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for wire in swire.getWires():
+                layer = wire.getTechLayer()
+                if layer and layer.getName() == "TopMetal2":
+                    upper.add(net.getName())
+    report.item(not upper, "nothing on TopMetal2", " ".join(sorted(upper)) or "no supply shapes there")
+
+
+def driver_of(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def through_buffers(iterm):
+    """Follow a pin's net back through buffers to the port or cell that drives it."""
+    for _ in range(64):
+        net = iterm.getNet()
+        if net is None:
+            return None
+        driver = driver_of(net)
+        if driver is None:
+            inputs = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+            return inputs[0].getName() if inputs else None
+        master = driver.getInst().getMaster().getName()
+        if not master.startswith("sg13g2_buf_"):
+            return driver
+        iterm = driver.getInst().findITerm("A")
+    return None
+
+
+def check_scan(block, report, require):
+    flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdfrbpq")]
+    others = [inst for inst in block.getInsts() if inst.getMaster().isSequential() and not inst.getMaster().isBlock()
+              and not inst.getMaster().getName().startswith(("sg13g2_sdfrbpq", "sg13g2_slgcp"))]
+    report.item(flops and not others, "scan flops", "%d scan flops, %d other registers" % (len(flops), len(others)))
+    if not flops:
+        return
+    enables = sum(1 for inst in flops if through_buffers(inst.findITerm("SCE")) == "scan_en")
+    report.item(enables == len(flops), "scan enable", "%d of %d SCE pins on scan_en" % (enables, len(flops)))
+
+    tied = 0
+    successor = {}
+    for inst in flops:
+        source = through_buffers(inst.findITerm("SCD"))
+        if isinstance(source, str):
+            successor.setdefault(source, []).append(inst)
+        elif source is not None and source.getInst().getMaster().getName().startswith("sg13g2_tie"):
+            tied += 1
+        elif source is not None:
+            successor.setdefault(source.getInst().getName(), []).append(inst)
+    if tied == len(flops):
+        message = "scan chains are not stitched yet: all %d SCD pins are tied" % tied
+        if require:
+            report.item(False, "scan chains", message)
+        else:
+            report.note("scan chains", message)
+        return
+    lengths = []
+    ends = 0
+    for index in range(8):
+        length = 0
+        heads = successor.get("scan_in[%d]" % index, [])
+        current = heads[0] if len(heads) == 1 else None
+        last = None
+        seen = set()
+        while current is not None and current.getName() not in seen:
+            seen.add(current.getName())
+            length += 1
+            last = current
+            nexts = successor.get(current.getName(), [])
+            current = nexts[0] if len(nexts) == 1 else None
+        lengths.append(length)
+        port = block.findBTerm("scan_out[%d]" % index)
+        net = port.getNet() if port else None
+        driver = driver_of(net) if net else None
+        source = through_buffers(driver.getInst().findITerm("A")) if driver and driver.getInst().getMaster().getName().startswith("sg13g2_buf_") else driver
+        if last is not None and source is not None and not isinstance(source, str) and source.getInst().getName() == last.getName():
+            ends += 1
+    report.item(ends == 8, "scan outputs", "%d of 8 chains end on their scan_out" % ends)
+    report.item(sum(lengths) == len(flops), "scan coverage", "%d of %d flops on chains, %d SCD pins tied"
+                % (sum(lengths), len(flops), tied))
+    spread = (max(lengths) - min(lengths)) / max(lengths) if max(lengths) else 1.0
+    report.item(min(lengths) > 0 and spread <= 0.10, "scan balance",
+                "chains of %s flops, spread %.1f%% (at most 10%%)" % (" ".join(map(str, lengths)), 100 * spread))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("database", help="placed .odb, or a .def read with the kit's LEFs")
+    parser.add_argument("--require-scan", action="store_true", help="fail, rather than report, unstitched chains")
+    args = parser.parse_args()
+
+    if odb is None:
+        command = ["openroad", "-python", "-exit", os.path.abspath(__file__)] + sys.argv[1:]
+        sys.exit(subprocess.run(command).returncode)
+
+    settings = read_settings(os.path.join(FLOW, "settings.tcl"))
+    block = load(args.database, settings)
+    dbu = block.getDbUnitsPerMicron()
+    report = Report()
+    die, core = check_outline(block, dbu, settings, report)
+    tiers, blockages = check_macros(block, dbu, settings, core, report)
+    boxes = check_tiers(tiers, blockages, dbu, settings, core, report)
+    check_pins(block, dbu, settings, die, boxes, report)
+    check_layers(block, settings, report)
+    check_scan(block, report, args.require_scan)
+
+    print("\n".join(report.lines))
+    if report.failed:
+        print("FLOORPLAN FAIL: %d of %d items failed" % (report.failed, len(report.lines)))
+        sys.exit(1)
+    if report.open:
+        print("FLOORPLAN PASS, %s still open" % ", ".join(report.open))
+    else:
+        print("FLOORPLAN PASS")
+
+
+if __name__ == "__main__":
+    main()
