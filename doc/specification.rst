@@ -99,13 +99,13 @@ the slow-corner Liberty, scan flops in, recorded in runs/) gave:
      - Flops
      - Logic area
    * - 256
-     - 44,077
+     - 44,444
      - 7,955
-     - 0.868 mm²
+     - 0.915 mm²
    * - 128
-     - 35,824
+     - 38,298
      - 5,525
-     - 0.646 mm²
+     - 0.700 mm²
 
 Ties, the repair buffers and the clock tree come on top of both, so 128
 points comes nearer 32,000 and the block is built at 128. The window then
