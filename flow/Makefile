@@ -90,7 +90,7 @@ check-floorplan: $(FLOW_BUILD)/3_place.odb
 # The check must fail on a layout that breaks the rules
 check-floorplan-selftest:
 	@mkdir -p $(FLOW_LOGS)
-	@if $(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_bad.def > $(FLOW_LOGS)/selftest.log 2>&1; then \
+	@if $(PYTHON) scripts/check_floorplan.py tests/cases/checks/floorplan_bad.def > $(FLOW_LOGS)/selftest.log 2>&1; then \
 	  cat $(FLOW_LOGS)/selftest.log; echo "selftest: the bad floorplan passed"; exit 1; fi
 	@cat $(FLOW_LOGS)/selftest.log
 	@grep -q "FAIL outline" $(FLOW_LOGS)/selftest.log && grep -q "FAIL orientation" $(FLOW_LOGS)/selftest.log \
