@@ -22,8 +22,6 @@ FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_DIR=flow DESIGN_JSON=$(DESIGN_JSON) FLO
 FLOW_COMMON = flow/common.tcl flow/settings.tcl
 RTL_FILES = $(shell $(PYTHON) flow/design_files.py $(DESIGN_JSON))
 KIT_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-IMAGE_LEFS = $(KIT_LEF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-  $(foreach master,1P_256x32 2P_256x32 1P_512x64 2P_512x32,$(KIT_LEF)/sg13g2_sram/lef/RM_IHPSG13_$(master)_c2_bm_bist.lef)
 
 .PHONY: synth floorplan pdn place ci-flow check-floorplan check-floorplan-selftest FORCE
 
@@ -76,7 +74,7 @@ $(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/2_pdn.odb FORCE
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/place.stamp
 	$(call flow_run,place,$(OPENROAD) -exit -no_init flow/place.tcl)
-	$(call flow_run,image,$(PYTHON_EXE) flow/image.py $(FLOW_BUILD)/3_place.def $(FLOW_BUILD)/place.png $(IMAGE_LEFS))
+	$(call flow_run,image,$(OPENROAD) -python -exit flow/picture.py $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/place.png)
 
 # Flow checks for CI: constraints, legality, supplies, floorplan rules
 ci-flow: $(FLOW_BUILD)/3_place.odb
