@@ -16,10 +16,19 @@ cases:
 bench:
 	signoff run signoff/ddm.toml --only lock,design,bench
 
-# the test command of the README
+# the test command of the README: function checks, the flow through placement,
+# the early sign-off run on the placed database, and the floorplan rules
 test: ci
 
+ci:
+	signoff run signoff/ddm.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+	$(MAKE) ci-flow THREADS=$(THREADS)
+	signoff run signoff/ddm.toml --early build/flow/3_place.odb --out build/signoff/ci-early
+	$(MAKE) check-floorplan-selftest
+
 -include flow/Makefile
+-include flow/backend.mk
+-include checks.mk
 
 clean:
 	rm -rf build/flow build/signoff

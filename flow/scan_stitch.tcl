@@ -28,6 +28,15 @@ proc serpentine {flops band descending} {
   return [expr {$descending ? [lreverse $order] : $order}]
 }
 
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 0 }
+  }
+  return 1
+}
+
 set lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $total / $chains}]
@@ -37,10 +46,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set order [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] $band 0] \
     [serpentine [lrange $strip $half end] $band 1]]
 
-  # No chain may end on the reset synchronizer
-  if {[string match *reset_sync* [[lindex $order end 2] getName]]} {
-    set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
+  # Each chain ends on a flop with a working reset, so that scan_out is known right
+  # after reset, and never on the reset synchronizer
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $order $index 2]
+    if {[has_reset $inst] && ![string match *reset_sync* [$inst getName]]} { break }
   }
+  set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
 
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
   foreach flop $order {

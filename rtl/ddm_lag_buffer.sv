@@ -56,11 +56,21 @@ module ddm_lag_buffer
     end
   end
 
+  // The engine result reaches the lags only in this code's lag cycles, so that
+  // the lag flops and the conjugation of a disabled code see no activity.
+  logic        lag_cycle;
+  logic [11:0] operand_re;
+  logic [11:0] operand_im;
+
+  assign lag_cycle  = |select_member;
+  assign operand_re = lag_cycle ? result_re : 12'd0;
+  assign operand_im = lag_cycle ? result_im : 12'd0;
+
   // conjugate, -(-2048) saturates to 2047
   logic [23:0] conjugate;
 
-  assign conjugate[11:0]  = result_re;
-  assign conjugate[23:12] = result_im == 12'h800 ? 12'h7ff : 12'(-result_im);
+  assign conjugate[11:0]  = operand_re;
+  assign conjugate[23:12] = operand_im == 12'h800 ? 12'h7ff : 12'(-operand_im);
 
   // lags
   logic [23:0] lag [LAGS];

@@ -1,0 +1,72 @@
+# Sign-off checks of our own, beside those that signoff makes
+
+CHECKS_BUILD ?= build/checks
+CHECKS_NETLIST ?= $(if $(wildcard build/flow/views/ddm.v),build/flow/views/ddm.v,$(CHECKS_BUILD)/final.v)
+CHECKS_SPEF ?=
+CHECKS_CASES = tests/cases/checks
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+.PHONY: check-scan check-xstate check-gating power checks-selftest checks-netlist-place
+
+# Netlists from the databases, when the flow has written none
+# The checks judge a layout and never build one. The databases are named by their full paths,
+# so that make compares their times without asking the flow's rules to remake them.
+# openroad exits with 0 after an error in a script read from its input, so the netlist itself is tested.
+define checks_write_netlist
+	@mkdir -p $(@D)
+	@rm -f $@
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ | $(OPENROAD) -no_init -exit > $(@:.v=.log) 2>&1
+	@test -s $@ || { tail -5 $(@:.v=.log); exit 1; }
+endef
+
+$(CHECKS_BUILD)/final.v: $(abspath build/flow/6_final.odb)
+	$(checks_write_netlist)
+
+$(CHECKS_BUILD)/place.v: $(abspath build/flow/3_place.odb)
+	$(checks_write_netlist)
+
+checks-netlist-place: $(CHECKS_BUILD)/place.v
+
+CHECKS_OWN_NETLIST = $(filter $(CHECKS_BUILD)/%,$(CHECKS_NETLIST))
+
+check-scan: $(CHECKS_OWN_NETLIST)
+	$(PYTHON) scripts/check_scan.py $(CHECKS_NETLIST) --build $(CHECKS_BUILD)/scan
+
+check-xstate: $(CHECKS_OWN_NETLIST)
+	$(PYTHON) scripts/check_xstate.py $(CHECKS_NETLIST) --build $(CHECKS_BUILD)/xstate
+
+check-gating: $(CHECKS_OWN_NETLIST)
+	$(PYTHON) scripts/check_gating.py $(CHECKS_NETLIST)
+
+# Activity comes from gate-level runs of the bench, so it is rebuilt here and never kept.
+power: $(CHECKS_OWN_NETLIST)
+	$(PYTHON) scripts/power_figures.py $(CHECKS_NETLIST) --build $(CHECKS_BUILD)/power $(if $(CHECKS_SPEF),--spef $(CHECKS_SPEF))
+
+# Each check must fail on its bad input, and for the planted reasons
+define checks_fails
+	@mkdir -p $(CHECKS_BUILD)/selftest
+	@if $(2) > $(CHECKS_BUILD)/selftest/$(1).log 2>&1; then \
+	  cat $(CHECKS_BUILD)/selftest/$(1).log; echo "selftest: $(1) passed its bad input"; exit 1; fi
+	@grep FAIL $(CHECKS_BUILD)/selftest/$(1).log
+endef
+
+define checks_reports
+	@grep -qF '$(2)' $(CHECKS_BUILD)/selftest/$(1).log || { echo "selftest: $(1) did not report: $(2)"; exit 1; }
+endef
+
+checks-selftest:
+	$(call checks_fails,scan,$(PYTHON) scripts/check_scan.py $(CHECKS_CASES)/scan_bad.v --build $(CHECKS_BUILD)/selftest/scan)
+	$(call checks_reports,scan,chain 5 starts on scan_in[5] and ends on scan_out[6])
+	$(call checks_reports,scan,chains are unbalanced)
+	$(call checks_reports,scan,ends on the synchronizer)
+	$(call checks_reports,scan,chain 4 gives 0 in shift cycle)
+	$(call checks_fails,xstate,$(PYTHON) scripts/check_xstate.py $(CHECKS_CASES)/xstate_bad.v --build $(CHECKS_BUILD)/selftest/xstate)
+	$(call checks_reports,xstate,map_last is X or Z)
+	$(call checks_fails,gating,$(PYTHON) scripts/check_gating.py $(CHECKS_CASES)/gating_bad.v)
+	$(call checks_reports,gating,anded9 clocked from clock_and)
+	$(call checks_reports,gating,20.0% of flops are behind a clock gate)
+	$(call checks_fails,power,$(PYTHON) scripts/power_figures.py --reports $(CHECKS_CASES)/power_bad.rpt)
+	$(call checks_reports,power,idle is 28.1% of full load)
+	$(call checks_reports,power,open service is 78.8% of full load)
+	@echo "selftest: every check fails on its bad input"
