@@ -9,7 +9,7 @@ ABC_MODE ?= speed
 TIMING_DRIVEN ?= 1
 STITCH_SCAN ?= 1
 TWIDDLE_PATTERN ?= *u_twiddle.product_*
-CONJ_PATTERN ?= u_correlate.product_[ri][ri]*
+CONJ_PATTERN ?= u_correlate.product_*
 PYTHON ?= python3
 PYTHON_EXE ?= python3
 OPENROAD ?= openroad

@@ -8,6 +8,9 @@
 // burst is.
 module ddm_correlate
   import ddm_pkg::*;
+  import ddm_fft_pkg::carry_save_t;
+  import ddm_fft_pkg::product_sum;
+  import ddm_fft_pkg::saturate;
 #(
   parameter int POINTS = 256
 ) (
@@ -150,115 +153,144 @@ module ddm_correlate
   logic operand_valid;
   logic operand_a;
   logic operand_b;
+  logic multiply_valid;
+  logic multiply_code;
   logic product_valid;
   logic product_code;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_valid    <= 1'b0;
-      operand_valid <= 1'b0;
-      operand_a     <= 1'b0;
-      operand_b     <= 1'b0;
-      product_valid <= 1'b0;
+      read_valid     <= 1'b0;
+      operand_valid  <= 1'b0;
+      operand_a      <= 1'b0;
+      operand_b      <= 1'b0;
+      multiply_valid <= 1'b0;
+      product_valid  <= 1'b0;
     end else begin
-      read_valid    <= read_spectrum;
-      operand_valid <= read_valid;
-      operand_a     <= read_valid && !read_code;
-      operand_b     <= read_valid && read_code;
-      product_valid <= operand_valid;
+      read_valid     <= read_spectrum;
+      operand_valid  <= read_valid;
+      operand_a      <= read_valid && !read_code;
+      operand_b      <= read_valid && read_code;
+      multiply_valid <= operand_valid;
+      product_valid  <= multiply_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_code    <= bank_read_b;
-    product_code <= operand_b;
+    read_code     <= bank_read_b;
+    multiply_code <= operand_b;
+    product_code  <= multiply_code;
   end
 
-  // conj(S) * R, operands zero outside a run
-  logic               product_clk;
+  // Operands of conj(S) * R, zero outside a run. The bank select and the
+  // zeroing sit in front of these registers rather than in front of the
+  // multipliers, because the select fans out to every partial product.
+  logic               operand_clk;
   logic signed [11:0] spectrum_re;
   logic signed [11:0] spectrum_im;
   logic signed [9:0]  replica_re;
   logic signed [9:0]  replica_im;
-  logic signed [21:0] product_rr;
-  logic signed [21:0] product_ii;
-  logic signed [21:0] product_ri;
-  logic signed [21:0] product_ir;
 
-  assign spectrum_re = spectrum_data[11:0] & {12{operand_valid}};
-  assign spectrum_im = spectrum_data[23:12] & {12{operand_valid}};
-  assign replica_re  = (bank_data_a[19:10] & {10{operand_a}}) | (bank_data_b[19:10] & {10{operand_b}});
-  assign replica_im  = (bank_data_a[9:0] & {10{operand_a}}) | (bank_data_b[9:0] & {10{operand_b}});
+  ddm_clock_gate u_operand_gate (
+    .clk       (clk),
+    .enable    (operand_valid | multiply_valid),
+    .scan_en   (scan_en),
+    .gated_clk (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    spectrum_re <= spectrum_data[11:0] & {12{operand_valid}};
+    spectrum_im <= spectrum_data[23:12] & {12{operand_valid}};
+    replica_re  <= (bank_data_a[19:10] & {10{operand_a}}) | (bank_data_b[19:10] & {10{operand_b}});
+    replica_im  <= (bank_data_a[9:0] & {10{operand_a}}) | (bank_data_b[9:0] & {10{operand_b}});
+  end
+
+  // Sums of products with the rounding constant, in carry-save form. Below bit
+  // 8 only the carry matters, so the low bits are added here and bits 22 to 8
+  // are kept as two words. The replica is the narrower operand, so it is the
+  // one Booth coded.
+  logic        product_clk;
+  carry_save_t next_re;
+  carry_save_t next_im;
+  logic [8:0]  low_re;
+  logic [8:0]  low_im;
+  logic [14:0] product_re_sum;
+  logic [14:0] product_re_carry;
+  logic        product_re_low;
+  logic [14:0] product_im_sum;
+  logic [14:0] product_im_carry;
+  logic        product_im_low;
+
+  assign next_re = product_sum(16'(replica_re), 16'(spectrum_re), 16'(replica_im), 16'(spectrum_im),
+                               1'b0, 32'd128);
+  assign next_im = product_sum(16'(replica_im), 16'(spectrum_re), 16'(replica_re), 16'(spectrum_im),
+                               1'b1, 32'd128);
+  assign low_re  = 9'(next_re.sum[7:0]) + 9'(next_re.carry[7:0]);
+  assign low_im  = 9'(next_im.sum[7:0]) + 9'(next_im.carry[7:0]);
 
   ddm_clock_gate u_product_gate (
     .clk       (clk),
-    .enable    (operand_valid | product_valid),
+    .enable    (multiply_valid | product_valid),
     .scan_en   (scan_en),
     .gated_clk (product_clk)
   );
 
   always_ff @(posedge product_clk) begin
-    product_rr <= spectrum_re * replica_re;
-    product_ii <= spectrum_im * replica_im;
-    product_ri <= spectrum_re * replica_im;
-    product_ir <= spectrum_im * replica_re;
+    product_re_sum   <= next_re.sum[22:8];
+    product_re_carry <= next_re.carry[22:8];
+    product_re_low   <= low_re[8];
+    product_im_sum   <= next_im.sum[22:8];
+    product_im_carry <= next_im.carry[22:8];
+    product_im_low   <= low_im[8];
   end
 
-  // sum, round and saturate
-  logic signed [22:0] sum_re;
-  logic signed [22:0] sum_im;
+  // sum and saturation
+  logic signed [14:0] rounded_re;
+  logic signed [14:0] rounded_im;
   logic signed [11:0] correlation_re;
   logic signed [11:0] correlation_im;
 
-  function automatic logic signed [11:0] round_saturate(logic signed [22:0] value);
-    logic signed [14:0] rounded;
-    rounded = 15'((value + 23'sd128) >>> 8);
-    if (rounded > 15'sd2047) begin
-      return 12'sd2047;
-    end else if (rounded < -15'sd2048) begin
-      return -12'sd2048;
-    end
-    return rounded[11:0];
-  endfunction
+  assign rounded_re     = product_re_sum + product_re_carry + 15'(product_re_low);
+  assign rounded_im     = product_im_sum + product_im_carry + 15'(product_im_low);
+  assign correlation_re = saturate(16'(rounded_re));
+  assign correlation_im = saturate(16'(rounded_im));
 
-  assign sum_re         = product_rr + product_ii;
-  assign sum_im         = product_ri - product_ir;
-  assign correlation_re = round_saturate(sum_re);
-  assign correlation_im = round_saturate(sum_im);
-
-  // engine input
-  logic       input_clk;
+  // Engine input, not registered here. The engine's input register serves as
+  // the output register of this unit, so the operand registers above add no
+  // cycle between the reads and the engine. Forward samples take a register
+  // here, which keeps two cycles from forward_valid to the engine, as the
+  // schedule expects.
+  logic       sample_clk;
+  logic       sample_valid;
+  logic [7:0] sample;
   logic [3:0] sample_i;
   logic [3:0] sample_q;
 
-  assign sample_i = forward_sample[7:4];
-  assign sample_q = forward_sample[3:0];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_valid <= 1'b0;
+    end else begin
+      sample_valid <= forward_valid;
+    end
+  end
 
-  ddm_clock_gate u_input_gate (
+  ddm_clock_gate u_sample_gate (
     .clk       (clk),
-    .enable    (forward_valid | product_valid | in_valid | !rst_n),
+    .enable    (forward_valid),
     .scan_en   (scan_en),
-    .gated_clk (input_clk)
+    .gated_clk (sample_clk)
   );
 
-  always_ff @(posedge input_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      in_valid <= 1'b0;
-      in_kind  <= KIND_FORWARD;
-    end else begin
-      in_valid <= forward_valid || product_valid;
-      in_kind  <= !product_valid ? KIND_FORWARD : product_code ? KIND_INVERSE_B : KIND_INVERSE_A;
-    end
+  always_ff @(posedge sample_clk) begin
+    sample <= forward_sample;
   end
 
-  always_ff @(posedge input_clk) begin
-    if (forward_valid) begin
-      in_re <= {sample_i[3], sample_i, 7'd0};
-      in_im <= {sample_q[3], sample_q, 7'd0};
-    end else begin
-      in_re <= correlation_re;
-      in_im <= correlation_im;
-    end
-  end
+  assign sample_i = sample[7:4];
+  assign sample_q = sample[3:0];
+
+  assign in_valid = sample_valid || product_valid;
+  assign in_kind  = !product_valid ? KIND_FORWARD : product_code ? KIND_INVERSE_B : KIND_INVERSE_A;
+  assign in_re    = sample_valid ? {sample_i[3], sample_i, 7'd0} : correlation_re;
+  assign in_im    = sample_valid ? {sample_q[3], sample_q, 7'd0} : correlation_im;
 
 endmodule

@@ -14,20 +14,20 @@ module ddm_fft_ring #(
   localparam int ADDRESS_BITS = $clog2(DEPTH);
   localparam int ROWS = DEPTH / 8;
 
-  logic [ADDRESS_BITS-1:0] pointer;
+  logic [ADDRESS_BITS-1:0] read_pointer;
   logic [7:0]              column;
   logic [ROWS-1:0]         row;
   logic [23:0]             words [DEPTH];
 
-  // Word pointer, also kept as one-hot row and column so that every word enable is a
-  // single AND of flops and the stage activity
+  // Write position as one-hot row and column, so that every word enable is a single
+  // AND of flops and the stage activity. The read pointer runs one word ahead of it.
   always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pointer <= '0;
+      read_pointer <= ADDRESS_BITS'(1);
       column <= 8'd1;
       row <= ROWS'(1);
     end else begin
-      pointer <= pointer + 1'b1;
+      read_pointer <= read_pointer + 1'b1;
       column <= {column[6:0], column[7]};
       if (column[7]) begin
         row <= {row[ROWS-2:0], row[ROWS-1]};
@@ -54,7 +54,11 @@ module ddm_fft_ring #(
     assign words[i] = word;
   end
 
-  // The word under the pointer is the oldest, and it is overwritten at the same edge
-  assign read_data = words[pointer];
+  // The oldest word is read one cycle ahead into a register to keep the read multiplexer
+  // out of the butterfly. The word under the read pointer is never the one being written,
+  // so the register always matches it and the loop stays DEPTH cycles long.
+  always_ff @(posedge stage_clk) begin
+    read_data <= words[read_pointer];
+  end
 
 endmodule

@@ -34,6 +34,7 @@ module ddm_fft_stage
   localparam int SPAN_BIT = WIDTH - STAGE;
 
   logic [WIDTH-1:0]   count;
+  logic [WIDTH-1:0]   next_count;
   logic [WIDTH-1:0]   position;
   logic               second_half;
   logic               leading;
@@ -45,10 +46,6 @@ module ddm_fft_stage
   logic signed [11:0] stored_im;
   logic signed [11:0] cross_re;
   logic signed [11:0] cross_im;
-  logic signed [12:0] sum_re;
-  logic signed [12:0] sum_im;
-  logic signed [12:0] difference_re;
-  logic signed [12:0] difference_im;
   logic signed [11:0] upper_re;
   logic signed [11:0] upper_im;
   logic signed [11:0] lower_re;
@@ -65,16 +62,36 @@ module ddm_fft_stage
     .gated_clk (stage_clk)
   );
 
-  // Position of the point at the input. While the stage flushes its delay line after
-  // a burst, the count runs on as if the next burst had started.
-  assign position = in_valid ? in_position : count;
+  // Position of the point at the input, from the stage's own count so that the butterfly
+  // controls come straight from flops. While the stage flushes its delay line after a
+  // burst, the count runs on as if the next burst had started.
+  assign position = count;
   assign second_half = position[SPAN_BIT];
   assign leading = position < WIDTH'(SPAN);
 
+  // Back at zero when the flush ends, where the next burst starts
+  assign next_count = (in_valid || (tail && position != WIDTH'(SPAN - 1))) ? position + 1'b1 : '0;
+
+  // In the lower half of a radix-4 block the input is swapped and the adders take -j.
+  // The swap has a flop of its own, which halves the load on the rotate bit of the count.
   if (STAGE % 2 == 0) begin : g_bf2ii
+    logic swap;
+
+    always_ff @(posedge stage_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        swap <= 1'b0;
+      end else begin
+        swap <= next_count[SPAN_BIT + 1] & next_count[SPAN_BIT];
+      end
+    end
+
     assign rotate = position[SPAN_BIT + 1];
+    assign cross_re = swap ? in_im : in_re;
+    assign cross_im = swap ? in_re : in_im;
   end else begin : g_bf2i
     assign rotate = 1'b0;
+    assign cross_re = in_re;
+    assign cross_im = in_im;
   end
 
   // Inverse transforms halve only in the first stage of each pair
@@ -82,17 +99,10 @@ module ddm_fft_stage
 
   // Butterfly, with -j on the input folded into the operand swap and the adders
   assign {stored_re, stored_im} = delay_out;
-  assign cross_re = rotate ? in_im : in_re;
-  assign cross_im = rotate ? in_re : in_im;
-  assign sum_re = 13'(stored_re) + 13'(cross_re);
-  assign difference_re = 13'(stored_re) - 13'(cross_re);
-  assign sum_im = rotate ? 13'(stored_im) - 13'(cross_im) : 13'(stored_im) + 13'(cross_im);
-  assign difference_im = rotate ? 13'(stored_im) + 13'(cross_im) : 13'(stored_im) - 13'(cross_im);
-
-  assign upper_re = butterfly_scale(sum_re, halve);
-  assign upper_im = butterfly_scale(sum_im, halve);
-  assign lower_re = butterfly_scale(difference_re, halve);
-  assign lower_im = butterfly_scale(difference_im, halve);
+  assign upper_re = butterfly(stored_re, cross_re, 1'b0, halve);
+  assign upper_im = butterfly(stored_im, cross_im, rotate, halve);
+  assign lower_re = butterfly(stored_re, cross_re, 1'b1, halve);
+  assign lower_im = butterfly(stored_im, cross_im, !rotate, halve);
 
   assign delay_in = second_half ? {lower_re, lower_im} : {in_re, in_im};
 
@@ -105,7 +115,7 @@ module ddm_fft_stage
       tail_kind <= 2'd0;
       out_valid <= 1'b0;
     end else begin
-      count <= position + 1'b1;
+      count <= next_count;
       if (in_valid && (&position)) begin
         tail <= 1'b1;
         tail_kind <= in_kind;
@@ -113,6 +123,13 @@ module ddm_fft_stage
         tail <= 1'b0;
       end
       out_valid <= leading ? tail : in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && in_valid) begin
+      assert (in_position == count)
+        else $error("ddm_fft_stage %0d: point at position %0d, count %0d", STAGE, in_position, count);
     end
   end
 

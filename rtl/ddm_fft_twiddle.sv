@@ -1,7 +1,8 @@
 // Twiddle multiplier between two radix-4 pairs, for blocks of BLOCK points.
-// The first cycle forms the four 12x12 products and the second adds, rounds and
-// saturates them. Points that take W^0 skip the multiplier: their operands are held at
-// zero and the point itself goes through the product registers scaled by 2048.
+// The first cycle forms the real and imaginary parts of the product with their
+// rounding constant in carry-save form, and the second adds the words of each and
+// saturates. Points that take W^0 skip the multiplier: the twiddle is held at zero and
+// the point itself goes through the product registers.
 module ddm_fft_twiddle
   import ddm_fft_pkg::*;
 #(
@@ -36,21 +37,19 @@ module ddm_fft_twiddle
   logic                      multiply;
   logic signed [11:0]        twiddle_re;
   logic signed [11:0]        twiddle_im;
-  logic signed [11:0]        operand_re;
-  logic signed [11:0]        operand_im;
   logic                      product_valid;
   logic [1:0]                product_kind;
   logic [WIDTH-1:0]          product_position;
-  logic signed [23:0]        multiplied_rr;
-  logic signed [23:0]        multiplied_ii;
-  logic signed [23:0]        multiplied_ri;
-  logic signed [23:0]        multiplied_ir;
-  logic signed [23:0]        bypass_re;
-  logic signed [23:0]        bypass_im;
-  logic signed [23:0]        product_rr;
-  logic signed [23:0]        product_ii;
-  logic signed [23:0]        product_ri;
-  logic signed [23:0]        product_ir;
+  carry_save_t               next_re;
+  carry_save_t               next_im;
+  logic [11:0]               low_re;
+  logic [11:0]               low_im;
+  logic [13:0]               product_re_sum;
+  logic [13:0]               product_re_carry;
+  logic                      product_re_low;
+  logic [13:0]               product_im_sum;
+  logic [13:0]               product_im_carry;
+  logic                      product_im_low;
 
   // Clock gate
   assign active = in_valid | product_valid | out_valid;
@@ -77,6 +76,8 @@ module ddm_fft_twiddle
     .twiddle_im (rom_im)
   );
 
+  // The twiddle rather than the point is forced to zero for W^0 and idle cycles. It is
+  // registered here, so no gating sits between the stage output and the products.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       multiply <= 1'b0;
@@ -84,20 +85,18 @@ module ddm_fft_twiddle
       twiddle_im <= 12'sd0;
     end else begin
       multiply <= next_multiply;
-      twiddle_re <= rom_re;
-      twiddle_im <= rom_im;
+      twiddle_re <= next_multiply ? rom_re : 12'sd0;
+      twiddle_im <= next_multiply ? rom_im : 12'sd0;
     end
   end
 
-  // Products, with the operands isolated for W^0 and idle cycles
-  assign operand_re = multiply ? in_re : 12'sd0;
-  assign operand_im = multiply ? in_im : 12'sd0;
-  assign multiplied_rr = operand_re * twiddle_re;
-  assign multiplied_ii = operand_im * twiddle_im;
-  assign multiplied_ri = operand_re * twiddle_im;
-  assign multiplied_ir = operand_im * twiddle_re;
-  assign bypass_re = {in_re[11], in_re, 11'd0};
-  assign bypass_im = {in_im[11], in_im, 11'd0};
+  // Products with the rounding constant. Below bit 11 only the carry matters, so the low
+  // bits are added here and bits 24 to 11, which hold every result, are kept in
+  // carry-save form.
+  assign next_re = product_sum(16'(in_re), 16'(twiddle_re), 16'(in_im), 16'(twiddle_im), 1'b1, 32'd1024);
+  assign next_im = product_sum(16'(in_re), 16'(twiddle_im), 16'(in_im), 16'(twiddle_re), 1'b0, 32'd1024);
+  assign low_re = 12'(next_re.sum[10:0]) + 12'(next_re.carry[10:0]);
+  assign low_im = 12'(next_im.sum[10:0]) + 12'(next_im.carry[10:0]);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -110,13 +109,15 @@ module ddm_fft_twiddle
   always_ff @(posedge gated_clk) begin
     product_kind <= in_kind;
     product_position <= in_position;
-    product_rr <= multiply ? multiplied_rr : bypass_re;
-    product_ii <= multiplied_ii;
-    product_ri <= multiplied_ri;
-    product_ir <= multiply ? multiplied_ir : bypass_im;
+    product_re_sum <= multiply ? next_re.sum[24:11] : {{2{in_re[11]}}, in_re};
+    product_re_carry <= multiply ? next_re.carry[24:11] : 14'd0;
+    product_re_low <= multiply & low_re[11];
+    product_im_sum <= multiply ? next_im.sum[24:11] : {{2{in_im[11]}}, in_im};
+    product_im_carry <= multiply ? next_im.carry[24:11] : 14'd0;
+    product_im_low <= multiply & low_im[11];
   end
 
-  // Sum, rounding and saturation
+  // Sum and saturation
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -128,8 +129,8 @@ module ddm_fft_twiddle
   always_ff @(posedge gated_clk) begin
     out_kind <= product_kind;
     out_position <= product_position;
-    out_re <= twiddle_scale(25'(product_rr) - 25'(product_ii));
-    out_im <= twiddle_scale(25'(product_ri) + 25'(product_ir));
+    out_re <= saturate(16'(signed'(product_re_sum + product_re_carry + 14'(product_re_low))));
+    out_im <= saturate(16'(signed'(product_im_sum + product_im_carry + 14'(product_im_low))));
   end
 
 endmodule

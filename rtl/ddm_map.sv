@@ -39,7 +39,7 @@ module ddm_map #(
   localparam logic [1:0] WORD_HEADER_2 = 2'd2;
   localparam logic [1:0] WORD_DATA     = 2'd3;
 
-  // Dump schedule: a request in pass cycle 2e + 4 reads entry e in the next
+  // Dump schedule: a request in pass cycle 2e + 5 reads entry e in the next
   // cycle, and its write is decided three cycles after the request.
   logic                  dump_read;
   logic [2:0]            request_delay;

@@ -1,11 +1,12 @@
 // Replica input: parses rep_* packets, writes replicas into the idle bank of
 // their code and holds the shadow configuration.
 //
-// A word is registered when it is accepted and decoded in the next cycle,
-// while its bank write, if any, is already under way. A replica becomes valid
-// only when its last word arrives at the right length, and the bank pair of
-// its code swaps at the T0 of its window. A packet that breaks the format is
-// dropped and the words up to its rep_last are thrown away.
+// The word on rep_* is registered in every cycle with rep_ready high and
+// decoded in the next cycle if it was accepted. A replica word is written to
+// its bank in the cycle after that. A replica becomes valid only when its last
+// word arrives at the right length, and the bank pair of its code swaps at the
+// T0 of its window. A packet that breaks the format is dropped and the words
+// up to its rep_last are thrown away.
 module ddm_replica_in #(
   parameter int POINTS = 256
 ) (
@@ -54,65 +55,42 @@ module ddm_replica_in #(
 
   logic       accept;
   logic       at_header;
+  logic       bus_header;
   packet_t    packet_kind;
   logic       packet_code;
+  logic       counted;
   logic [8:0] payload_count;
+  logic [8:0] payload_index;
   logic [1:0] active_bank;
   logic [1:0] idle_valid;
 
   assign accept = rep_valid && rep_ready;
 
-  // accepted word, and its bank write in the next cycle
+  // Input register. The ports go straight into flops, and rep_valid reaches
+  // only word_valid and rep_ready. The word is taken without a load enable,
+  // because every use of it is qualified by word_valid.
   logic        input_clk;
   logic [19:0] word;
   logic        word_valid;
   logic        word_last;
-  logic        word_header;
-  logic [8:0]  write_address;
-  logic        write_a;
-  logic        write_b;
-  logic        replica_payload;
-  logic        idle_bank;
 
-  assign replica_payload = !at_header && packet_kind == PACKET_REPLICA && payload_count < 9'(POINTS);
-  assign idle_bank       = !active_bank[packet_code];
-
-  // Gates in front of reset flops stay open while rst_n is low. The
-  // synchronized reset can be low from power-up with no falling edge, and
-  // the flops behind a closed gate would then keep their power-up state.
   ddm_clock_gate u_input_gate (
     .clk       (clk),
-    .enable    (rep_ready | !rst_n),
+    .enable    (rep_ready),
     .scan_en   (scan_en),
     .gated_clk (input_clk)
   );
 
-  always_ff @(posedge input_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      at_header <= 1'b1;
-    end else if (accept) begin
-      at_header <= rep_last;
-    end
-  end
-
   always_ff @(posedge input_clk) begin
-    if (accept) begin
-      word          <= rep_data;
-      word_last     <= rep_last;
-      word_header   <= at_header;
-      write_address <= {idle_bank, 8'(payload_count[INDEX_BITS-1:0])};
-    end
+    word      <= rep_data;
+    word_last <= rep_last;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
-      write_a    <= 1'b0;
-      write_b    <= 1'b0;
     end else begin
       word_valid <= accept;
-      write_a    <= accept && replica_payload && !packet_code;
-      write_b    <= accept && replica_payload && packet_code;
     end
   end
 
@@ -130,9 +108,9 @@ module ddm_replica_in #(
   assign tag          = word[19:16];
   assign tag_replica  = tag == 4'd1 || tag == 4'd2;
   assign tag_config   = tag == 4'd3;
-  assign word_index   = write_address[INDEX_BITS-1:0];
-  assign header_word  = word_valid && word_header;
-  assign payload_word = word_valid && !word_header;
+  assign word_index   = payload_count[INDEX_BITS-1:0];
+  assign header_word  = word_valid && at_header;
+  assign payload_word = word_valid && !at_header;
 
   always_comb begin
     replica_done = 1'b0;
@@ -148,6 +126,11 @@ module ddm_replica_in #(
       drop        = (word_last || word_index == INDEX_BITS'(3)) && !config_done;
     end
   end
+
+  // Position of the word on rep_*, which follows the one being decoded
+  assign counted       = packet_kind == PACKET_REPLICA || packet_kind == PACKET_CONFIG;
+  assign bus_header    = word_valid ? word_last : at_header;
+  assign payload_index = header_word ? 9'd0 : payload_count + 9'(payload_word && counted);
 
   // packet state and configuration staging
   logic        packet_clk;
@@ -166,10 +149,14 @@ module ddm_replica_in #(
 
   always_ff @(posedge packet_clk or negedge rst_n) begin
     if (!rst_n) begin
+      at_header     <= 1'b1;
       packet_kind   <= PACKET_NONE;
       packet_code   <= 1'b0;
       payload_count <= '0;
     end else begin
+      if (word_valid) begin
+        at_header <= word_last;
+      end
       if (header_word) begin
         payload_count <= '0;
         packet_code   <= tag[1];
@@ -183,7 +170,7 @@ module ddm_replica_in #(
           packet_kind <= PACKET_DISCARD;
         end
       end else begin
-        if (accept && !at_header && (packet_kind == PACKET_REPLICA || packet_kind == PACKET_CONFIG)) begin
+        if (payload_word && counted) begin
           payload_count <= payload_count + 9'd1;
         end
         if (payload_word && word_last) begin
@@ -212,8 +199,9 @@ module ddm_replica_in #(
     end
   end
 
-  // shadow configuration, loaded while the last word of a good packet is
-  // decoded
+  // Shadow configuration, loaded while the last word of a good packet is
+  // decoded. config_last marks the position of that word on rep_*, so the gate
+  // enable needs no decode of its own.
   logic config_last;
   logic shadow_clk;
 
@@ -222,14 +210,14 @@ module ddm_replica_in #(
       config_last    <= 1'b0;
       packet_dropped <= 1'b0;
     end else begin
-      config_last    <= accept && !at_header && packet_kind == PACKET_CONFIG && payload_count == 9'd3;
+      config_last    <= !bus_header && packet_kind == PACKET_CONFIG && payload_index == 9'd3;
       packet_dropped <= drop || (config_done && !offset_allowed);
     end
   end
 
   ddm_clock_gate u_shadow_gate (
     .clk       (clk),
-    .enable    ((config_last & word_last & offset_allowed) | !rst_n),
+    .enable    ((word_valid & config_last & word_last & offset_allowed) | !rst_n),
     .scan_en   (scan_en),
     .gated_clk (shadow_clk)
   );
@@ -319,8 +307,40 @@ module ddm_replica_in #(
       rep_ready <= 1'b0;
     end else begin
       holding   <= hold_next;
-      rep_ready <= !(accept && at_header) && !hold_next;
+      rep_ready <= !(accept && bus_header) && !hold_next;
     end
+  end
+
+  // bank write of a decoded replica word
+  logic        write_clk;
+  logic        write_a;
+  logic        write_b;
+  logic        replica_payload;
+  logic [8:0]  write_address;
+  logic [19:0] write_data;
+
+  assign replica_payload = payload_word && packet_kind == PACKET_REPLICA && payload_count < 9'(POINTS);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_a <= 1'b0;
+      write_b <= 1'b0;
+    end else begin
+      write_a <= replica_payload && !packet_code;
+      write_b <= replica_payload && packet_code;
+    end
+  end
+
+  ddm_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (word_valid),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_address <= {!active_bank[packet_code], 8'(word_index)};
+    write_data    <= word;
   end
 
   // replica banks
@@ -335,7 +355,7 @@ module ddm_replica_in #(
     .scan_en       (scan_en),
     .write_enable  (write_a),
     .write_address (write_address),
-    .write_data    ({12'd0, word}),
+    .write_data    ({12'd0, write_data}),
     .read_enable   (bank_read_a),
     .read_address  ({active_bank[0], bank_read_index}),
     .read_data     (bank_word_a)
@@ -346,7 +366,7 @@ module ddm_replica_in #(
     .scan_en       (scan_en),
     .write_enable  (write_b),
     .write_address (write_address),
-    .write_data    ({12'd0, word}),
+    .write_data    ({12'd0, write_data}),
     .read_enable   (bank_read_b),
     .read_address  ({active_bank[1], bank_read_index}),
     .read_data     (bank_word_b)

@@ -5,7 +5,8 @@
 // e is read from each accumulator in pass cycle 2e + 2 and written back in
 // 2e + 5, so reads and writes of the single-port macros fall in alternate
 // cycles. In the first window of a block the value read is a finished sum,
-// which leaves for the map as power while the product alone is written.
+// which leaves for the map as power in 2e + 8 while the product alone is
+// written.
 module ddm_zoom #(
   parameter int FFT_POINTS = 256
 ) (
@@ -42,7 +43,7 @@ module ddm_zoom #(
 
   logic                  running;
   logic [COUNT_BITS-1:0] pass_cycle;
-  logic [6:0]            stage;
+  logic [7:0]            stage;
   logic                  lag_load;
   logic                  dump_pass;
   logic [1:0]            read_codes;
@@ -50,7 +51,6 @@ module ddm_zoom #(
   logic                  count_clk;
   logic                  phase_clk;
   logic                  bin_clk;
-  logic                  phasor_clk;
   logic                  address_clk;
 
   assign dump_pass = pass_first_window & (pass_dump != 2'b00);
@@ -91,7 +91,7 @@ module ddm_zoom #(
 
       stage[0] <= pass_start
                 | (running & pass_cycle[0] & (pass_cycle < COUNT_BITS'(PASS_CYCLES - 1)));
-      stage[6:1] <= stage[5:0];
+      stage[7:1] <= stage[6:0];
 
       // Lags are read over pass cycles 32m to 32m + 31 and registered in the
       // first of them.
@@ -101,7 +101,7 @@ module ddm_zoom #(
                 | (zoom_lag_read & (pass_cycle[4:0] == 5'd31)
                    & (pass_cycle != COUNT_BITS'(PASS_CYCLES - 1)));
 
-      dump_request <= stage[3] & dump_pass;
+      dump_request <= stage[4] & dump_pass;
     end
   end
 
@@ -148,12 +148,11 @@ module ddm_zoom #(
     end
   end
 
-  // Phasor P = (C, -S)
+  // Phasor P = (C, -S), registered in each multiply-accumulate
   logic [7:0]        phasor_index;
   logic signed [9:0] cosine;
   logic signed [9:0] sine;
-  logic signed [9:0] phasor_re;
-  logic signed [9:0] phasor_im;
+  logic signed [9:0] minus_sine;
 
   assign phasor_index = bin_phase[15:8] + 8'(bin_phase[7]);
 
@@ -163,17 +162,7 @@ module ddm_zoom #(
     .sine   (sine)
   );
 
-  ddm_clock_gate u_phasor_gate (
-    .clk       (clk),
-    .enable    (stage[1]),
-    .scan_en   (scan_en),
-    .gated_clk (phasor_clk)
-  );
-
-  always_ff @(posedge phasor_clk) begin
-    phasor_re <= cosine;
-    phasor_im <= -sine;
-  end
+  assign minus_sine = -sine;
 
   // Accumulator access, read in stage 1 and write in stage 4
   logic [8:0]  acc_address;
@@ -255,15 +244,17 @@ module ddm_zoom #(
     .dump         (pass_dump[0]),
     .dump_pass    (dump_pass),
     .lag_load     (lag_load),
+    .phasor_load  (stage[1]),
     .multiply     (stage[2]),
     .round        (stage[3]),
     .accumulate   (stage[4]),
     .square       (stage[5]),
     .finish       (stage[6]),
+    .store        (stage[7]),
     .lag_re       (lag_a_re),
     .lag_im       (lag_a_im),
-    .phasor_re    (phasor_re),
-    .phasor_im    (phasor_im),
+    .cosine       (cosine),
+    .minus_sine   (minus_sine),
     .read_data    (read_data_a),
     .write_data   (write_data_a),
     .power        (dump_power_a)
@@ -278,15 +269,17 @@ module ddm_zoom #(
     .dump         (pass_dump[1]),
     .dump_pass    (dump_pass),
     .lag_load     (lag_load),
+    .phasor_load  (stage[1]),
     .multiply     (stage[2]),
     .round        (stage[3]),
     .accumulate   (stage[4]),
     .square       (stage[5]),
     .finish       (stage[6]),
+    .store        (stage[7]),
     .lag_re       (lag_b_re),
     .lag_im       (lag_b_im),
-    .phasor_re    (phasor_re),
-    .phasor_im    (phasor_im),
+    .cosine       (cosine),
+    .minus_sine   (minus_sine),
     .read_data    (read_data_b),
     .write_data   (write_data_b),
     .power        (dump_power_b)

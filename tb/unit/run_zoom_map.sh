@@ -16,7 +16,7 @@ for points in 256 128; do
     --Mdir "$out/obj_$points" -o ddm_zoom_map_tb \
     "$gate_model" "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-    rtl/ddm_clock_gate.sv rtl/ddm_sram_1p_512x64.sv "$rom" \
+    rtl/ddm_fft_pkg.sv rtl/ddm_clock_gate.sv rtl/ddm_sram_1p_512x64.sv "$rom" \
     rtl/ddm_zoom_mac.sv rtl/ddm_zoom.sv rtl/ddm_map.sv tb/unit/ddm_zoom_map_tb.sv \
     > "$out/build_$points.log" 2>&1 || { tail -30 "$out/build_$points.log"; exit 1; }
 done
