@@ -1,0 +1,46 @@
+Runs
+====
+
+Each run that decided something has a record here. Stage is the last stage
+reached, timing is at the slow corner in mode func (setup) and the fast corner
+(hold), area is the placed standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (mm²)
+   * - 01 first synthesis, 256 and 128 points
+     - 313ceb7
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 0.915 / 0.700 (logic)
+   * - 02 placement before pipelining
+     - 313ceb7
+     - placement
+     - -0.706
+     - -173.3
+     - -0.271 (no tree)
+     -
+     -
+     -
+   * - 02 placement after pipelining
+     - b0c95c1
+     - placement
+     - +0.282
+     - 0.0
+     - -0.266 (no tree)
+     -
+     -
+     - 0.764
