@@ -9,6 +9,13 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Wire estimates
+# Against the extracted slow corner of a routed run, the kit's values gave signal nets about
+# half their resistance (vias, and detours round the macro tiers) and clock nets a fifth too
+# little capacitance. Scaled here so that repair and the macro taps see the routed block.
+set_wire_rc -signal -resistance 3.8e-3 -capacitance 1.85e-4
+set_wire_rc -clock -resistance 0.92e-3 -capacitance 1.56e-4
+
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
 proc count_masters {name} {
@@ -80,10 +87,22 @@ proc center_of {iterm} {
 # later round shifts the guess by the error just measured.
 set advance 1.0
 set tap_master [[ord::get_db] findMaster sg13g2_buf_4]
-set tree [ungated_nets $clock_net]
-set taps {}
+set tree {}
+foreach entry [ungated_nets $clock_net] {
+  lassign $entry net driver
+  set at [clock_arrival [get_pins [[$driver getInst] getName]/X] slow]
+  if {$at ne ""} { lappend tree [list $net $driver $at] }
+}
+set targets {}
+foreach inst $macros {
+  set times {}
+  foreach cell [interface_flops $inst] { lappend times [clock_arrival [clock_pin_of $cell] slow] }
+  dict set targets [$inst getName] [expr {[mean $times] - $advance}]
+}
+
 foreach inst $macros {
   set name [$inst getName]
+  set target [dict get $targets $name]
   set pins [macro_clock_pins $inst]
   set x 0
   foreach iterm $pins { incr x [lindex [center_of $iterm] 0] }
@@ -97,35 +116,28 @@ foreach inst $macros {
   $net setSigType CLOCK
   [$buffer findITerm X] connect $net
   foreach iterm $pins { $iterm connect $net }
-
-  set flops [interface_flops $inst]
-  set times {}
-  foreach cell $flops { lappend times [clock_arrival [clock_pin_of $cell] slow] }
-  set target [expr {[mean $times] - $advance}]
+  set input [$buffer findITerm A]
   set pin [get_pins $name/[[[lindex $pins 0] getMTerm] getName]]
 
   set offset 0.0
   set best {}
   for {set round 0} {$round < 5} {incr round} {
-    set input [$buffer findITerm A]
     $input disconnect
     set chosen {}
     set score 1e9
     foreach entry $tree {
-      lassign $entry candidate driver
+      lassign $entry candidate driver at
       if {[load_count $candidate] > 7} continue
       lassign [center_of $driver] dx dy
       set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
-      if {$distance > 600} continue
-      set at [clock_arrival [get_pins [[$driver getInst] getName]/X] slow]
-      if {$at eq ""} continue
+      if {$distance > 1200} continue
       set guess [expr {$at + 0.15 + 0.0003 * $distance + $offset}]
       if {abs($guess - $target) < $score} {
         set score [expr {abs($guess - $target)}]
         set chosen $candidate
       }
     }
-    if {$chosen eq ""} { error "cts: no tree net within 600 um of $name" }
+    if {$chosen eq ""} { error "cts: no tree net within 1200 um of $name" }
     $input connect $chosen
     estimate_parasitics -placement
     set error [expr {[clock_arrival $pin slow] - $target}]
@@ -134,10 +146,8 @@ foreach inst $macros {
     if {abs($error) < 0.05} break
     set offset [expr {$offset + $error}]
   }
-  set input [$buffer findITerm A]
   $input disconnect
   $input connect [lindex $best 1]
-  lappend taps $name [lindex $best 1]
 }
 global_connect
 
@@ -147,6 +157,63 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 detailed_placement
 estimate_parasitics -placement
+write_db $flow_build/4_1_tree.odb
+write_clock_report $flow_build/clock_tree.rpt $corners
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Slew and load of the data nets with the scaled wires
+repair_design
+
+# Repair at both corners
+# Hold is repaired with scan_en free, so that the shift path from each flop to the next in
+# its chain is repaired too. test_mode stays held, because releasing it would add removal
+# checks from the port that no mode has.
+set scan_enable [get_ports scan_en]
+proc repair_both {} {
+  global scan_enable
+  set start [clock seconds]
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100
+  puts "time: setup repair [expr {[clock seconds] - $start}] s"
+  set start [clock seconds]
+  unset_case_analysis $scan_enable
+  repair_timing -hold -hold_margin 0.05
+  set_case_analysis 0 $scan_enable
+  puts "time: hold repair [expr {[clock seconds] - $start}] s"
+}
+repair_both
+
+# Rebuffer chains
+# Setup repair strings buffers (rebuffer*) one after another on side paths, and after hold
+# repair some of these chains sit on the worst paths. We take every chain out and repair once
+# more. remove_buffers with an empty list would strip every buffer, the clock tree included.
+set chained {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} continue
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  set linked [expr {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]}]
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} { set linked 1 }
+  }
+  if {$linked} { lappend chained [$inst getName] }
+}
+puts "cts: [llength $chained] buffers in rebuffer chains"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  repair_both
+}
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+if {[count_masters sg13g2_slgcp_1] != $gate_count} {
+  error "cts: [count_masters sg13g2_slgcp_1] clock gates left of $gate_count"
+}
+write_db $flow_build/4_cts.odb
+
 write_clock_report $flow_build/clock_cts.rpt $corners
 report_worst_slack -max
 report_worst_slack -min
+report_tns

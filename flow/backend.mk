@@ -1,0 +1,63 @@
+# Back end of ddm: clock tree, routing, GDS and hand-off views, after flow/Makefile's placement
+
+TIMED ?= /usr/bin/time -f 'peak memory %M kB'
+BACKEND_LOGS = $(FLOW_BUILD)/logs
+VIEW_DIR = $(FLOW_BUILD)/views
+BACKEND_ENV = $(FLOW_ENV) FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE)
+
+.PHONY: cts route finish views eco flow
+
+cts: $(FLOW_BUILD)/4_cts.odb
+route: $(FLOW_BUILD)/5_route.odb
+finish: $(FLOW_BUILD)/6_final.gds
+views: $(VIEW_DIR)/ddm_fast.lib
+flow: finish views
+
+# Like flow_run, with the peak memory that the log's last line gives added to the .time file
+define backend_run
+	@echo "$(1): $(2)"
+	@mkdir -p $(BACKEND_LOGS)
+	@start=$$(date +%s); $(BACKEND_ENV) $(3) $(TIMED) $(2) > $(BACKEND_LOGS)/$(1).log 2>&1 \
+	  || { tail -20 $(BACKEND_LOGS)/$(1).log; exit 1; }; \
+	  echo "$(1): $$(( $$(date +%s) - start )) s at $(THREADS) threads, $$(tail -1 $(BACKEND_LOGS)/$(1).log)" \
+	  | tee $(BACKEND_LOGS)/$(1).time
+endef
+
+$(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/3_place.odb FORCE
+	$(call flow_stamp,$(FLOW_BUILD)/place.stamp flow/cts.tcl flow/clock_report.tcl $(FLOW_SDC) $(FLOW_COMMON),)
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.stamp
+	$(call backend_run,cts,$(OPENROAD) -exit -no_init flow/cts.tcl)
+
+$(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/4_cts.odb FORCE
+	$(call flow_stamp,$(FLOW_BUILD)/cts.stamp flow/route.tcl $(FLOW_SDC) $(FLOW_COMMON),)
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.stamp
+	$(call backend_run,route,$(OPENROAD) -exit -no_init flow/route.tcl)
+
+$(FLOW_BUILD)/finish.stamp: $(FLOW_BUILD)/5_route.odb FORCE
+	$(call flow_stamp,$(FLOW_BUILD)/route.stamp flow/finish.tcl $(FLOW_COMMON),)
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/finish.stamp
+	$(call backend_run,finish,$(OPENROAD) -exit -no_init flow/finish.tcl)
+
+# Views: layout and constraints, then one session for each corner's parasitics and timing model
+$(FLOW_BUILD)/views.stamp: $(FLOW_BUILD)/6_final.gds FORCE
+	$(call flow_stamp,$(FLOW_BUILD)/finish.stamp flow/views.tcl flow/clock_report.tcl constraints/ddm_func.sdc constraints/ddm_shift.sdc $(FLOW_COMMON),)
+
+define run_views
+	$(call backend_run,views_layout,$(OPENROAD) -exit -no_init flow/views.tcl,VIEW_SESSION=layout)
+	$(call backend_run,views_shift,$(OPENROAD) -exit -no_init flow/views.tcl,VIEW_SESSION=shift)
+	$(call backend_run,views_slow,$(OPENROAD) -exit -no_init flow/views.tcl,VIEW_SESSION=slow)
+	$(call backend_run,views_fast,$(OPENROAD) -exit -no_init flow/views.tcl,VIEW_SESSION=fast)
+endef
+
+$(VIEW_DIR)/ddm_fast.lib: $(FLOW_BUILD)/views.stamp
+	$(run_views)
+
+# Timing ECO on the final block, run by hand when its timing has misses. It rewrites
+# 6_final.odb in place, and the finish script and the views then start from that database.
+eco: $(VIEW_DIR)/ddm_fast.lib
+	$(call backend_run,eco,$(OPENROAD) -exit -no_init flow/eco.tcl)
+	$(call backend_run,finish_eco,$(OPENROAD) -exit -no_init flow/finish.tcl,FINISH_INPUT=6_final.odb)
+	$(run_views)
