@@ -162,5 +162,56 @@ as in the verification plan (section Runs).
        both codes off. Their flops are counted in the idle power estimate.
      - Run ``reenable``.
 
-The runs and checks above are defined, and none of them is claimed as passed
-here. Their results are recorded in ``runs/`` once they have run.
+Status
+------
+
+Every bench run named above passes on the RTL of commit b0c95c1
+(``signoff run --only lock,design,bench``, 15 of 15), bit for bit against the
+model. The scaling report is quoted in the specification (Inverse transform
+and correlation). The first synthesis and the floorplan check are recorded in
+runs 01 and 02. The power runs (R10) and the macro clock arrivals (R11) are
+recorded with the first pass to GDS.
+
+Project findings
+----------------
+
+Work on the RTL and the flow found these further cases, each fixed where it
+arose:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - What failed
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Every scan chain ended on a data flop without a reset, so
+       ``scan_out`` was unknown after reset.
+     - low
+     - Chains end on a flop with a working reset.
+     - Four-state reset check of the project.
+   * - P2
+     - Clock gates in front of reset flops stayed closed while reset was
+       held from power-up, so those flops kept random values in a gate-level
+       start.
+     - medium
+     - Gates in front of reset flops open while reset is low.
+     - Gate-level simulation from random starts (``signoff`` gatesim).
+   * - P3
+     - A 2,000-cycle ``map_ready`` stall at ``N = M = 1`` with 128 points
+       spans three windows, and the map unit then drops a whole frame.
+     - low
+     - None in the design: the interface document states the drop. The run
+       uses ``N = 2``, where the stall truncates one frame and the next is
+       intact.
+     - Run ``ready`` (``ready_stall``).
+   * - P4
+     - In open service, the disabled code's lag buffer drew 0.44 mW from
+       its flops' data pins, which followed every engine result.
+     - medium
+     - The engine result reaches a lag buffer only in its own code's lag
+       cycles.
+     - Power runs on the placed netlist.

@@ -82,8 +82,11 @@ Ports
      - scan chain outputs
 
 Every output comes from a flop. Every input reaches its first flop through at
-most a load-enable multiplexer, except ``map_ready``, which also drives the
-load enables of the map output register and its skid register.
+most a load-enable multiplexer, with two exceptions. ``map_ready`` also drives
+the load enables of the map output register and its skid register, so that
+frames can leave at one word a cycle. ``rep_valid`` also reaches the
+``rep_ready`` flop through one gate, because ``rep_ready`` must fall in the
+cycle after a header is taken.
 
 Samples
 -------

@@ -188,7 +188,10 @@ The twiddle constant for exponent ``e`` of block size ``B`` is
 ``(floor(2048·cos(2πe/B) + 0.5), floor(-2048·sin(2πe/B) + 0.5))``. The
 product is ``(x.re·w.re - x.im·w.im, x.re·w.im + x.im·w.re)``, shifted right
 by 11 with rounding and saturated to 12 bits. The multiplier is pipelined over
-two cycles, products first and then the sum, rounding and saturation.
+two cycles. In the first, the radix-4 Booth rows of both products are reduced
+to two carry-save words, with the rounding constant entered as one more row.
+In the second, the two words are added, shifted and saturated. The conjugate
+multiplier and the zoom's products and squares are built the same way.
 
 The engine output leaves in bit-reversed order: output position ``p`` holds
 bin ``bitrev(p)``. It is written to the spectrum buffer at address
@@ -351,7 +354,7 @@ In the 128-point build the same rules give ``L = 141`` and ``Z = 547``. The
 forward input runs from T0 + 4 to T0 + 131, inverse A from T0 + 277 and
 inverse B from T0 + 405, code B's lag ``m`` lands at ``T0 + 548 + 8m``, the zoom
 pass covers T0 + 548 to T0 + 1059 (256 entries), the last accumulator write is
-at T0 + 1063, and a frame's first word leaves at T0 + 1070. The next T0 comes
+at T0 + 1063, and a frame's first word leaves at T0 + 1071. The next T0 comes
 672 cycles after the last.
 
 The engine takes transforms in bursts of 256 points. Bursts follow each other

@@ -302,7 +302,7 @@ takes T0 of slot ``w`` at lag offset ``o`` to be cycle::
 At 128 points and ``o = 100`` (the ``workload`` case), T0 of slot 5 is cycle
 ``C0 + 6·787 + 1``. The run gives ``window_cycles`` 672, which is six cycles
 for each of the 112 samples of the advance, and
-``window_latency_cycles`` 1,070, seven cycles after the last zoom update at
+``window_latency_cycles`` 1,071, eight cycles after the last zoom update at
 ``T0 + 1063``.
 
 Timing of packets in the model
