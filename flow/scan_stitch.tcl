@@ -37,6 +37,46 @@ proc has_reset {inst} {
   return 1
 }
 
+# Every strip needs a flop with a working reset to end its chain on. A strip without one
+# trades its last flop for the nearest such flop of a strip that keeps another.
+proc strip_of {index total chains} {
+  for {set strip 0} {$strip < $chains - 1} {incr strip} {
+    if {$index < ($strip + 1) * $total / $chains} { return $strip }
+  }
+  return [expr {$chains - 1}]
+}
+
+set resettable {}
+for {set index 0} {$index < $total} {incr index} {
+  set inst [lindex $flops $index 2]
+  if {[has_reset $inst] && ![string match *reset_sync* [$inst getName]]} { lappend resettable $index }
+}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set counts [lrepeat $chains 0]
+  foreach index $resettable {
+    set strip [strip_of $index $total $chains]
+    lset counts $strip [expr {[lindex $counts $strip] + 1}]
+  }
+  if {[lindex $counts $chain] > 0} { continue }
+  set last [expr {($chain + 1) * $total / $chains - 1}]
+  set last_x [lindex $flops $last 0]
+  set best -1
+  foreach index $resettable {
+    if {[lindex $counts [strip_of $index $total $chains]] < 2} { continue }
+    set distance [expr {abs([lindex $flops $index 0] - $last_x)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  if {$best < 0} { error "scan: no flop with a working reset to end chain $chain on" }
+  set moved [lindex $flops $best]
+  lset flops $best [lindex $flops $last]
+  lset flops $last $moved
+  set resettable [lreplace $resettable [lsearch -exact $resettable $best] [lsearch -exact $resettable $best] $last]
+  puts "scan: chain $chain ends on [[lindex $moved 2] getName], taken from another strip"
+}
+
 set lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $total / $chains}]

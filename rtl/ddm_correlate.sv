@@ -147,7 +147,9 @@ module ddm_correlate
     .read_data     (spectrum_data)
   );
 
-  // read data two cycles later
+  // Read data two cycles later. The valid flags and codes are clocked only
+  // while a read or a forward sample moves through them.
+  logic pipe_clk;
   logic read_valid;
   logic read_code;
   logic operand_valid;
@@ -157,8 +159,17 @@ module ddm_correlate
   logic multiply_code;
   logic product_valid;
   logic product_code;
+  logic sample_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  ddm_clock_gate u_pipe_gate (
+    .clk       (clk),
+    .enable    (read_spectrum | read_valid | operand_valid | multiply_valid | product_valid
+                | forward_valid | sample_valid | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (pipe_clk)
+  );
+
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid     <= 1'b0;
       operand_valid  <= 1'b0;
@@ -166,6 +177,7 @@ module ddm_correlate
       operand_b      <= 1'b0;
       multiply_valid <= 1'b0;
       product_valid  <= 1'b0;
+      sample_valid   <= 1'b0;
     end else begin
       read_valid     <= read_spectrum;
       operand_valid  <= read_valid;
@@ -173,10 +185,11 @@ module ddm_correlate
       operand_b      <= read_valid && read_code;
       multiply_valid <= operand_valid;
       product_valid  <= multiply_valid;
+      sample_valid   <= forward_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     read_code     <= bank_read_b;
     multiply_code <= operand_b;
     product_code  <= multiply_code;
@@ -261,18 +274,9 @@ module ddm_correlate
   // here, which keeps two cycles from forward_valid to the engine, as the
   // schedule expects.
   logic       sample_clk;
-  logic       sample_valid;
   logic [7:0] sample;
   logic [3:0] sample_i;
   logic [3:0] sample_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sample_valid <= 1'b0;
-    end else begin
-      sample_valid <= forward_valid;
-    end
-  end
 
   ddm_clock_gate u_sample_gate (
     .clk       (clk),

@@ -108,11 +108,9 @@ module ddm_fft #(parameter int POINTS = 256) (
       ddm_fft_ring #(
         .DEPTH (POINTS >> s)
       ) u_delay (
-        .clk        (clk),
         .rst_n      (rst_n),
         .scan_en    (scan_en),
         .stage_clk  (stage_clk[s]),
-        .active     (stage_active[s]),
         .write_data (delay_in[s]),
         .read_data  (delay_out[s])
       );

@@ -2,11 +2,9 @@
 module ddm_fft_ring #(
   parameter int DEPTH = 64
 ) (
-  input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        stage_clk,
-  input  logic        active,
   input  logic [23:0] write_data,
   output logic [23:0] read_data
 );
@@ -20,7 +18,7 @@ module ddm_fft_ring #(
   logic [23:0]             words [DEPTH];
 
   // Write position as one-hot row and column, so that every word enable is a single
-  // AND of flops and the stage activity. The read pointer runs one word ahead of it.
+  // AND of two flops. The read pointer runs one word ahead of it.
   always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer <= ADDRESS_BITS'(1);
@@ -35,14 +33,15 @@ module ddm_fft_ring #(
     end
   end
 
-  // Words, each clocked only when it is written
+  // Words, each clocked only when it is written. Their gates sit below the stage
+  // gate, so they see a clock only while the stage is active.
   for (genvar i = 0; i < DEPTH; i++) begin : g_word
     logic        word_clk;
     logic [23:0] word;
 
     ddm_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (active & row[i / 8] & column[i % 8]),
+      .clk       (stage_clk),
+      .enable    (row[i / 8] & column[i % 8]),
       .scan_en   (scan_en),
       .gated_clk (word_clk)
     );

@@ -1,9 +1,11 @@
 // Lag buffer of one code: keeps the conjugated engine outputs at positions
 // 8m of the code's inverse burst, in lag-position order, for the zoom.
 //
-// Each lag has its own clock gate. Its enable is the AND of two one-hot
-// select flops (lag position bits 4:2 and 1:0) that are set in the cycle the
-// engine puts the lag out, while the correlator registers the value itself.
+// The buffer clock runs only while the engine puts out this code's burst,
+// and each lag has its own clock gate below it. The lag's enable is the AND of
+// two one-hot select flops (lag position bits 4:2 and 1:0) that are set in the
+// cycle the engine puts the lag out, while the correlator registers the value
+// itself.
 module ddm_lag_buffer
   import ddm_pkg::*;
 #(
@@ -33,16 +35,32 @@ module ddm_lag_buffer
   localparam int GROUPS     = LAGS / 4;
   localparam int INDEX_BITS = $clog2(POINTS);
 
+  // Buffer clock, open during this code's burst only. A lag is written one
+  // cycle after its select is set, which is still inside the burst because
+  // the last lag leaves seven points before the burst ends. The selects are
+  // clear again when the gate closes.
+  logic code_output;
+  logic buffer_clk;
+
+  assign code_output = out_valid && out_kind == KIND;
+
+  ddm_clock_gate u_buffer_gate (
+    .clk       (clk),
+    .enable    (code_output | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (buffer_clk)
+  );
+
   // select flops for the lag put out in this cycle
   logic                  lag_output;
   logic [INDEX_BITS-4:0] position;
   logic [GROUPS-1:0]     select_group;
   logic [3:0]            select_member;
 
-  assign lag_output = out_valid && out_kind == KIND && out_position[2:0] == 3'd0;
+  assign lag_output = code_output && out_position[2:0] == 3'd0;
   assign position   = out_position[INDEX_BITS-1:3];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge buffer_clk or negedge rst_n) begin
     if (!rst_n) begin
       select_group  <= '0;
       select_member <= '0;
@@ -84,7 +102,7 @@ module ddm_lag_buffer
     assign lag[m]    = value;
 
     ddm_clock_gate u_gate (
-      .clk       (clk),
+      .clk       (buffer_clk),
       .enable    (lag_write),
       .scan_en   (scan_en),
       .gated_clk (lag_clk)

@@ -136,9 +136,12 @@ module ddm_map #(
   // Saturating add of the power, or a plain write at the first dump
   logic [32:0] total_a;
   logic [32:0] total_b;
+  logic [31:0] write_data_a;
+  logic [31:0] write_data_b;
 
   assign total_a = 33'(dump_power_a) + 33'(store_read_data[31:0]);
   assign total_b = 33'(dump_power_b) + 33'(store_read_data[63:32]);
+  assign store_write_data = {write_data_b, write_data_a};
 
   ddm_clock_gate u_write_data_gate (
     .clk       (clk),
@@ -149,10 +152,42 @@ module ddm_map #(
 
   always_ff @(posedge write_data_clk) begin
     if (pass_map_first) begin
-      store_write_data <= {dump_power_b, dump_power_a};
+      write_data_a <= dump_power_a;
     end else begin
-      store_write_data[31:0]  <= total_a[32] ? '1 : total_a[31:0];
-      store_write_data[63:32] <= total_b[32] ? '1 : total_b[31:0];
+      write_data_a <= total_a[32] ? '1 : total_a[31:0];
+    end
+  end
+
+  // Code B half. A code that did not dump writes zero, so while code B is off
+  // this half is clocked only until it holds zero. holds_power_b starts set
+  // because the half itself has no reset. Header 2 carries the enables of the
+  // block being dumped, so its bit 4 tells whether code B dumps.
+  logic dump_b;
+  logic write_b_clk;
+  logic holds_power_b;
+
+  assign dump_b = pass_header_settings[4];
+
+  ddm_clock_gate u_write_b_gate (
+    .clk       (clk),
+    .enable    ((write_strobe & (dump_b | holds_power_b)) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (write_b_clk)
+  );
+
+  always_ff @(posedge write_b_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      holds_power_b <= 1'b1;
+    end else begin
+      holds_power_b <= dump_b;
+    end
+  end
+
+  always_ff @(posedge write_b_clk) begin
+    if (pass_map_first) begin
+      write_data_b <= dump_power_b;
+    end else begin
+      write_data_b <= total_b[32] ? '1 : total_b[31:0];
     end
   end
 
@@ -410,10 +445,24 @@ module ddm_map #(
       map_data <= skid_valid ? skid_data : word;
       map_last <= skid_valid ? skid_last : word_last;
     end
-    if (!skid_valid) begin
-      skid_data <= word;
-      skid_last <= word_last;
-    end
+  end
+
+  // The skid register loads only in a cycle in which the hub holds a word
+  // back. map_ready is a port, so it reaches the enable through one gate only,
+  // and after its 3.3 ns input delay it still arrives about 4 ns before the
+  // clock edge.
+  logic skid_clk;
+
+  ddm_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (map_valid & ~skid_valid & ~map_ready),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= word;
+    skid_last <= word_last;
   end
 
   // Checks

@@ -1,12 +1,12 @@
 // Replica input: parses rep_* packets, writes replicas into the idle bank of
 // their code and holds the shadow configuration.
 //
-// The word on rep_* is registered in every cycle with rep_ready high and
-// decoded in the next cycle if it was accepted. A replica word is written to
-// its bank in the cycle after that. A replica becomes valid only when its last
-// word arrives at the right length, and the bank pair of its code swaps at the
-// T0 of its window. A packet that breaks the format is dropped and the words
-// up to its rep_last are thrown away.
+// A word on rep_* is registered when it is accepted and decoded in the next
+// cycle, and a replica word is written to its bank in the cycle after that. A
+// replica becomes valid only when its last word arrives at the right length,
+// and the bank pair of its code swaps at the T0 of its window. A packet that
+// breaks the format is dropped and the words up to its rep_last are thrown
+// away.
 module ddm_replica_in #(
   parameter int POINTS = 256
 ) (
@@ -66,17 +66,20 @@ module ddm_replica_in #(
 
   assign accept = rep_valid && rep_ready;
 
-  // Input register. The ports go straight into flops, and rep_valid reaches
-  // only word_valid and rep_ready. The word is taken without a load enable,
-  // because every use of it is qualified by word_valid.
+  // Input register. The ports go straight into flops and every use of the
+  // word is qualified by word_valid, so it needs no load enable.
   logic        input_clk;
   logic [19:0] word;
   logic        word_valid;
   logic        word_last;
 
+  // The gate opens only for accepted words, because the hub may drive
+  // rep_data while rep_valid is low. rep_valid is a port rather than
+  // registered state, so it reaches the enable through this one AND only.
+  // After its 4.1 ns input delay it still arrives about 3 ns before the edge.
   ddm_clock_gate u_input_gate (
     .clk       (clk),
-    .enable    (rep_ready),
+    .enable    (accept),
     .scan_en   (scan_en),
     .gated_clk (input_clk)
   );
@@ -132,17 +135,12 @@ module ddm_replica_in #(
   assign bus_header    = word_valid ? word_last : at_header;
   assign payload_index = header_word ? 9'd0 : payload_count + 9'(payload_word && counted);
 
-  // packet state and configuration staging
-  logic        packet_clk;
-  logic [15:0] packet_number;
-  logic [15:0] staged_center;
-  logic [15:0] staged_spacing;
-  logic [9:0]  staged_control;
-  logic        offset_allowed;
+  // packet state
+  logic packet_clk;
 
   ddm_clock_gate u_packet_gate (
     .clk       (clk),
-    .enable    (word_valid | rep_ready | !rst_n),
+    .enable    (word_valid | !rst_n),
     .scan_en   (scan_en),
     .gated_clk (packet_clk)
   );
@@ -182,21 +180,45 @@ module ddm_replica_in #(
     end
   end
 
-  always_ff @(posedge packet_clk) begin
-    if (header_word) begin
-      packet_number <= word[15:0];
-    end
-    if (payload_word && packet_kind == PACKET_CONFIG) begin
-      case (word_index[1:0])
-        2'd0: staged_center <= word[15:0];
-        2'd1: staged_spacing <= word[15:0];
-        2'd2: begin
-          staged_control <= word[9:0];
-          offset_allowed <= word[7:0] <= 8'(LARGEST_OFFSET);
-        end
-        default: ;
-      endcase
-    end
+  // window number of the packet
+  logic        number_clk;
+  logic [15:0] packet_number;
+
+  ddm_clock_gate u_number_gate (
+    .clk       (clk),
+    .enable    (header_word),
+    .scan_en   (scan_en),
+    .gated_clk (number_clk)
+  );
+
+  always_ff @(posedge number_clk) begin
+    packet_number <= word[15:0];
+  end
+
+  // configuration staging
+  logic        staging_clk;
+  logic [15:0] staged_center;
+  logic [15:0] staged_spacing;
+  logic [9:0]  staged_control;
+  logic        offset_allowed;
+
+  ddm_clock_gate u_staging_gate (
+    .clk       (clk),
+    .enable    (payload_word && packet_kind == PACKET_CONFIG),
+    .scan_en   (scan_en),
+    .gated_clk (staging_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
+    case (word_index[1:0])
+      2'd0: staged_center <= word[15:0];
+      2'd1: staged_spacing <= word[15:0];
+      2'd2: begin
+        staged_control <= word[9:0];
+        offset_allowed <= word[7:0] <= 8'(LARGEST_OFFSET);
+      end
+      default: ;
+    endcase
   end
 
   // Shadow configuration, loaded while the last word of a good packet is

@@ -37,7 +37,7 @@ module ddm_zoom #(
   localparam int LAGS = FFT_POINTS / 8;
   localparam int ENTRIES = LAGS * 16;
   localparam int PASS_CYCLES = 2 * ENTRIES;
-  localparam int LAST_CYCLE = PASS_CYCLES + 4;
+  localparam int LAST_CYCLE = PASS_CYCLES + 5;
   localparam int COUNT_BITS = $clog2(LAST_CYCLE + 2);
   localparam int POSITION_TOP = $clog2(PASS_CYCLES) - 1;
 
@@ -56,7 +56,10 @@ module ddm_zoom #(
   assign dump_pass = pass_first_window & (pass_dump != 2'b00);
   assign read_codes = pass_first_window ? pass_dump : pass_enabled;
 
-  // Pass sequencing
+  // Pass sequencing. The pass clock runs from pass_start until stage 7 of the
+  // last entry, so every stage bit is low again when it stops. The gates of the
+  // phase state, the accumulator address and both multiply-accumulates sit
+  // below it, since all their enables come from the stage bits or pass_start.
   ddm_clock_gate u_count_gate (
     .clk       (clk),
     .enable    (pass_start | running | ~rst_n),
@@ -75,7 +78,7 @@ module ddm_zoom #(
   end
 
   // stage[k] is high in cycle 2e + k of every entry e
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       stage <= '0;
@@ -113,7 +116,7 @@ module ddm_zoom #(
   logic [15:0] bin_phase;
 
   ddm_clock_gate u_phase_gate (
-    .clk       (clk),
+    .clk       (count_clk),
     .enable    (pass_start | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (phase_clk)
@@ -134,7 +137,7 @@ module ddm_zoom #(
 
   // Bin phase, stepping by n*s from bin 0
   ddm_clock_gate u_bin_gate (
-    .clk       (clk),
+    .clk       (count_clk),
     .enable    (stage[0]),
     .scan_en   (scan_en),
     .gated_clk (bin_clk)
@@ -178,7 +181,7 @@ module ddm_zoom #(
 
   assign entry = 9'(pass_cycle >> 1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_enable <= '0;
       acc_write <= 1'b0;
@@ -195,7 +198,7 @@ module ddm_zoom #(
   end
 
   ddm_clock_gate u_address_gate (
-    .clk       (clk),
+    .clk       (count_clk),
     .enable    (stage[1] | stage[4] | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (address_clk)
@@ -236,13 +239,12 @@ module ddm_zoom #(
 
   // Multiply-accumulate, one a code
   ddm_zoom_mac u_mac_a (
-    .clk          (clk),
+    .clk          (count_clk),
     .scan_en      (scan_en),
     .enabled      (pass_enabled[0]),
     .matched      (pass_matched[0]),
     .first_window (pass_first_window),
     .dump         (pass_dump[0]),
-    .dump_pass    (dump_pass),
     .lag_load     (lag_load),
     .phasor_load  (stage[1]),
     .multiply     (stage[2]),
@@ -261,13 +263,12 @@ module ddm_zoom #(
   );
 
   ddm_zoom_mac u_mac_b (
-    .clk          (clk),
+    .clk          (count_clk),
     .scan_en      (scan_en),
     .enabled      (pass_enabled[1]),
     .matched      (pass_matched[1]),
     .first_window (pass_first_window),
     .dump         (pass_dump[1]),
-    .dump_pass    (dump_pass),
     .lag_load     (lag_load),
     .phasor_load  (stage[1]),
     .multiply     (stage[2]),

@@ -10,7 +10,6 @@ module ddm_zoom_mac
   input  logic               matched,
   input  logic               first_window,
   input  logic               dump,
-  input  logic               dump_pass,
 
   input  logic               lag_load,
   input  logic               phasor_load,
@@ -121,7 +120,7 @@ module ddm_zoom_mac
 
   ddm_clock_gate u_power_gate (
     .clk       (clk),
-    .enable    (store & dump_pass),
+    .enable    (store & dump),
     .scan_en   (scan_en),
     .gated_clk (power_clk)
   );
@@ -196,8 +195,14 @@ module ddm_zoom_mac
     square_im <= next_square;
   end
 
+  // The power register is clocked only when this code dumps, and the map
+  // takes zero from a code that does not.
+  logic [31:0] power_sum;
+
   always_ff @(posedge power_clk) begin
-    power <= dump ? square_re.sum + square_re.carry + square_im.sum + square_im.carry : '0;
+    power_sum <= square_re.sum + square_re.carry + square_im.sum + square_im.carry;
   end
+
+  assign power = power_sum & {32{dump}};
 
 endmodule
