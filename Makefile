@@ -4,7 +4,7 @@ PYTHON ?= python3
 THREADS ?= 8
 FFT_POINTS ?= 128
 
-.PHONY: all test ci cases bench early signoff clean
+.PHONY: all test ci cases bench signoff clean
 
 all: place
 
@@ -25,6 +25,12 @@ ci:
 	$(MAKE) ci-flow THREADS=$(THREADS)
 	signoff run signoff/ddm.toml --early build/flow/3_place.odb --out build/signoff/ci-early
 	$(MAKE) check-floorplan-selftest
+
+# every result from a clean checkout to GDS and the views, the project's own
+# checks, then the whole sign-off run, whose verdict is the exit status
+signoff: flow
+	$(MAKE) check-floorplan check-scan check-xstate check-gating power checks-selftest check-floorplan-selftest
+	signoff run signoff/ddm.toml --out build/signoff/ddm
 
 -include flow/Makefile
 -include flow/backend.mk

@@ -44,3 +44,12 @@ reached, timing is at the slow corner in mode func (setup) and the fast corner
      -
      -
      - 0.764
+   * - 03 first pass to GDS, whole sign-off run
+     - 4df5a59
+     - GDS, SIGNOFF FAIL
+     - -0.999 (reset into gate enables)
+     - -3.77
+     - -0.025
+     - 0
+     - 0 router, 122 deck markers
+     - 0.841
