@@ -86,7 +86,11 @@ most a load-enable multiplexer, with two exceptions. ``map_ready`` also drives
 the load enables of the map output register and its skid register, so that
 frames can leave at one word a cycle. ``rep_valid`` also reaches the
 ``rep_ready`` flop through one gate, because ``rep_ready`` must fall in the
-cycle after a header is taken.
+cycle after a header is taken. Three inputs also drive clock-gate enables,
+so that their registers are clocked only when a word is taken: ``rep_valid``
+(with ``rep_ready``, through one gate) for the replica input register,
+``smp_valid`` for the sample register, and ``map_ready`` for the skid
+register of the map output.
 
 Samples
 -------

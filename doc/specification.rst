@@ -471,6 +471,12 @@ unit level and below: one for each FFT stage and each word of its 64- and
 32-word circular buffers, one for the correlator, one for each code's lag
 buffer (one for each lag) and multiply-accumulate, and one for each register
 group of eight or more flops. At least 90% of the flops are behind a gate.
+Fine gates stand below a unit gate where a unit is idle for long stretches
+(the lag buffers, the zoom and its multiply-accumulates, the FFT ring words),
+so that the free-running clock reaches few sinks. Three gates take their
+enable from an input port instead of registered state (``rep_valid``,
+``smp_valid``, ``map_ready``), each through at most one gate; the port
+budgets leave them more than 2.7 ns of slack.
 Two further rules follow from the power estimate below: no more than about
 220 flops may be clocked in every cycle, and the power and map-add path of a
 code that is disabled must not be clocked, or the open-service ratio rises to
