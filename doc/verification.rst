@@ -143,7 +143,7 @@ test.
        and the next enabled window writes all 128 bins before its own
        inverse reads. The lag buffers take only inverse outputs. Only power
        changes.
-   * - 94, ``ddm_fft_stage.sv`` line 109
+   * - 93, ``ddm_fft_stage.sv`` line 119
      - Stage 7, which is the last stage and has a span of 1 at 128 points,
        loads ``tail_kind`` in every cycle instead of on the last point of a
        burst.
@@ -153,6 +153,11 @@ test.
        as the design does. In every other cycle the changed ``out_kind``
        goes with ``out_valid`` low, and the correlator and the lag buffers
        both qualify the kind with ``out_valid``.
+
+A third survivor of an earlier draw, 97 (``ddm_replica_in.sv``, the
+condition of ``config_last`` stuck at 1), let a replica cut after its fourth
+payload word apply the words that a short configuration packet had left
+staged. The ``replicas`` case now sends that pair, and the mutant is caught.
 
 The argument for 91 relies on the window schedule, in which the forward burst
 of a disabled window takes the place that it would take if a code were

@@ -376,6 +376,11 @@ def case_replicas():
     life.send(packet(15, 0, [0] * 3, last_at=1))
     life.send(packet(2, 0, [0] * 3))
 
+    # a short configuration leaves its first words staged, and a replica cut
+    # after its fourth word must not apply them
+    life.send(config_packet(centre=5000, offset=70, coherent=2, last_at=2))
+    life.send(replica_packet(0, life.next_slot, length=4, last_at=3))
+
     # lone headers carrying rep_last, one for each known tag
     life.send(packet(1, life.next_slot, []))
     life.send(packet(3, 0, []))
