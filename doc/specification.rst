@@ -942,7 +942,7 @@ The table below is still the plan's, at 256 points. The first pass to GDS
 (run 03, 128 points) measured 22.3% at idle and 75.3% in open service, against
 the estimate's 6.3% and 67.7%. The difference is the clock network, which the
 estimate leaves out: it took 7.1 mW of the 8.8 mW idle power, in the free
-part of the tree and in the delay buffers of the macro clock advance. Gates
+part of the tree and in the tree builder's balancing delay buffers. Gates
 therefore stand below unit gates (commit dced6dc), so that the free clock
 reaches only 56 gates, 39 flops and the macros.
 

@@ -154,8 +154,8 @@ Own checks
 The power runs put 16.9 mW of full load and 7.1 mW of idle in the clock
 network. An instance breakdown of the idle run gives 3.5 mW in the
 free-running part of the tree (its trunk feeds 132 gates and 95 flops) and
-3.2 mW in the 115 delay buffers that hold the register tree back for the
-macro clock advance. Gating alone cannot reach the ratios while the trunk
+3.2 mW in 115 delay buffers that the tree builder added for balance
+(``delaybuf`` cells). Gating alone cannot reach the ratios while the trunk
 stays this large, so commit dced6dc moves most gates below unit gates (the
 free clock then feeds 56 gates and 39 flops); its own pass is run 04.
 

@@ -53,3 +53,12 @@ reached, timing is at the slow corner in mode func (setup) and the fast corner
      - 0
      - 0 router, 122 deck markers
      - 0.841
+   * - 04 gating change through to GDS, partial sign-off
+     - dced6dc
+     - GDS, SIGNOFF FAIL (partial)
+     - -1.162
+     - -2.97
+     - -0.009
+     - 0
+     - 0 router
+     - 0.843
