@@ -27,10 +27,13 @@ ci:
 	$(MAKE) check-floorplan-selftest
 
 # every result from a clean checkout to GDS and the views, the project's own
-# checks, then the whole sign-off run, whose verdict is the exit status
+# checks, then the whole sign-off run; a failed own check does not stop the
+# sign-off run, and any failure fails the target
 signoff: flow
-	$(MAKE) check-floorplan check-scan check-xstate check-gating power checks-selftest check-floorplan-selftest
-	signoff run signoff/ddm.toml --out build/signoff/ddm
+	@status=0; \
+	$(MAKE) -k check-floorplan check-scan check-xstate check-gating power checks-selftest check-floorplan-selftest || status=1; \
+	signoff run signoff/ddm.toml --out build/signoff/ddm || status=1; \
+	exit $$status
 
 -include flow/Makefile
 -include flow/backend.mk
