@@ -113,9 +113,18 @@ proc write_clock_report {path corners} {
     puts $handle [format "%-6s %6d %8.3f %8.3f %8.3f %8.3f %10.3f" \
       $corner [llength $times] $low $average $high [expr {$high - $low}] $port_off]
   }
-  puts $handle [format "\n%d port flops; port worst is the largest distance of one from the mean" [llength $port_cells]]
+  puts $handle [format "\nPort worst is the largest distance from the mean of any of the %d port flops." [llength $port_cells]]
 
-  puts $handle [format "\n%-38s %-6s %6s %8s %8s %8s" macro corner flops pin flops advance]
+  # Clock pin slews, the worst over the corners loaded
+  set slews {}
+  foreach cell $flops { lappend slews [list [get_property [clock_pin_of $cell] slew_max] [get_full_name $cell]] }
+  set slews [lsort -real -decreasing -index 0 $slews]
+  set over 0
+  foreach entry $slews { if {[lindex $entry 0] > 0.15} { incr over } }
+  puts $handle [format "Worst flop clock slew %.3f ns (%s), %d flops over 0.15 ns." \
+    {*}[lindex $slews 0] $over]
+
+  puts $handle [format "\n%-38s %-6s %6s %8s %8s %8s" "macro pin" corner flops "at pin" "at flops" advance]
   foreach inst $macros {
     set cells [interface_flops $inst]
     foreach corner $corners {

@@ -10,9 +10,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Wire estimates
-# Against the extracted slow corner of a routed run, the kit's values gave signal nets about
-# half their resistance (vias, and detours round the macro tiers) and clock nets a fifth too
-# little capacitance. Scaled here so that repair and the macro taps see the routed block.
+# Against the extracted slow corner of a routed run, the kit's values gave signal nets half
+# their resistance (vias, detours round the macro tiers) and clock nets a fifth too little
+# capacitance. We scale them so that repair and the macro taps see the routed block.
 set_wire_rc -signal -resistance 3.8e-3 -capacitance 1.85e-4
 set_wire_rc -clock -resistance 0.92e-3 -capacitance 1.56e-4
 
@@ -28,8 +28,8 @@ proc count_masters {name} {
 set gate_count [count_masters sg13g2_slgcp_1]
 
 # Macro clock pins
-# The tree builder would put the macros on a tree of their own, balanced with the flops.
-# They are taken off the clock net here and hung on early points of the register tree below.
+# The tree builder would give the macros a tree of their own, balanced with the flops, so
+# their pins leave the clock net here and are hung on early points of the tree further down.
 set clock_net [$block findNet clk]
 set macros {}
 foreach inst [$block getInsts] {
@@ -42,6 +42,7 @@ foreach inst [$block getInsts] {
 }
 
 # Register tree
+# No non-default rule on the tree, because repair_timing after it can stop with ODB-0445.
 set start [clock seconds]
 repair_clock_inverters
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
@@ -50,6 +51,87 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_
 puts "time: clock tree [expr {[clock seconds] - $start}] s"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+proc center_of {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Sinks halved along their longer side until each group spans at most limit (dbu) and holds
+# at most eight
+proc split_sinks {iterms limit} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [center_of $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] < 2 || ($width + $height <= $limit && [llength $iterms] <= 8)} { return [list $iterms] }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -command [list apply {{axis a b} {
+    expr {[lindex [center_of $a] $axis] - [lindex [center_of $b] $axis]}
+  }} $axis] $iterms]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Long clock leaves and wide nets
+# Where a gate's flops lie far apart, the tree builder makes leaf nets of several hundred
+# microns (0.3 ns of slew at typical once routed), and it left one net with 16 loads. Such a
+# net gets a buffer for each group of sinks within 150 um, or a larger driver if its sinks
+# are close. Only the slew at flops and gates counts, because splitting a net of buffers a
+# second time put a port flop 0.5 ns late. Nets and buffers get different names, since
+# Verilog has one namespace for both.
+set large_master [[ord::get_db] findMaster sg13g2_buf_16]
+for {set pass 0} {$pass < 2} {incr pass} {
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set sinks {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lappend sinks $iterm
+      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+      set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+    }
+    if {$worst < 0.16 && [llength $sinks] <= 8} continue
+    set groups [split_sinks $sinks [expr {150 * $dbu}]]
+    lassign [center_of $driver] driver_x driver_y
+    foreach group $groups {
+      set pins {}
+      set x 0
+      set y 0
+      foreach iterm $group {
+        lappend pins [sta_pin $iterm]
+        lassign [center_of $iterm] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      if {[llength $groups] == 1 && abs($x - $driver_x) + abs($y - $driver_y) < 100 * $dbu} {
+        [$driver getInst] swapMaster $large_master
+        continue
+      }
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name clock_split -net_name clock_split_net \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+    incr changed
+  }
+  puts "cts: $changed clock nets mended in pass $pass"
+  estimate_parasitics -placement
+}
 
 # Nets of the tree above the clock gates, each with its driver
 proc ungated_nets {net} {
@@ -75,18 +157,12 @@ proc load_count {net} {
   return $count
 }
 
-proc center_of {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # Macro taps
-# Each macro gets a buffer just past its pin halo, fed from the ungated net whose arrival puts
-# the macro clock the advance ahead of the mean of its interface flops at the slow corner.
-# The first guess allows 0.15 ns for the buffer and 0.3 ps/um for the wire to it, and every
-# later round shifts the guess by the error just measured.
+# Each macro clock is taken from the ungated tree net that puts it the advance ahead of the
+# mean of its interface flops at the slow corner. A head buffer beside that net's driver and a
+# tail past the pin halo keep the long wire off the tree and the macro pins. The guess of
+# 0.3 ns for the buffers and 0.3 ps/um is corrected each round by the error just measured.
 set advance 1.0
-set tap_master [[ord::get_db] findMaster sg13g2_buf_4]
 set tree {}
 foreach entry [ungated_nets $clock_net] {
   lassign $entry net driver
@@ -100,6 +176,8 @@ foreach inst $macros {
   dict set targets [$inst getName] [expr {[mean $times] - $advance}]
 }
 
+set head_master [[ord::get_db] findMaster sg13g2_buf_8]
+set tail_master [[ord::get_db] findMaster sg13g2_buf_4]
 foreach inst $macros {
   set name [$inst getName]
   set target [dict get $targets $name]
@@ -109,14 +187,18 @@ foreach inst $macros {
   set x [expr {$x / [llength $pins]}]
   set y [expr {[[$inst getBBox] yMax] + round(($macro_halo + 2.0) * $dbu)}]
 
-  set buffer [odb::dbInst_create $block $tap_master ${name}_clock_tap]
-  $buffer setLocation [expr {$x - [$tap_master getWidth] / 2}] $y
-  $buffer setPlacementStatus PLACED
+  set head [odb::dbInst_create $block $head_master ${name}_clock_head]
+  set tail [odb::dbInst_create $block $tail_master ${name}_clock_tail]
+  $tail setLocation [expr {$x - [$tail_master getWidth] / 2}] $y
+  foreach buffer [list $head $tail] { $buffer setPlacementStatus PLACED }
+  set trunk [odb::dbNet_create $block ${name}_clock_trunk]
   set net [odb::dbNet_create $block ${name}_clock]
-  $net setSigType CLOCK
-  [$buffer findITerm X] connect $net
+  foreach wire [list $trunk $net] { $wire setSigType CLOCK }
+  [$head findITerm X] connect $trunk
+  [$tail findITerm A] connect $trunk
+  [$tail findITerm X] connect $net
   foreach iterm $pins { $iterm connect $net }
-  set input [$buffer findITerm A]
+  set input [$head findITerm A]
   set pin [get_pins $name/[[[lindex $pins 0] getMTerm] getName]]
 
   set offset 0.0
@@ -131,23 +213,27 @@ foreach inst $macros {
       lassign [center_of $driver] dx dy
       set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
       if {$distance > 1200} continue
-      set guess [expr {$at + 0.15 + 0.0003 * $distance + $offset}]
+      set guess [expr {$at + 0.3 + 0.0003 * $distance + $offset}]
       if {abs($guess - $target) < $score} {
         set score [expr {abs($guess - $target)}]
-        set chosen $candidate
+        set chosen [list $candidate $driver]
       }
     }
     if {$chosen eq ""} { error "cts: no tree net within 1200 um of $name" }
-    $input connect $chosen
+    lassign $chosen candidate driver
+    $head setLocation {*}[[$driver getInst] getLocation]
+    $input connect $candidate
     estimate_parasitics -placement
     set error [expr {[clock_arrival $pin slow] - $target}]
-    puts [format "tap: %s round %d on %s, advance %.3f ns" $name $round [$chosen getName] [expr {$advance - $error}]]
-    if {![llength $best] || abs($error) < abs([lindex $best 0])} { set best [list $error $chosen] }
+    puts [format "tap: %s round %d on %s, advance %.3f ns" $name $round [$candidate getName] [expr {$advance - $error}]]
+    if {![llength $best] || abs($error) < abs([lindex $best 0])} { set best [list $error $candidate $driver] }
     if {abs($error) < 0.05} break
     set offset [expr {$offset + $error}]
   }
+  lassign $best error candidate driver
   $input disconnect
-  $input connect [lindex $best 1]
+  $head setLocation {*}[[$driver getInst] getLocation]
+  $input connect $candidate
 }
 global_connect
 
@@ -163,13 +249,19 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Slew and load of the data nets with the scaled wires
-repair_design
+# Data nets
+# Nets across a macro tier route at about twice their Steiner length (one of 0.2 pF cost
+# 1.6 ns), so wires over 400 um are buffered too. The margins keep the SRAM read data under
+# its 64 fF limit once routed. The test pins are released meanwhile, because repair_design
+# skips constant nets and scan_en and test_mode fan out to every flop.
+set test_pins [get_ports {scan_en test_mode}]
+unset_case_analysis $test_pins
+repair_design -max_wire_length 400 -slew_margin 20 -cap_margin 30
+set_case_analysis 0 $test_pins
 
 # Repair at both corners
-# Hold is repaired with scan_en free, so that the shift path from each flop to the next in
-# its chain is repaired too. test_mode stays held, because releasing it would add removal
-# checks from the port that no mode has.
+# Hold is repaired with scan_en free, so that the shift paths are repaired too. test_mode
+# stays held, because releasing it would add removal checks that no mode has.
 set scan_enable [get_ports scan_en]
 proc repair_both {} {
   global scan_enable
@@ -185,9 +277,9 @@ proc repair_both {} {
 repair_both
 
 # Rebuffer chains
-# Setup repair strings buffers (rebuffer*) one after another on side paths, and after hold
-# repair some of these chains sit on the worst paths. We take every chain out and repair once
-# more. remove_buffers with an empty list would strip every buffer, the clock tree included.
+# Setup repair strings rebuffer* cells one after another, and after hold repair some chains
+# sit on the worst paths, so they are taken out and both repairs run again. Note that
+# remove_buffers with an empty list strips every buffer, the clock tree included.
 set chained {}
 foreach inst [$block getInsts] {
   if {![string match rebuffer* [$inst getName]]} continue

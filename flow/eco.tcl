@@ -3,16 +3,19 @@ source [file join [file dirname [info script]] common.tcl]
 read_libraries
 read_db $flow_build/6_final.odb
 set_wire_estimates
+
+# Estimates for the changed nets, scaled to the routed block as in the clock tree stage
+set_wire_rc -signal -resistance 3.8e-3 -capacitance 1.85e-4
+set_wire_rc -clock -resistance 0.92e-3 -capacitance 1.56e-4
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
-# Parasitics of the final layout, one file a corner (views, or sign-off's own with ECO_SPEF_DIR)
+# Parasitics of the final layout, one file a corner, from the views or from ECO_SPEF_DIR
+# (sign-off's parasitics folder, whose files are named after the full corner names)
 set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : "$flow_build/views"}]
 foreach corner $corners {
-  set path $spef_dir/$corner.spef
-  if {![file exists $path]} { set path $spef_dir/ddm_$corner.spef }
-  read_spef -corner $corner $path
+  read_spef -corner $corner [lindex [glob $spef_dir/ddm_$corner.spef $spef_dir/${corner}_*.spef] 0]
 }
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -51,10 +54,111 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { dict set placed [$inst getName] [[$inst getMaster] getName] }
 }
 
-# Repair
 global_route -start_incremental
+
+# Clock pins
+# An ungated port flop more than 0.45 ns from the mean clock arrival at the slow corner moves
+# to the ungated tree net within 300 um whose arrival is nearest the mean, and a flop clock
+# pin over 0.2 ns of slew gets a larger driver. Sign-off allows port flops 0.5 ns from the
+# mean and clock pins 150 ps at typical.
+source $flow_dir/clock_report.tcl
+proc tree_nets {net} {
+  set found [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set next [[$inst findITerm X] getNet]
+    if {$next ne "NULL"} { lappend found {*}[tree_nets $next] }
+  }
+  return $found
+}
+proc middle {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set dbu [$block getDbUnitsPerMicron]
+set times {}
+foreach cell [flop_cells] { lappend times [clock_arrival [clock_pin_of $cell] slow] }
+set average [mean $times]
+set tree {}
+foreach net [lrange [tree_nets [$block findNet clk]] 1 end] {
+  set driver [$net getFirstOutput]
+  set at [clock_arrival [get_pins [[$driver getInst] getName]/X] slow]
+  if {$at ne ""} { dict set tree [$net getName] [list $net [middle [$driver getBBox]] $at] }
+}
+set moved 0
+foreach cell [port_flops] {
+  set iterm [[sta::sta_to_db_inst $cell] findITerm CLK]
+  if {![dict exists $tree [[$iterm getNet] getName]]} continue
+  if {abs([clock_arrival [clock_pin_of $cell] slow] - $average) < 0.45} continue
+  lassign [middle [$iterm getBBox]] x y
+  set chosen {}
+  set score 1e9
+  dict for {name entry} $tree {
+    lassign $entry net place at
+    set loads 0
+    foreach load [$net getITerms] { if {[$load isInputSignal]} { incr loads } }
+    set distance [expr {(abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)) / double($dbu)}]
+    if {$loads > 7 || $distance > 300} continue
+    set off [expr {abs($at + 0.1 - $average)}]
+    if {$off < $score} {
+      set score $off
+      set chosen $net
+    }
+  }
+  if {$chosen eq ""} continue
+  $iterm disconnect
+  $iterm connect $chosen
+  incr moved
+}
+set large_master [[ord::get_db] findMaster sg13g2_buf_16]
+set resized 0
+foreach cell [flop_cells] {
+  if {[get_property [clock_pin_of $cell] slew_max] < 0.2} continue
+  set driver [[[[sta::sta_to_db_inst $cell] findITerm CLK] getNet] getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] getMaster] eq $large_master} continue
+  if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+  [$driver getInst] swapMaster $large_master
+  incr resized
+}
+puts "eco: $moved port flops moved on the clock tree, $resized clock drivers enlarged"
+
+# SRAM read data
+# A read-data net within a tenth of the macro's 64 fF limit gets a buffer beside the pin. The
+# repairs below cannot buffer a net whose parasitics come from a file.
+set buffered 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    sta::redirect_string_begin
+    report_net -digits 4 [get_full_name [get_nets -of_objects $pin]]
+    set text [sta::redirect_string_end]
+    if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} continue
+    if {[expr {$high eq "" ? $low : $high}] < 0.058} continue
+    set box [$iterm getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects $pin] -buffer_name read_buffer \
+      -net_name read_buffer_net -location [list [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}] \
+      [expr {[$box yMax] / double([$block getDbUnitsPerMicron]) + $macro_halo + 2.0}]]
+    incr buffered
+  }
+}
+puts "eco: $buffered read-data nets buffered"
+
+# Repair
+# With these parasitics repair_design can only resize, which serves for the scan_en and
+# test_mode trees, free here because repair_design skips constant nets.
+set test_pins [get_ports {scan_en test_mode}]
+unset_case_analysis $test_pins
+repair_design
+set_case_analysis 0 $test_pins
 repair_timing -setup -setup_margin 0.02
+set scan_enable [get_ports scan_en]
+unset_case_analysis $scan_enable
 repair_timing -hold -hold_margin 0.05
+set_case_analysis 0 $scan_enable
+report_timing_summary "after repair"
 
 # Only new and resized cells may move
 foreach inst [$block getInsts] {
@@ -84,7 +188,7 @@ detailed_route -output_drc $flow_build/eco_drc.rpt -verbose 1
 # Antennas on the rerouted nets
 for {set round 0} {$round < 2} {incr round} {
   if {![check_antennas]} break
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  repair_antennas sg13g2_antennanp -ratio_margin 10
   detailed_route -output_drc $flow_build/eco_drc.rpt -verbose 1
 }
 

@@ -2,11 +2,9 @@ source [file join [file dirname [info script]] common.tcl]
 
 read_libraries
 read_db $flow_build/[expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "5_route.odb"}]
-set_wire_estimates
-set block [ord::get_db_block]
 
 # Fill
-# Plain fill only: the decap cells break M1.b next to routed Metal1.
+# Plain fill only, because the decap cells break M1.b next to routed Metal1.
 remove_fillers
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
@@ -47,17 +45,20 @@ exec klayout -zz -rd design_name=ddm -rd in_def=[file normalize $flow_build/6_fi
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 puts "time: stream [expr {[clock seconds] - $start}] s"
 
-# Vias and pins in the GDS, counted by layer and datatype
+# Vias, pins and labels of the top cell, by GDS layer and datatype
 set count_script {
 import sys
 import klayout.db as db
 layout = db.Layout()
 layout.read(sys.argv[1])
 top = layout.top_cell()
-for info in sorted(layout.layer_infos(), key=lambda item: (item.layer, item.datatype)):
-    if info.layer in (8, 10, 19, 29, 30, 49, 50, 66, 67, 126) and info.datatype in (0, 2, 25):
-        shapes = sum(1 for _ in top.begin_shapes_rec(layout.layer(info)))
-        print(f"gds: layer {info.layer}/{info.datatype} {shapes} shapes")
+vias = sum(1 for instance in top.each_inst() if instance.cell.name.startswith("VIA_"))
+print(f"gds: {vias} via instances in the top cell")
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    shapes = top.shapes(index)
+    if info.datatype in (2, 25) and shapes.size():
+        print(f"gds: layer {info.layer}/{info.datatype}, {shapes.size()} shapes in the top cell")
 }
 puts [exec $::env(PYTHON_EXE) -c $count_script $flow_build/6_final.gds]
 

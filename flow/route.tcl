@@ -18,8 +18,8 @@ proc report_timing_summary {label} {
 }
 
 # Layers
-# Metal2 carries the pin escapes, so it gets the largest reduction. This halved detailed
-# routing against a flat 0.2 on blocks of this size.
+# Metal2 carries the pin escapes, so it gets the largest reduction, which keeps detailed
+# routing short. The tracks on the cells' grid come from the floorplan.
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
@@ -86,14 +86,16 @@ estimate_parasitics -global_routing
 report_timing_summary "global route"
 
 # Repair on global-route parasitics
-# Nets that cross a macro tier detour round it, which the placement estimate never saw, so
-# slew and timing are repaired again here.
+# Nets across a macro tier detour round it, which the placement estimate never saw. Only the
+# legalizing after each repair is wrapped in an incremental route, because repair_timing
+# inside the incremental window stopped with GRT-0229 (an edge usage of 65535). As after the
+# tree, the test pins are free during repair_design.
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
-# Each repair works on global-route parasitics, and only the legalizing that follows it is
-# wrapped in an incremental route. repair_timing inside the incremental window stopped with
-# GRT-0229 (an edge usage of 65535).
 set start [clock seconds]
-repair_design
+set test_pins [get_ports {scan_en test_mode}]
+unset_case_analysis $test_pins
+repair_design -max_wire_length 400 -slew_margin 20 -cap_margin 30
+set_case_analysis 0 $test_pins
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_build/congestion_repair.rpt
@@ -127,10 +129,10 @@ set drc_report $flow_build/route_drc.rpt
 detailed_route -output_drc $drc_report -output_maze $flow_build/maze.log -verbose 1
 puts "time: detailed route [expr {[clock seconds] - $start}] s"
 
-# Antennas left after detailed routing, repaired and routed again
+# Antennas left after detailed routing
 for {set round 0} {$round < 2} {incr round} {
   if {![check_antennas]} break
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  repair_antennas sg13g2_antennanp -ratio_margin 10
   global_connect
   detailed_route -output_drc $drc_report -output_maze $flow_build/maze.log -verbose 1
 }

@@ -82,7 +82,3 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 3 >> $report
 report_checks -path_delay min -fields {slew cap fanout} -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 write_clock_report $flow_build/clock_final_$corner.rpt $corner
-
-# Clock slews above 150 ps, the limit that sign-off applies at the typical corner
-set_max_transition 0.15 -clock_path [get_clocks clk]
-report_check_types -max_slew -violators > $flow_build/clock_slew_$corner.rpt
