@@ -76,3 +76,8 @@ max = 1344
 [[goal]]
 figure = "bench_window_latency_cycles"
 max = 2688
+
+# outline at RTL freeze: the die that 53% starting utilization gives (2,573.28 x 1,300.32 um); it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 3346088

@@ -60,9 +60,3 @@ reason = "a map entry saturates only after at least 33 dumps of full-scale coher
 module = "ddm_reset_sync"
 text = ["test_mode ? rst_n"]
 reason = "test_mode is high only in scan test; in functional use, which the bench drives, it is held at 0"
-
-# The outline of the RTL freeze (commit 0ba0ce5): the die that 53% starting
-# utilization gives, 2573.28 x 1300.32 um; it never grows
-[[goal]]
-figure = "die_area_um2"
-max = 3346088
