@@ -85,7 +85,8 @@ ci-flow: $(FLOW_BUILD)/3_place.odb
 check-floorplan: $(FLOW_BUILD)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/3_place.odb
 
-# The check must fail on a layout that breaks the rules
+# The check must fail on a layout that breaks the rules, and on a 2:1 outline a little larger
+# than the frozen one, which only the frozen die and core catch
 check-floorplan-selftest:
 	@mkdir -p $(FLOW_LOGS)
 	@if $(PYTHON) scripts/check_floorplan.py tests/cases/checks/floorplan_bad.def > $(FLOW_LOGS)/selftest.log 2>&1; then \
@@ -95,3 +96,10 @@ check-floorplan-selftest:
 	  && grep -q "FAIL north pin order" $(FLOW_LOGS)/selftest.log \
 	  || { echo "selftest: the check failed for other reasons than the planted ones"; exit 1; }
 	@echo "selftest: the bad floorplan fails as it should"
+	@if $(PYTHON) scripts/check_floorplan.py tests/cases/checks/floorplan_bad_outline.def > $(FLOW_LOGS)/selftest_outline.log 2>&1; then \
+	  cat $(FLOW_LOGS)/selftest_outline.log; echo "selftest: the moved outline passed"; exit 1; fi
+	@grep -E "^(PASS|FAIL) (frozen|outline)" $(FLOW_LOGS)/selftest_outline.log
+	@grep -q "FAIL frozen die" $(FLOW_LOGS)/selftest_outline.log && grep -q "FAIL frozen core" $(FLOW_LOGS)/selftest_outline.log \
+	  && grep -q "PASS outline" $(FLOW_LOGS)/selftest_outline.log \
+	  || { echo "selftest: the moved outline failed for other reasons than the planted ones"; exit 1; }
+	@echo "selftest: the moved outline fails as it should"

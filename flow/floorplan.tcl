@@ -8,7 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Synthesis buffers go; repair buffers the nets again after placement
 remove_buffers
 
-# Outline from the synthesized area. The ties on the scan inputs are left out: stitching
+# Starting utilization at the frozen outline. The ties on the scan inputs are left out: stitching
 # replaces them with the chain, and counting them would shift the utilization later.
 set cell_area 0.0
 set macro_area 0.0
@@ -31,27 +31,18 @@ foreach inst [$block getInsts] {
 }
 puts "outline: $scan_ties ties on scan inputs left out"
 
-set site_width 0.48
-set row_height 3.78
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area / $aspect_ratio) / $site_width)}]
-set core_height [expr {$row_height * round($core_width * $aspect_ratio / $row_height)}]
-
-# The margins are whole sites and rows, so the core keeps its size
-set margin_x [expr {$site_width * ceil($core_margin / $site_width - 1e-9)}]
-set margin_y [expr {$row_height * ceil($core_margin / $row_height - 1e-9)}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+# Frozen outline
+lassign $die_area die_left die_bottom die_right die_top
+lassign $core_area core_left core_bottom core_right core_top
+set die_width [expr {$die_right - $die_left}]
+set die_height [expr {$die_top - $die_bottom}]
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
 puts [format "outline: cells %.0f um2 + macros %.0f um2 = %.0f um2" $cell_area $macro_area [expr {$cell_area + $macro_area}]]
-puts [format "outline: / %.2f utilization = %.0f um2 core, 2:1 gives %.2f x %.2f um (rows and sites)" \
-  $target_utilization $core_area $core_width $core_height]
-puts [format "outline: core %.2f x %.2f um, die %.2f x %.2f um with %.2f and %.2f um margins, utilization %.2f%%" \
-  $core_width $core_height $die_width $die_height $margin_x $margin_y \
-  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "outline: core %.2f x %.2f um, die %.2f x %.2f um (frozen), starting utilization %.2f%%" \
+  $core_width $core_height $die_width $die_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-initialize_floorplan -site $site \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+initialize_floorplan -site $site -die_area $die_area -core_area $core_area
 
 # Tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -91,9 +82,6 @@ proc tier_height {insts} {
 }
 proc snap {value pitch} { return [expr {$pitch * floor($value / $pitch + 1e-9)}] }
 
-set core_left $margin_x
-set core_bottom $margin_y
-set core_top [expr {$margin_y + $core_height}]
 set spare [expr {$core_height - [tier_height [dict get $tiers north]] \
   - [tier_height [dict get $tiers middle]] - [tier_height [dict get $tiers south]]}]
 set band [expr {$spare / 3.0}]
@@ -103,6 +91,8 @@ if {$band < $min_channel + $macro_halo} {
 }
 
 # Upper tiers hang from their pin edges, centered, with fixed gaps for vertical routes
+set site_width 0.48
+set row_height 3.78
 set pin_edge(north) [expr {$core_top - $band}]
 set pin_edge(middle) [expr {$pin_edge(north) - [tier_height [dict get $tiers north]] - $band}]
 set placed {}
@@ -188,7 +178,7 @@ foreach edge {north south} {
   lassign $stretch($edge) from to
   set pitch [snap [expr {($to - $from) / ([llength $names] + 1)}] $track]
   set x [snap [expr {$from + ($to - $from - $pitch * ([llength $names] - 1)) / 2.0}] $track]
-  set y [expr {$edge eq "north" ? $die_height : 0.0}]
+  set y [expr {$edge eq "north" ? $die_top : $die_bottom}]
   puts [format "pins: %d on the %s edge from x %.2f at a pitch of %.2f um" [llength $names] $edge $x $pitch]
   foreach name $names {
     place_pin -pin_name $name -layer $pin_layer -location [list $x $y] -pin_size {0.20 1.00} -force_to_die_boundary

@@ -18,9 +18,12 @@ set macro_suffix(slow) slow_1p08V_125C
 set macro_suffix(fast) fast_1p32V_m55C
 
 # Floorplan
+# The outline is frozen with the RTL, because the chip places four copies of it. It was sized
+# at the utilization and aspect ratio below, which the floorplan check still holds the netlist to.
+set die_area {0 0 2573.28 1300.32}
+set core_area {10.08 11.34 2563.20 1288.98}
 set target_utilization 0.53
 set aspect_ratio 0.5
-set core_margin 10.08
 set macro_gap 80.0
 set min_macro_gap 60.0
 set macro_halo 40.0

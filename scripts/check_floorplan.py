@@ -16,13 +16,13 @@ FLOW = os.path.join(ROOT, "flow")
 
 
 def read_settings(path):
-    """The scalar 'set name value' lines and the macro list of settings.tcl."""
+    """The 'set name value' and 'set name {list}' lines of settings.tcl."""
     text = open(path).read()
-    settings = {}
+    settings = {"macro_masters": []}
     for name, value in re.findall(r"^set (\w+) ([^\s{]+)\s*$", text, re.M):
         settings[name] = value
-    masters = re.search(r"^set macro_masters \{([^}]*)\}", text, re.M)
-    settings["macro_masters"] = masters.group(1).split() if masters else []
+    for name, value in re.findall(r"^set (\w+) \{([^}]*)\}", text, re.M):
+        settings[name] = value.split()
     return settings
 
 
@@ -103,9 +103,24 @@ def is_scan_tie(inst):
     return len(loads) == 1 and loads[0].getMTerm().getName() == "SCD"
 
 
+def check_frozen(name, box, dbu, settings, report):
+    frozen = settings.get(name + "_area")
+    placed = box_um(box, dbu)
+    detail = "%.2f x %.2f um at (%.2f %.2f)" % (placed[2] - placed[0], placed[3] - placed[1], placed[0], placed[1])
+    if not frozen or len(frozen) != 4:
+        report.item(False, "frozen " + name, detail + ", no %s_area in the flow settings" % name)
+        return
+    frozen = [float(value) for value in frozen]
+    same = [box.xMin(), box.yMin(), box.xMax(), box.yMax()] == [round(value * dbu) for value in frozen]
+    report.item(same, "frozen " + name, detail + ", frozen at %.2f x %.2f um at (%.2f %.2f)"
+                % (frozen[2] - frozen[0], frozen[3] - frozen[1], frozen[0], frozen[1]))
+
+
 def check_outline(block, dbu, settings, report):
     die = box_um(block.getDieArea(), dbu)
     core = box_um(block.getCoreArea(), dbu)
+    check_frozen("die", block.getDieArea(), dbu, settings, report)
+    check_frozen("core", block.getCoreArea(), dbu, settings, report)
     width, height = core[2] - core[0], core[3] - core[1]
     target = 1.0 / float(settings["aspect_ratio"])
     ratio = width / height
