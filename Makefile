@@ -39,6 +39,7 @@ signoff: flow
 -include flow/Makefile
 -include flow/backend.mk
 -include checks.mk
+include handoff.mk
 
 clean:
 	rm -rf build/flow build/signoff
