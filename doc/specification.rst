@@ -482,7 +482,7 @@ enable from an input port instead of registered state (``rep_valid``,
 ``smp_valid``, ``map_ready``), each through at most one gate; the port
 budgets leave them more than 2.7 ns of slack.
 Two further rules follow from the power estimate below: no more than about
-220 flops may be clocked in every cycle, and the power and map-add path of a
+230 flops may be clocked in every cycle, and the power and map-add path of a
 code that is disabled must not be clocked, or the open-service ratio rises to
 about 72%. Every enable is a
 flop output or at most two gate levels from registered state, because the
@@ -708,13 +708,44 @@ balanced within 10%, stitched by placement. No chain ends on a synchronizer's
 first stage. The scan ports stand in the RTL, with ``scan_out`` tied low, and
 the flow rewires them.
 
+Tie cells
+~~~~~~~~~
+
+Synthesis maps every flop to the scan flop with an asynchronous reset and
+ties ``RESET_B`` high on the flops that have no functional reset. It places one
+tie cell on every constant pin. Run 06's final netlist holds 6,479 tie cells
+(4,997 ``sg13g2_tiehi`` and 1,482 ``sg13g2_tielo``), 12.8% of its 50,610
+placed cells. Of these, 4,624 hold the reset pins of flops, 1,854 hold the
+constant pins of the macros (BIST inputs, bit masks, ``A_DLY`` and ``B_DLY``,
+and the fixed controls and data of the one-way ports) and one holds a flop's
+data input. The ties on the scan inputs are gone by
+then, since stitching replaces them with the chains. Every tie drives exactly
+one pin. At 1.92 x 3.78 µm (7.26 µm², from the kit's LEF) they take
+47,022 µm², 5.6% of the cell area, and they draw no dynamic power because
+their outputs never switch.
+
+We keep one tie a pin. The placer puts each reset tie next to its flop, so in
+run 06's layout its routed net is 4.7 µm long in the median and 31 µm at most.
+That adds almost no routing and no antenna risk, and run 06's router found no
+antenna violation. The macro ties must stand outside the 40 µm pin halo, so
+their nets are longer (54 µm in the median, 203 µm at most). Sharing one tie
+among nearby loads, with a limit on fanout and distance, would save most of
+the tie area, but it would run long constant nets across the rows. The area
+would buy nothing anyway, because the outline is frozen.
+
 Floorplan
 ---------
 
 The block is a rectangle twice as wide as it is high, with its long edge to the
-north, where all ports are placed. The eight macros stand in three tiers across
-the core with their pins facing north. Standard cells fill three horizontal
-bands: the north band under the ports, a middle channel and a south channel.
+north. The 67 ports of the three streams (``smp_*``, ``rep_*``, ``map_*``) are
+placed along the north edge. The other 20 (``clk``, ``rst_n``, ``test_mode``,
+``scan_en``, ``scan_in`` and ``scan_out``) are on the south edge, in the
+stretch between the two south-tier macros, which sit in the corners to leave
+it free. The scan chains are stitched in vertical strips that climb and come
+back down, so that both ends of every chain lie near these pins. The eight
+macros stand in three tiers across the core with their pins facing north.
+Standard cells fill three horizontal bands: the north band under the stream
+ports, a middle channel and a south channel.
 Each band faces the pin edges of the tier below it, so every unit is placed
 next to the macros it reads and writes.
 
@@ -759,7 +790,7 @@ the south edge (Metal2), so every macro is mirrored about the x axis (``MX``,
 From north to south the floorplan holds:
 
 * the north band: sample input, FFT engine, sequencer, replica parser and map
-  unit, below the ports
+  unit, below the stream ports
 * the north tier: window ring, FFT delay and map, west to east
 * the middle channel: correlator and replica writes
 * the middle tier: replica A, spectrum and replica B, west to east
@@ -770,22 +801,33 @@ From north to south the floorplan holds:
 The macros of the two upper tiers are 60 µm apart, so that vertical routes can
 pass between them (the lag data from the engine to the lag buffers, for
 example). A 40 µm halo free of cells runs along every pin edge, and every
-logic band is at least 80 µm high. No macro lies under the ports, because the
-north band runs along the whole north edge.
+logic band is at least 80 µm high. No macro lies under the stream ports,
+because the north band runs along the whole north edge.
 
 Core size
 ~~~~~~~~~
 
-The core starts at 53% utilization, counting cells and macros together::
+The outline was sized for a starting utilization of 53%, counting cells and
+macros together, and a core twice as wide as it is high::
 
     core area = (cell area + 0.9936 mm²) / 0.53
     width     = sqrt(2 · core area)
     height    = width / 2
 
-Until the first synthesis we use 0.75 mm² of cells. This gives a core of
-3.290 mm², 2,565 µm wide and 1,282.5 µm high. The cell area of the first
-synthesis replaces the 0.75 mm² in the formulas, and the rest of this section
-follows from them.
+Before the first synthesis we used 0.75 mm² of cells. This gives a core of
+3.290 mm², 2,565 µm wide and 1,282.5 µm high, and the tiers and bands below
+are worked out on that example. At RTL freeze the cell area of the frozen
+netlist went into the formulas once (see Outline at RTL freeze), and the
+outline they gave is now fixed.
+
+The die (2,573.28 x 1,300.32 µm) and the core (2,553.12 x 1,277.64 µm, with its
+lower left corner at 10.08, 11.34 µm) are flow settings, so the outline no
+longer follows from the synthesized area of a run. The floorplan builds that
+outline and prints the starting utilization that the netlist gives at it,
+52.95% for the frozen RTL. The floorplan check fails on any other die or
+core. It also fails if the starting utilization is more than 1.5 points away
+from 53% or the core more than 2% away from 2:1, so an RTL change that moves
+the cell area noticeably shows up there rather than in a new outline.
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
@@ -806,8 +848,8 @@ and the scan ties, and 0.9936 mm² of macros, 1.7271 mm² in all. At 53%:
    * - die, with 10.08 and 11.34 µm margins
      - 2,573.28 x 1,300.32 µm, 3.3461 mm²
 
-This outline is a goal on ``die_area_um2`` in the sign-off configuration (at
-most 3,346,088 µm²) and does not grow.
+This outline is a goal on ``die_area_um2`` among the locked sign-off limits
+(at most 3,346,088 µm²) and does not grow.
 
 Tiers
 ~~~~~
@@ -955,18 +997,18 @@ Power estimate
 
 Nearly all flops sit behind clock gates, so the dynamic power of the block
 follows the number of flops that actually receive a clock edge. We count these
-as clocked flop-cycles over one window of 1,344 cycles and compare three
+as clocked flop-cycles over one window of 672 cycles and compare three
 workloads. The targets are at most 15% of full load when idle and at most 70%
 of full load with only the open-service code. This is an estimate from clocked
 flop-cycles, not a power analysis. It leaves out the SRAM accesses, the clock
-tree and the combinational logic, and it uses planned flop counts (about 7,000
-flops in all) that will be replaced by the counts from the synthesized
-netlist. The power runs ``workload``, ``open_service`` and ``idle`` on the
-final netlist give the figures that count.
+tree and the combinational logic. The flop counts (5,496 flops in all) come
+from the synthesized netlist of the frozen RTL. The power runs ``workload``,
+``open_service`` and ``idle`` on the final netlist give the figures that
+count.
 
-The table below is still the plan's, at 256 points. The first pass to GDS
-(run 03, 128 points) measured 22.3% at idle and 75.3% in open service, against
-the estimate's 6.3% and 67.7%. The difference is the clock network, which the
+The first pass to GDS (run 03, 128 points) measured 22.3% at idle and 75.3% in
+open service, where the plan's count at 256 points had given 6.3% and 67.7%.
+The difference is the clock network, which the
 estimate leaves out: it took 7.1 mW of the 8.8 mW idle power, in the free
 part of the tree and in the tree builder's balancing delay buffers. Gates
 therefore stand below unit gates (commit dced6dc), so that the free clock
@@ -1007,10 +1049,7 @@ for the cells only at the typical corner:
 Open service misses its limit by 0.9 points. An instance breakdown of run 06
 puts the shared part (what full load and open service both spend) in the FFT
 stages, which transform every window once forward, in the data path's
-repair buffers and in the free part of the clock tree (2.8 mW at idle). A
-static estimate that took every tree buffer above the leaves one size down
-(a scratch OpenSTA session on run 06's activity, not committed) gave 70.6%, so the remaining gap asks for less shared power in the FFT's
-forward pass or the free tree rather than for more sizing.
+repair buffers and in the free part of the clock tree (2.8 mW at idle).
 
 The three workloads are those of the power runs:
 
@@ -1028,12 +1067,15 @@ FFT engine
 ~~~~~~~~~~
 
 The engine runs three transforms a window at full load, two with one code and
-none when idle. During a transform, stage ``s`` is clocked for ``256 + D``
-cycles, where ``D`` is its delay. The 128-word delay of stage 1 is in the
-two-port macro and has no flops. The 64- and 32-word delays are circular
-buffers with a clock gate on each word, so only the word being written is
-clocked. The shorter delays are shift registers, in which every word is clocked
-in every active cycle. A delay word is 24 bits.
+none when idle. During a transform, stage ``s`` is clocked for ``128 + D``
+cycles, where ``D`` is its delay, the input register for 129 cycles and each
+of the three twiddle multipliers for 130 cycles. The 64-word delay of stage 1
+is in the two-port macro, and only its write register and address are flops.
+The 32-word delay of stage 2 is a circular buffer with a clock gate on each
+word, so only the word being written is clocked. The shorter delays are shift
+registers, in which every word is clocked in every active cycle. A delay word
+is 24 bits. The flops of a stage are its delay line, its control and its
+output register.
 
 .. list-table::
    :header-rows: 1
@@ -1044,64 +1086,68 @@ in every active cycle. A delay word is 24 bits.
      - Flops
      - Flop-cycles a transform
    * - 1
-     - 128
-     - macro
-     - 0
-     - 0
-   * - 2
      - 64
-     - circular buffer
-     - 1,536
-     - 24·320 = 7,680
-   * - 3
+     - macro
+     - 69
+     - 69·192 = 13,248
+   * - 2
      - 32
      - circular buffer
-     - 768
-     - 24·288 = 6,912
-   * - 4
+     - 854
+     - (86 + 24)·160 = 17,600
+   * - 3
      - 16
      - shift register
-     - 384
-     - 384·272 = 104,448
-   * - 5
+     - 421
+     - 421·144 = 60,624
+   * - 4
      - 8
      - shift register
-     - 192
-     - 192·264 = 50,688
-   * - 6
+     - 235
+     - 235·136 = 31,960
+   * - 5
      - 4
      - shift register
-     - 96
-     - 96·260 = 24,960
-   * - 7
+     - 133
+     - 133·132 = 17,556
+   * - 6
      - 2
      - shift register
-     - 48
-     - 48·258 = 12,384
-   * - 8
+     - 89
+     - 89·130 = 11,570
+   * - 7
      - 1
      - shift register
-     - 24
-     - 24·257 = 6,168
-   * - all
+     - 68
+     - 68·129 = 8,772
+   * - input
      -
-     - butterflies, twiddle multipliers, control
-     - 450
-     - 129,544
+     - input register
+     - 27
+     - 27·129 = 3,483
+   * - twiddles
+     -
+     - multipliers after stages 2, 4 and 6
+     - 318
+     - 318·130 = 41,340
    * - total
      -
      -
-     - 3,498
-     - 342,784
+     - 2,214
+     - 206,153
 
-The 450 datapath flops are taken as spread evenly over the eight stages, each
-share clocked with its own stage. Had the 64- and 32-word delays been shift
-registers, they would add about 698,000 flop-cycles to every transform.
+Stage 2 holds 768 flops in its 32 words and 86 others, and 24 of the 768 are
+clocked in each of its cycles. Had its delay been a shift register, it would
+add about 119,000 flop-cycles to every transform. The capture register of the
+delay macro is counted with the other capture registers below.
 
 Flop-cycles a window
 ~~~~~~~~~~~~~~~~~~~~
 
-Figures are in thousands of flop-cycles a window.
+Figures are in thousands of flop-cycles a window. The flop counts are those
+of the synthesized netlist of the frozen RTL, counted by instance name. A
+register group is clocked in the cycles in which its gate is open, counted on
+the 128-point schedule (Window schedule) at ``N = M = 1``.
 
 .. list-table::
    :header-rows: 1
@@ -1113,114 +1159,124 @@ Figures are in thousands of flop-cycles a window.
      - Open service
      - Idle
    * - sample input: register, packing, ring write
-     - 48
-     - each sample (224 a window)
-     - 10.8
-     - 10.8
-     - 10.8
-   * - sample input: ring read
-     - 32
-     - forward input (256 cycles)
-     - 8.2
-     - 8.2
-     - 0
-   * - sequencer: sample and slot counters
-     - 60
+     - 41
+     - each sample (112 a window)
+     - 4.6
+     - 4.6
+     - 4.6
+   * - sample input: ring read and address
+     - 25
+     - forward input (128 cycles), the address also for each sample
+     - 3.9
+     - 3.9
+     - 0.9
+   * - sequencer: sample counter
+     - 10
      - each sample
-     - 13.4
-     - 13.4
-     - 13.4
-   * - sequencer: schedule, gate enables
-     - 60
+     - 1.1
+     - 1.1
+     - 1.1
+   * - sequencer: schedule
+     - 12
      - every cycle
-     - 80.6
-     - 80.6
-     - 80.6
-   * - sequencer: window records, status counters
-     - 330
-     - at T0 and on events (about 4 cycles)
-     - 1.3
-     - 1.3
-     - 1.3
-   * - replica input: control, ``rep_ready``
-     - 20
-     - every cycle
-     - 26.9
-     - 26.9
-     - 26.9
-   * - replica input: word path, banks, shadow registers
-     - 130
-     - each accepted word (514 or 257)
-     - 41.3
-     - 20.7
+     - 8.1
+     - 8.1
+     - 8.1
+   * - sequencer: window records, pass descriptor, status counters
+     - 400
+     - at T0 and on events (about 3 cycles)
+     - 0.4
+     - 0.4
+     - 0.3
+   * - replica input: word path, packet state, banks
+     - 116
+     - each accepted word (258 or 129)
+     - 25.9
+     - 13.0
+     - 0
+   * - replica input: staging and shadow registers
+     - 103
+     - configuration packets only
+     - 0
+     - 0
      - 0
    * - FFT engine
-     - 3,498
+     - 2,214
      - per stage, as above
-     - 1,028.4
-     - 685.6
+     - 618.5
+     - 412.3
      - 0
    * - correlator
-     - 250
-     - spectrum write and inverse input (768 or 512 cycles)
-     - 192.0
-     - 128.0
+     - 169
+     - spectrum write and inverse input (384 or 256 cycles)
+     - 47.6
+     - 27.0
      - 0
    * - lag buffers
-     - 1,536
-     - the lag being written (32 a code)
-     - 1.5
-     - 0.8
+     - 784
+     - the lag being written (16 a code), the select registers during the
+       code's inverse output
+     - 2.8
+     - 1.4
      - 0
-   * - zoom: phasor generator, pass control
-     - 100
-     - zoom pass (1,040 cycles)
-     - 104.0
-     - 104.0
+   * - zoom: pass control, phases, address
+     - 82
+     - zoom pass (519 cycles), the bin phase on 256 and the address on 512
+       of them
+     - 21.7
+     - 21.7
      - 0
    * - zoom: multiply-accumulates
-     - 300
-     - zoom pass, enabled codes only
-     - 312.0
-     - 156.0
+     - 356
+     - once an entry (256 a pass), enabled codes only
+     - 79.6
+     - 39.8
      - 0
-   * - map: power and saturating add
-     - 200
-     - dump pass (1,024 cycles), enabled codes only
-     - 204.8
-     - 102.4
+   * - zoom: power
+     - 320
+     - once an entry of a dump pass, codes enabled in the dumped block only
+     - 90.1
+     - 45.1
      - 0
-   * - map: readout, output and skid registers
-     - 100
-     - frame pending or sent (1,027 cycles)
-     - 102.7
-     - 102.7
+   * - map: saturating add and write
+     - 81
+     - each entry of a dump pass, code B's lane only while it holds code B
+     - 20.7
+     - 12.3
+     - 0
+   * - map: readout, fetch slots, frame registers
+     - 480
+     - frame sent (515 cycles) and each fetched entry
+     - 52.3
+     - 52.3
      - 0
    * - SRAM capture registers
-     - 352
+     - 264
      - cycle after each read
-     - 172.0
-     - 110.6
+     - 67.1
+     - 44.5
      - 0
-   * - read strobes, reset synchronizer
-     - 10
+   * - flops without a gate: read strobes, reset synchronizer, unit control
+     - 39
      - every cycle
-     - 13.4
-     - 13.4
-     - 13.4
+     - 26.2
+     - 26.2
+     - 26.2
    * - total
-     - 7,026
+     - 5,496
      -
-     - 2,313.4
-     - 1,565.4
-     - 146.5
+     - 1,070.7
+     - 713.7
+     - 41.2
 
-The capture registers count the reads of one window at full load: 128 from
-the window ring, 384 from the FFT delay for each transform, 256 from the
-spectrum and from each replica for each inverse transform, 512 from each
-accumulator and 512 from the map for the readout. Sample packing and ring
+The capture registers count the reads of one window at full load: 64 from
+the window ring, 192 from the FFT delay for each transform, 128 from the
+spectrum and from each replica for each inverse transform, 256 from each
+accumulator and 256 from the map for the readout. Sample packing and ring
 writes run on every ``smp_valid``, also with both codes disabled, so they
-appear in the idle column.
+appear in the idle column. The map's store address (8 flops) is clocked in
+dump and readout cycles, whose overlap the schedule does not fix, so we count
+it in every cycle of a window with a frame.
 
 Result
 ~~~~~~
@@ -1232,18 +1288,19 @@ Result
      - Estimate
      - Target
    * - idle / full load
-     - 146.5 / 2,313.4 = 6.3%
+     - 41.2 / 1,070.7 = 3.8%
      - at most 15%
    * - open service / full load
-     - 1,565.4 / 2,313.4 = 67.7%
+     - 713.7 / 1,070.7 = 66.7%
      - at most 70%
 
 Both targets are met on this count, and two design rules carry the margin.
 First, the power-and-add lane of a code that was disabled in the dumped block
 must not be clocked. It writes or adds zero anyway, and clocking it would
-raise the open-service ratio to 72.1%. Second, the flops clocked in every cycle
-must stay few. This plan has 90 of them, and each further one adds 1.3
-thousand flop-cycles to every workload. The open-service ratio reaches 70% at
-about 220 such flops and the idle ratio reaches 15% at about 265, so at most
-about 220 flops may run ungated. That is a much tighter bound than the 10% of
-ungated flops that the clock-gating rule allows.
+raise the open-service ratio to 71.7%. Second, the flops clocked in every
+cycle must stay few. The frozen RTL has 51 of them (the 39 flops without a
+gate and the 12 of the schedule), and each further one adds 0.67 thousand
+flop-cycles to every workload. The open-service ratio reaches 70% at about
+228 such flops and the idle ratio reaches 15% at about 260, so at most about
+230 flops may run ungated. That is a much tighter bound than the 10% of
+ungated flops (550) that the clock-gating rule allows.
