@@ -173,6 +173,7 @@ and from 3.75 to 2.82 mW at idle. In an instance breakdown of the open-service
 run (now ``make power-breakdown``, which gives the same totals), the largest
 shared parts are the FFT stages (1.54, 1.30 and 1.22 mW in
 stages 3, 2 and 4), the data path's repair buffers (1.44 and 0.89 mW) and the
-free tree (2.8 mW at idle). A static estimate that took every tree buffer
-above the leaves one size down (OpenSTA's replace_cell in a scratch session whose script is not committed, the same activity
-and parasitics) gave 70.6%, so sizing alone does not close the gap.
+free tree (2.8 mW at idle). A figure of 70.6% that this record once gave for
+every tree buffer above the leaves one size down came from a scratch OpenSTA
+session whose script was never committed, so it is withdrawn. Run 07 splits
+these runs by kind and unit with the committed breakdown.
