@@ -215,3 +215,90 @@ arose:
      - The engine result reaches a lag buffer only in its own code's lag
        cycles.
      - Power runs on the placed netlist.
+
+Review of the clock tree above the gates
+----------------------------------------
+
+The clock-tree stage was changed to cut the power of the tree above the
+gates, which toggles in every cycle of every workload (runs 07 and 08). The
+change was read by an engineer who had no part in it, with the specification,
+the constraints and the stage's script, on two clock-tree databases of the
+change (estimated parasitics, read-only OpenROAD sessions). Nine findings came
+back. The fixes went into the same change before its first whole run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - What failed
+     - Severity
+     - Fix
+     - Covered by
+   * - CT1
+     - ``clk`` kept 11 loads (6 gates, 4 repeaters, a delay cell) against
+       the fanout limit of 8, because the split pass skips a net driven by a
+       port.
+     - high
+     - A root buffer beside the port takes every load of ``clk``, and the
+       split pass then splits its net by count.
+     - Run 08 (fanout at the tree stage), sign-off timing (fanout).
+   * - CT2
+     - The same 6 gates saw 0.34 to 0.38 ns of clock-pin slew at the
+       typical corner, against 150 ps.
+     - high
+     - As CT1.
+     - Sign-off clock slew on the final run.
+   * - CT3
+     - Four ungated flops of three units on ``clk`` formed one balance
+       group, whose delay chain and drive buffer sat at their centroid and
+       gave 0.32 to 0.34 ns of slew at the slow corner.
+     - high
+     - A group of flops without a gate is split by place (150 µm) before
+       its delay cells go in, so each place gets its own chain.
+     - Run 08 (clock report), sign-off clock slew.
+   * - CT4
+     - Gates now get their clock earlier (mean 1.45 ns against 1.71 ns at
+       the slow corner), and the reset synchronizer into the readout gate's
+       enable missed setup by 0.024 ns at the tree stage.
+     - medium
+     - None in the tree. The repair after global routing and the ECO close
+       it (the routed trial of run 08 ends at +0.046 ns). The margin is
+       smaller than run 06's +0.279 ns and is listed as open.
+     - Setup at the slow corner in sign-off.
+   * - CT5
+     - One trial stopped with a Tcl error because the script was edited
+       while it ran, so its power figure did not stand.
+     - medium
+     - Trials run from a copy of the flow folder. The trial was run again.
+     - Run 08 (every figure from a complete run).
+   * - CT6
+     - The trunk buffers were ordered by object handle, which can change
+       from run to run.
+     - low
+     - They are ordered by instance name.
+     - Not covered: no second run at the same thread count was made to
+       compare.
+   * - CT7
+     - Two macro taps share a free net driven by an ``sg13g2_buf_2`` that
+       was sized before the taps were added.
+     - low
+     - None. The advance at the slow corner stays inside 0.8 to 1.6 ns.
+     - Advance in the final clock report, hold at the SRAM inputs in
+       sign-off.
+   * - CT8
+     - The leaf check allows 0.18 ns at the slow corner. On wire-dominated
+       nets the typical slew is 0.91 of it, and 16 flops passed 0.15 ns at
+       the typical corner at the tree stage.
+     - low
+     - None. Run 06 ended at 139 ps after routing with the same rule.
+     - Sign-off clock slew on the final run.
+   * - CT9
+     - A comment described where a later delay cell goes wrongly.
+     - low
+     - Corrected.
+     - None needed.
+
+Not checked by that reading: power (measured in run 08 instead),
+equivalence and the scan flush check (run by ``make signoff``), and
+sign-off itself.

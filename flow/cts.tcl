@@ -41,22 +41,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Register tree
-# No non-default rule on the tree, because repair_timing after it can stop with ODB-0445.
-# Buffers stand 250 um apart: at 100 um a gate's subtree over the zoom took eight buffer
-# stages and 1.5 ns, where a stage on Metal4 drives 250 um in about 0.15 ns. The builder's
-# latency balancing is off (-no_insertion_delay): it put chains of sg13g2_buf_16 on the free
-# trunk ahead of the shallow branches, 197 of them toggling in every cycle, 3.9 mW of the
-# 6.5 mW idle power of run 04. The branches are balanced further down instead.
-set start [clock seconds]
-repair_clock_inverters
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 250 -apply_ndr none -repair_clock_nets -no_insertion_delay
-puts "time: clock tree [expr {[clock seconds] - $start}] s"
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
 proc center_of {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -88,6 +72,46 @@ proc sta_pin {iterm} {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
+# Register tree
+# No non-default rule on the tree, because repair_timing after it can stop with ODB-0445.
+# Buffers stand 250 um apart: at 100 um a gate's subtree over the zoom took eight buffer
+# stages and 1.5 ns, where a stage on Metal4 drives 250 um in about 0.15 ns. The builder's
+# latency balancing is off (-no_insertion_delay): it put chains of sg13g2_buf_16 on the free
+# trunk ahead of the shallow branches, 197 of them toggling in every cycle, 3.9 mW of the
+# 6.5 mW idle power of run 04. The branches are balanced further down instead.
+#
+# The builder makes the trees below the gates only. Above them it would grow an H-tree over
+# the die, whose symmetric branches toggle in every cycle of every mode (1.9 mW of 3.0 mW
+# idle even with a trimmed trunk), while the branches are balanced below the gates anyway.
+# Above the gates clk keeps the repeaters of -repair_clock_nets and the split below. Dummy
+# loads are left out, since they only add capacitance.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net ne "NULL"} { lappend gated_nets [$net getName] }
+}
+set start [clock seconds]
+repair_clock_inverters
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -clk_nets [join $gated_nets " "] -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 250 -apply_ndr none -repair_clock_nets -no_insertion_delay -dont_use_dummy_load
+puts "time: clock tree [expr {[clock seconds] - $start}] s, [llength $gated_nets] gated nets"
+
+# A root buffer beside the port, so that the split below also serves clk itself
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_loads {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} { lappend root_loads [sta_pin $iterm] }
+}
+insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $root_loads -buffer_name clock_root -net_name clock_root_net \
+  -location [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}] [expr {[$port_box yMax] / double($dbu) + 10.0}]]
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} { [[[$iterm getInst] findITerm X] getNet] setSigType CLOCK }
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # Long clock leaves and wide nets
 # Where a gate's flops lie far apart, the tree builder makes leaf nets of several hundred
 # microns (0.3 ns of slew at typical once routed), and it left one net with 16 loads. Such a
@@ -111,7 +135,14 @@ for {set pass 0} {$pass < 2} {incr pass} {
       set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
     }
     if {$worst < 0.16 && [llength $sinks] <= 8} continue
-    set groups [split_sinks $sinks [expr {150 * $dbu}]]
+    # A net over the fanout limit is split by count alone. Split by distance, the sparse
+    # gates on the free tree each got a buffer of their own, 111 of them toggling in every
+    # cycle with 1.4 loads each.
+    if {[llength $sinks] > 8} {
+      set groups [split_sinks $sinks [expr {1e9 * $dbu}]]
+    } else {
+      set groups [split_sinks $sinks [expr {150 * $dbu}]]
+    }
     lassign [center_of $driver] driver_x driver_y
     foreach group $groups {
       set pins {}
@@ -176,8 +207,28 @@ proc clock_slew_ok {inst} {
 
 set db [ord::get_db]
 set buffers [clock_leaf_buffers]
-set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 foreach inst $buffers { $inst swapMaster [$db findMaster sg13g2_buf_4] }
+
+# Leaves of the free tree drive a few gates each, so they may go down to sg13g2_buf_2
+proc gate_above_inst {inst} {
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  while {$driver ne "NULL"} {
+    set above [$driver getInst]
+    if {[[$above getMaster] getName] eq "sg13g2_slgcp_1"} { return 1 }
+    set input [$above findITerm A]
+    if {$input eq "NULL"} break
+    set driver [[$input getNet] getFirstOutput]
+  }
+  return 0
+}
+set free_leaves 0
+foreach inst $buffers {
+  if {[gate_above_inst $inst]} continue
+  $inst swapMaster [$db findMaster sg13g2_buf_2]
+  incr free_leaves
+}
+puts "clock sizes: $free_leaves free leaves from sg13g2_buf_2"
 for {set step 1} {$step < [llength $sizes]} {incr step} {
   estimate_parasitics -placement
   set larger 0
@@ -193,6 +244,57 @@ estimate_parasitics -placement
 set census [dict create]
 foreach inst $buffers { dict incr census [[$inst getMaster] getName] }
 puts "clock sizes: $census"
+
+# Free trunk sizes
+# The trunk above the gates toggles in every cycle of every mode, so it costs the same in
+# idle, open service and full load (2.5 mW of run 06, half of it the buffers' own power).
+# Each trunk buffer that drives only buffers is taken one size down where the slew at its
+# loads stays under 0.25 ns at the slow corner. The balance below makes up the delay.
+proc trunk_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set next [[$inst findITerm X] getNet]
+    if {$next eq "NULL"} continue
+    set inner 1
+    foreach load [$next getITerms] {
+      if {![$load isInputSignal] && ![$load isClocked]} continue
+      if {![string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} { set inner 0 }
+    }
+    if {$inner} { lappend found $inst }
+    lappend found {*}[trunk_buffers $next]
+  }
+  return $found
+}
+
+set smaller {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2}
+set trunk {}
+foreach inst [trunk_buffers [$block findNet clk]] { dict set trunk [$inst getName] $inst }
+set trunk [dict values [lsort -stride 2 -index 0 $trunk]]
+set resized {}
+foreach inst $trunk {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $smaller $master]} continue
+  $inst swapMaster [$db findMaster [dict get $smaller $master]]
+  lappend resized [list $inst $master]
+}
+estimate_parasitics -placement
+set restored 0
+foreach entry $resized {
+  lassign $entry inst master
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[get_property [sta_pin $iterm] slew_max] > 0.25} {
+      $inst swapMaster [$db findMaster $master]
+      incr restored
+      break
+    }
+  }
+}
+estimate_parasitics -placement
+puts "clock sizes: [llength $trunk] trunk buffers, [expr {[llength $resized] - $restored}] one size down"
 
 # Branch balance
 # Flops are grouped by the clock gate nearest above them. A group whose mean arrival at the
@@ -229,6 +331,9 @@ proc clock_group_of {iterm} {
   return [list gate $gate]
 }
 
+# The target leaves out the flops behind two gates in series (the ring words of FFT stage 2
+# and the lag buffers, about a quarter of all flops). They sit a gate and two or more tree
+# levels lower, and balancing the rest up to them put 205 delay cells into run 06.
 proc balance_groups {} {
   set groups [dict create]
   set times {}
@@ -236,13 +341,17 @@ proc balance_groups {} {
     set pin [clock_pin_of $cell]
     set time [clock_arrival $pin slow]
     if {$time eq ""} continue
-    lappend times $time
-    set key [clock_group_of [sta::sta_to_db_pin $pin]]
+    set iterm [sta::sta_to_db_pin $pin]
+    set gate [gate_above $iterm]
+    if {$gate eq "" || [gate_above [$gate findITerm CLK]] eq ""} { lappend times $time }
+    set key [clock_group_of $iterm]
     dict lappend groups $key [list $pin $time]
   }
   return [list $groups [lindex [lsort -real $times] [expr {int(0.9 * [llength $times])}]]]
 }
 
+# Typical delays of the three cells at the slow corner under a light load. They only pick the
+# cell for a gap, and each round measures the arrivals again, so a rough value serves.
 set delay_cells {sg13g2_dlygate4sd3_1 0.66 sg13g2_dlygate4sd2_1 0.38 sg13g2_dlygate4sd1_1 0.28}
 set delay_count 0
 for {set round 0} {$round < 6} {incr round} {
@@ -266,7 +375,9 @@ for {set round 0} {$round < 6} {incr round} {
       lappend pins [lindex $member 0]
       lappend times [lindex $member 1]
     }
-    set gap [expr {$target - [mean $times]}]
+    # A group spread wide by its own tree is moved only as far as its latest flop allows,
+    # because those late flops set the skew at the port registers
+    set gap [expr {min($target - [mean $times], $target + 0.3 - [tcl::mathfunc::max {*}$times])}]
     if {$gap < 0.2} continue
     set chosen ""
     foreach {cell delay} $delay_cells {
@@ -296,18 +407,41 @@ for {set round 0} {$round < 6} {incr round} {
           -net_name clock_delay_drive_net -location $location
       }
     } else {
-      set x 0
-      set y 0
-      foreach pin $pins {
-        lassign [center_of [sta::sta_to_db_pin $pin]] px py
-        incr x $px
-        incr y $py
+      # Flops on one leaf net can lie in different units, so each place gets its own chain
+      set iterms {}
+      foreach pin $pins { lappend iterms [sta::sta_to_db_pin $pin] }
+      foreach cluster [split_sinks $iterms [expr {150 * $dbu}]] {
+        set x 0
+        set y 0
+        set cluster_pins {}
+        foreach iterm $cluster {
+          lappend cluster_pins [sta_pin $iterm]
+          lassign [center_of $iterm] px py
+          incr x $px
+          incr y $py
+        }
+        set location [list [expr {$x / [llength $cluster] / double($dbu)}] [expr {$y / [llength $cluster] / double($dbu)}]]
+        # A later round adds its cell to the chain that the first round began, in front of the
+        # chain's last cell. One or two flops close together take the delay cell's own edge.
+        set driver [[[lindex $cluster 0] getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match clock_delay* [[$driver getInst] getName]]} {
+          set chain [[$driver getInst] getName]
+          insert_buffer -buffer_cell $chosen -load_pins [get_pins $chain/A] -buffer_name clock_delay \
+            -net_name clock_delay_net -location $location
+          continue
+        }
+        set spread 0
+        foreach iterm $cluster {
+          lassign [center_of $iterm] px py
+          set spread [expr {max($spread, abs($px / double($dbu) - [lindex $location 0]) + abs($py / double($dbu) - [lindex $location 1]))}]
+        }
+        insert_buffer -buffer_cell $chosen -load_pins $cluster_pins -buffer_name clock_delay -net_name clock_delay_net \
+          -location $location
+        if {[llength $cluster] > 2 || $spread > 25} {
+          insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $cluster_pins -buffer_name clock_delay_drive \
+            -net_name clock_delay_drive_net -location $location
+        }
       }
-      set location [list [expr {$x / [llength $pins] / double($dbu)}] [expr {$y / [llength $pins] / double($dbu)}]]
-      insert_buffer -buffer_cell $chosen -load_pins $pins -buffer_name clock_delay -net_name clock_delay_net \
-        -location $location
-      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -buffer_name clock_delay_drive \
-        -net_name clock_delay_drive_net -location $location
     }
     incr added
   }
@@ -361,7 +495,9 @@ foreach inst $macros {
   dict set targets [$inst getName] [expr {[mean $times] - $advance}]
 }
 
-set head_master [[ord::get_db] findMaster sg13g2_buf_8]
+# The heads are sg13g2_buf_4: the tail restores the edge at the macro, and the trunk between
+# them toggles in every cycle (eight heads of sg13g2_buf_8 took 0.26 mW at the tree stage)
+set head_master [[ord::get_db] findMaster sg13g2_buf_4]
 set tail_master [[ord::get_db] findMaster sg13g2_buf_4]
 foreach inst $macros {
   set name [$inst getName]
@@ -390,8 +526,13 @@ foreach inst $macros {
   set best {}
   for {set round 0} {$round < 5} {incr round} {
     $input disconnect
+    # The nearest net whose guess lies within 0.15 ns of the target, else the closest guess.
+    # The trunk from head to tail toggles in every cycle, and nets chosen by arrival alone lay
+    # about 1 mm away (0.25 mW for the eight trunks).
     set chosen {}
     set score 1e9
+    set near {}
+    set nearest 1e9
     foreach entry $tree {
       lassign $entry candidate driver at
       if {[load_count $candidate] > 7} continue
@@ -403,7 +544,12 @@ foreach inst $macros {
         set score [expr {abs($guess - $target)}]
         set chosen [list $candidate $driver]
       }
+      if {abs($guess - $target) < 0.15 && $distance < $nearest} {
+        set nearest $distance
+        set near [list $candidate $driver]
+      }
     }
+    if {[llength $near]} { set chosen $near }
     if {$chosen eq ""} { error "cts: no tree net within 1200 um of $name" }
     lassign $chosen candidate driver
     $head setLocation {*}[[$driver getInst] getLocation]
@@ -412,7 +558,10 @@ foreach inst $macros {
     set error [expr {[clock_arrival $pin slow] - $target}]
     puts [format "tap: %s round %d on %s, advance %.3f ns" $name $round [$candidate getName] [expr {$advance - $error}]]
     if {![llength $best] || abs($error) < abs([lindex $best 0])} { set best [list $error $candidate $driver] }
-    if {abs($error) < 0.05} break
+    if {abs($error) < 0.15} {
+      set best [list $error $candidate $driver]
+      break
+    }
     set offset [expr {$offset + $error}]
   }
   lassign $best error candidate driver
