@@ -277,8 +277,9 @@ back. The fixes went into the same change before its first whole run.
        from run to run.
      - low
      - They are ordered by instance name.
-     - Not covered: no second run at the same thread count was made to
-       compare.
+     - The tree stage of run 09 (8 threads) gave the same balance log and
+       clock report, to the digit, as attempt 6 of run 08 (6 threads) from
+       the same placement. No run at the same thread count was repeated.
    * - CT7
      - Two macro taps share a free net driven by an ``sg13g2_buf_2`` that
        was sized before the taps were added.

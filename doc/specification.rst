@@ -479,14 +479,22 @@ multiply-accumulates a whole subtree (1 ns at the slow corner) behind every
 other flop, so they take the free clock and the pass gate's enable in their
 own instead: they open in the same cycles, one gate deep. Three gates take their
 enable from an input port instead of registered state (``rep_valid``,
-``smp_valid``, ``map_ready``), each through at most one gate; the port
-budgets leave them more than 2.7 ns of slack.
+``smp_valid``, ``map_ready``), each through at most one gate. Their slack
+is smallest from ``map_ready`` (0.39 ns at the slow corner at the clock-tree
+stage of run 08), and sign-off timing judges it.
 Two further rules follow from the power estimate below: no more than about
 230 flops may be clocked in every cycle, and the power and map-add path of a
 code that is disabled must not be clocked, or the open-service ratio rises to
 about 72%. Every enable is a
 flop output or at most two gate levels from registered state, because the
 gate's clock arrives earlier than the clock of its registers.
+
+Above the gates the clock toggles in every cycle of every workload, so that
+part of the tree follows its sinks instead of the die. The tree builder makes
+only the trees below the 141 gates. ``clk`` keeps a root buffer, the
+builder's long-wire repeaters and one buffer for each group of up to eight
+sinks, and the branches are balanced with small delay cells below the gates
+(run 08).
 
 SRAM interface timing
 ---------------------

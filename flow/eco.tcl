@@ -73,7 +73,7 @@ global_route -start_incremental
 # Clock pins
 # An ungated port flop more than 0.45 ns from the mean clock arrival at the slow corner moves
 # to the ungated tree net within 300 um whose arrival is nearest the mean, and a flop clock
-# pin over 0.2 ns of slew gets a larger driver. Sign-off allows port flops 0.5 ns from the
+# pin with a slow edge gets a larger driver. Sign-off allows port flops 0.5 ns from the
 # mean and clock pins 150 ps at typical.
 source $flow_dir/clock_report.tcl
 proc tree_nets {net} {
@@ -125,17 +125,40 @@ foreach cell [port_flops] {
   $iterm connect $chosen
   incr moved
 }
+# The limit is 0.185 ns at the slow corner, because on long leaf wires the typical slew is
+# 0.8 to 0.9 of the slow one (run 09: 0.194 ns slow gave 156 ps typical). Where the driver
+# is already the largest buffer, the slow pins get a buffer of their own beside them.
 set large_master [[ord::get_db] findMaster sg13g2_buf_16]
 set resized 0
+set slow_pins [dict create]
 foreach cell [flop_cells] {
-  if {[get_property [clock_pin_of $cell] slew_max] < 0.2} continue
+  set pin [clock_pin_of $cell]
+  if {[get_property $pin slew_max] < 0.185} continue
   set driver [[[[sta::sta_to_db_inst $cell] findITerm CLK] getNet] getFirstOutput]
-  if {$driver eq "NULL" || [[$driver getInst] getMaster] eq $large_master} continue
+  if {$driver eq "NULL"} continue
   if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+  if {[[$driver getInst] getMaster] eq $large_master} {
+    dict lappend slow_pins [[$driver getInst] getName] $pin
+    continue
+  }
   [$driver getInst] swapMaster $large_master
   incr resized
 }
-puts "eco: $moved port flops moved on the clock tree, $resized clock drivers enlarged"
+set split 0
+dict for {name pins} $slow_pins {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [middle [[sta::sta_to_db_pin $pin] getBBox]] px py
+    incr x $px
+    incr y $py
+  }
+  set location [list [expr {$x / [llength $pins] / double($dbu)}] [expr {$y / [llength $pins] / double($dbu)}]]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name clock_leaf -net_name clock_leaf_net \
+    -location $location
+  incr split
+}
+puts "eco: $moved port flops moved on the clock tree, $resized clock drivers enlarged, $split leaf buffers added"
 
 # SRAM read data
 # A read-data net within a tenth of the macro's 64 fF limit gets a buffer beside the pin. The

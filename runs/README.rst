@@ -80,3 +80,30 @@ reached, timing is at the slow corner in mode func (setup) and the fast corner
      - 0
      - 0 router, 0 deck markers
      - 0.833
+   * - 07 power breakdown of run 06 by kind and unit
+     - c77c234
+     - report on run 06
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 08 free clock tree, six attempts at the tree stage
+     - 8ced7e6
+     - clock tree (attempts 1 to 6)
+     - +0.11 (attempt 6)
+     - 0.0
+     - +0.04 (estimate)
+     -
+     -
+     -
+   * - 08 routed trial of attempt 2d
+     - 8ced7e6 (its tree)
+     - GDS and views, no sign-off
+     - +0.046
+     - 0.0
+     - +0.050
+     - 0
+     - 0 router
+     -
