@@ -125,40 +125,68 @@ foreach cell [port_flops] {
   $iterm connect $chosen
   incr moved
 }
-# The limit is 0.185 ns at the slow corner, because on long leaf wires the typical slew is
-# 0.8 to 0.9 of the slow one (run 09: 0.194 ns slow gave 156 ps typical). Where the driver
-# is already the largest buffer, the slow pins get a buffer of their own beside them.
-set large_master [[ord::get_db] findMaster sg13g2_buf_16]
-set resized 0
-set slow_pins [dict create]
+# A leaf net with a flop clock pin at 0.17 ns or more at the slow corner is rebuilt: its sinks
+# are grouped within 150 um, and each group that lies over 100 um from the driver gets a
+# buffer of its own beside it. The slow edges come from the wire, not the driver (run 09:
+# 0.035 ns at an sg13g2_buf_16, 156 ps typical at a flop 280 um away), and a resized
+# driver alone got worse once its net was routed again.
+set slow_nets [dict create]
 foreach cell [flop_cells] {
-  set pin [clock_pin_of $cell]
-  if {[get_property $pin slew_max] < 0.185} continue
-  set driver [[[[sta::sta_to_db_inst $cell] findITerm CLK] getNet] getFirstOutput]
+  if {[get_property [clock_pin_of $cell] slew_max] < 0.17} continue
+  set net [[[sta::sta_to_db_inst $cell] findITerm CLK] getNet]
+  set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
   if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-  if {[[$driver getInst] getMaster] eq $large_master} {
-    dict lappend slow_pins [[$driver getInst] getName] $pin
-    continue
+  dict set slow_nets [$net getName] $net
+}
+proc sink_groups {iterms limit} {
+  if {[llength $iterms] < 2} { return [list $iterms] }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [middle [$iterm getBBox]] x y
+    lappend xs $x
+    lappend ys $y
   }
-  [$driver getInst] swapMaster $large_master
-  incr resized
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $limit} { return [list $iterms] }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -command [list apply {{axis a b} {
+    expr {[lindex [middle [$a getBBox]] $axis] - [lindex [middle [$b getBBox]] $axis]}
+  }} $axis] $iterms]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [sink_groups [lrange $sorted $half end] $limit]]
 }
 set split 0
-dict for {name pins} $slow_pins {
-  set x 0
-  set y 0
-  foreach pin $pins {
-    lassign [middle [[sta::sta_to_db_pin $pin] getBBox]] px py
-    incr x $px
-    incr y $py
+foreach name [lsort [dict keys $slow_nets]] {
+  set net [dict get $slow_nets $name]
+  set driver [$net getFirstOutput]
+  lassign [middle [$driver getBBox]] driver_x driver_y
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks $iterm }
   }
-  set location [list [expr {$x / [llength $pins] / double($dbu)}] [expr {$y / [llength $pins] / double($dbu)}]]
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name clock_leaf -net_name clock_leaf_net \
-    -location $location
-  incr split
+  foreach group [sink_groups $sinks [expr {150 * $dbu}]] {
+    set pins {}
+    set x 0
+    set y 0
+    foreach iterm $group {
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lassign [middle [$iterm getBBox]] px py
+      incr x $px
+      incr y $py
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    if {abs($x - $driver_x) + abs($y - $driver_y) < 100 * $dbu} continue
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name clock_leaf -net_name clock_leaf_net \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr split
+  }
 }
-puts "eco: $moved port flops moved on the clock tree, $resized clock drivers enlarged, $split leaf buffers added"
+puts "eco: $moved port flops moved on the clock tree, [dict size $slow_nets] leaf nets with a slow edge, $split leaf buffers added"
 
 # SRAM read data
 # A read-data net within a tenth of the macro's 64 fF limit gets a buffer beside the pin. The
