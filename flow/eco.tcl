@@ -126,10 +126,12 @@ foreach cell [port_flops] {
   incr moved
 }
 # A leaf net with a flop clock pin at 0.17 ns or more at the slow corner is rebuilt: its sinks
-# are grouped within 150 um, and each group that lies over 100 um from the driver gets a
-# buffer of its own beside it. The slow edges come from the wire, not the driver (run 09:
-# 0.035 ns at an sg13g2_buf_16, 156 ps typical at a flop 280 um away), and a resized
-# driver alone got worse once its net was routed again.
+# are grouped within 150 um, each group over 100 um from the driver gets a buffer of its own
+# beside it, and the driver becomes an sg13g2_buf_16 for the group near it. Both causes
+# occur in run 09: a long wire (156 ps typical at a flop 280 um from an sg13g2_buf_16) and
+# a weak driver (0.18 ns at an sg13g2_buf_4), and a larger driver alone does not help the
+# first.
+set large_master [[ord::get_db] findMaster sg13g2_buf_16]
 set slow_nets [dict create]
 foreach cell [flop_cells] {
   if {[get_property [clock_pin_of $cell] slew_max] < 0.17} continue
@@ -168,6 +170,7 @@ foreach name [lsort [dict keys $slow_nets]] {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} { lappend sinks $iterm }
   }
+  [$driver getInst] swapMaster $large_master
   foreach group [sink_groups $sinks [expr {150 * $dbu}]] {
     set pins {}
     set x 0
