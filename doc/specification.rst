@@ -1023,8 +1023,11 @@ therefore stand below unit gates (commit dced6dc), so that the free clock
 reaches few gates and flops. The tree builder's latency balancing is off, since
 its delay buffers sat on the free trunk; small delay cells below the early
 gates balance the branches instead, and the leaf buffers of the tree take the
-smallest size that keeps the clock-pin slew (runs 05 and 06). Run 06 measures,
-for the cells only at the typical corner:
+smallest size that keeps the clock-pin slew (runs 05 and 06). Run 06 still
+missed open service by 0.9 points, and its breakdown (run 07) put the one
+large part that open service shares in full with full load in the tree above
+the gates (2.5 mW). That tree now follows its sinks instead of covering the
+die (run 08). Measured for the cells only at the typical corner:
 
 .. list-table::
    :header-rows: 1
@@ -1035,29 +1038,46 @@ for the cells only at the typical corner:
      - Clock (mW)
      - Total (mW)
      - Share of full load
-   * - full load
+   * - full load, run 06
      - 12.687
      - 9.460
      - 9.222
      - 31.369
      - 100%
-   * - open service
+   * - open service, run 06
      - 8.715
      - 6.268
      - 7.250
      - 22.233
      - 70.9% (limit 70%)
-   * - idle
+   * - idle, run 06
      - 0.541
      - 0.298
      - 2.816
      - 3.655
      - 11.7% (limit 15%)
+   * - full load, run 10
+     - 12.684
+     - 9.530
+     - 7.943
+     - 30.157
+     - 100%
+   * - open service, run 10
+     - 8.713
+     - 6.331
+     - 6.043
+     - 21.086
+     - 69.9% (limit 70%)
+   * - idle, run 10
+     - 0.540
+     - 0.337
+     - 1.784
+     - 2.662
+     - 8.8% (limit 15%)
 
-Open service misses its limit by 0.9 points. An instance breakdown of run 06
-puts the shared part (what full load and open service both spend) in the FFT
-stages, which transform every window once forward, in the data path's
-repair buffers and in the free part of the clock tree (2.8 mW at idle).
+Both ratios are met in run 10. The rest of the power that open service shares
+with full load lies in the free tree (1.5 mW), code A's zoom path, the map
+and the always-on control (run 07's breakdown, repeated on run 10).
 
 The three workloads are those of the power runs:
 

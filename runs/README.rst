@@ -107,3 +107,21 @@ reached, timing is at the slow corner in mode func (setup) and the fast corner
      - 0
      - 0 router
      -
+   * - 09 make signoff from a clean clone, free tree that follows its sinks
+     - 8ced7e6
+     - GDS, SIGNOFF FAIL (clock slew 155.75 ps at typical)
+     - +0.056
+     - 0.0
+     - +0.040
+     - 0
+     - 0 router, 0 deck markers
+     - 0.827
+   * - 10 sign-off after the ECO's clock-slew fix
+     - d518a94
+     - GDS, SIGNOFF PASS, own checks pass
+     - +0.102
+     - 0.0
+     - +0.027
+     - 0
+     - 0 router, 0 deck markers
+     - 0.829
