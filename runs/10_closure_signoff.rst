@@ -5,7 +5,8 @@ Run 10 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on commit d518a94
 (the ECO rule of run 09's fix), in a clone whose ``build/`` held a copy of run
 09's build. Every stage before the ECO had the same inputs as in run 09, so
 their stamps matched and only the ECO, finish, views, the own checks and the
-whole ``signoff`` run were redone (3,837 s (64 minutes) from 08:52 UTC, of which the sign-off run took 52 minutes). Run 09 had built those earlier
+whole ``signoff`` run were redone, in 3,837 s (64 minutes) from 08:52 UTC,
+of which the sign-off run took 52 minutes. Run 09 had built those earlier
 stages from an empty ``build/`` on commit 8ced7e6, with the same scripts.
 
 .. image:: 10_routed.png
