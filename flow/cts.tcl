@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/clock_report.tcl
+source $flow_dir/clock_place.tcl
 
 read_libraries
 read_db $flow_build/3_place.odb
@@ -39,33 +40,6 @@ foreach inst [$block getInsts] {
     if {[$iterm getNet] ne $clock_net} { error "cts: [$inst getName]/[[$iterm getMTerm] getName] is not on clk" }
     $iterm disconnect
   }
-}
-
-proc center_of {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Sinks halved along their longer side until each group spans at most limit (dbu) and holds
-# at most eight
-proc split_sinks {iterms limit} {
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    lassign [center_of $iterm] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $iterms] < 2 || ($width + $height <= $limit && [llength $iterms] <= 8)} { return [list $iterms] }
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set sorted [lsort -integer -command [list apply {{axis a b} {
-    expr {[lindex [center_of $a] $axis] - [lindex [center_of $b] $axis]}
-  }} $axis] $iterms]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_sinks [lrange $sorted $half end] $limit]]
 }
 
 proc sta_pin {iterm} {
@@ -211,20 +185,9 @@ set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 foreach inst $buffers { $inst swapMaster [$db findMaster sg13g2_buf_4] }
 
 # Leaves of the free tree drive a few gates each, so they may go down to sg13g2_buf_2
-proc gate_above_inst {inst} {
-  set driver [[[$inst findITerm A] getNet] getFirstOutput]
-  while {$driver ne "NULL"} {
-    set above [$driver getInst]
-    if {[[$above getMaster] getName] eq "sg13g2_slgcp_1"} { return 1 }
-    set input [$above findITerm A]
-    if {$input eq "NULL"} break
-    set driver [[$input getNet] getFirstOutput]
-  }
-  return 0
-}
 set free_leaves 0
 foreach inst $buffers {
-  if {[gate_above_inst $inst]} continue
+  if {[gate_above [$inst findITerm A]] ne ""} continue
   $inst swapMaster [$db findMaster sg13g2_buf_2]
   incr free_leaves
 }
@@ -304,17 +267,6 @@ puts "clock sizes: [llength $trunk] trunk buffers, [expr {[llength $resized] - $
 # net instead, and the delay cell goes in front of them with a buffer after it, so that the
 # gates below are not moved and the clock pins keep a sharp edge. The rounds stop when no
 # group is that early or after six.
-proc gate_above {iterm} {
-  set driver [[$iterm getNet] getFirstOutput]
-  while {$driver ne "NULL"} {
-    set inst [$driver getInst]
-    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} { return $inst }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} break
-    set driver [[$input getNet] getFirstOutput]
-  }
-  return ""
-}
 
 set outer_gates [dict create]
 foreach inst [$block getInsts] {

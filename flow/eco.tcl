@@ -76,6 +76,7 @@ global_route -start_incremental
 # pin with a slow edge gets a larger driver. Sign-off allows port flops 0.5 ns from the
 # mean and clock pins 150 ps at typical.
 source $flow_dir/clock_report.tcl
+source $flow_dir/clock_place.tcl
 proc tree_nets {net} {
   set found [list $net]
   foreach iterm [$net getITerms] {
@@ -141,26 +142,6 @@ foreach cell [flop_cells] {
   if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
   dict set slow_nets [$net getName] $net
 }
-proc sink_groups {iterms limit} {
-  if {[llength $iterms] < 2} { return [list $iterms] }
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    lassign [middle [$iterm getBBox]] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width + $height <= $limit} { return [list $iterms] }
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set sorted [lsort -integer -command [list apply {{axis a b} {
-    expr {[lindex [middle [$a getBBox]] $axis] - [lindex [middle [$b getBBox]] $axis]}
-  }} $axis] $iterms]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [sink_groups [lrange $sorted $half end] $limit]]
-}
 set split 0
 foreach name [lsort [dict keys $slow_nets]] {
   set net [dict get $slow_nets $name]
@@ -171,7 +152,7 @@ foreach name [lsort [dict keys $slow_nets]] {
     if {[$iterm isInputSignal]} { lappend sinks $iterm }
   }
   [$driver getInst] swapMaster $large_master
-  foreach group [sink_groups $sinks [expr {150 * $dbu}]] {
+  foreach group [split_sinks $sinks [expr {150 * $dbu}]] {
     set pins {}
     set x 0
     set y 0
