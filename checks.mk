@@ -7,7 +7,7 @@ CHECKS_CASES = tests/cases/checks
 PYTHON ?= python3
 OPENROAD ?= openroad
 
-.PHONY: check-scan check-xstate check-gating power power-breakdown checks-selftest checks-netlist-place
+.PHONY: check-scan check-xstate check-gating power power-tree power-breakdown checks-selftest checks-netlist-place
 
 # Netlists from the databases, when the flow has written none
 # The checks judge a layout and never build one. The databases are named by their full paths,
@@ -42,6 +42,19 @@ check-gating: $(CHECKS_OWN_NETLIST)
 # Activity comes from gate-level runs of the bench, so it is rebuilt here and never kept.
 power: $(CHECKS_OWN_NETLIST)
 	$(PYTHON) scripts/power_figures.py $(CHECKS_NETLIST) --build $(CHECKS_BUILD)/power $(if $(CHECKS_SPEF),--spef $(CHECKS_SPEF))
+
+# Power at the clock-tree stage, from the tree database and the placement estimate of its
+# wires, to judge a change of the tree before routing. Its ratios compare with each other,
+# not with a routed run (run 06: 70.8% at the tree stage, 70.9% routed).
+TREE_POWER = $(CHECKS_BUILD)/power-tree
+$(TREE_POWER)/tree.v: $(abspath $(FLOW_BUILD)/4_cts.odb)
+	@mkdir -p $(@D)
+	$(FLOW_ENV) TREE_POWER_OUT=$(TREE_POWER)/tree $(OPENROAD) -exit -no_init flow/tree_power.tcl > $(TREE_POWER)/tree.log 2>&1 \
+	  || { tail -5 $(TREE_POWER)/tree.log; exit 1; }
+	@test -s $@ && test -s $(TREE_POWER)/tree_slow.spef || { tail -5 $(TREE_POWER)/tree.log; exit 1; }
+
+power-tree: $(TREE_POWER)/tree.v
+	$(PYTHON) scripts/power_figures.py $(TREE_POWER)/tree.v --build $(TREE_POWER) --spef $(TREE_POWER)/tree_slow.spef
 
 # Where the power of the last `make power` goes, by unit and clock cell; a report, no verdict
 power-breakdown:

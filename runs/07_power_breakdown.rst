@@ -1,6 +1,8 @@
 Run 07: breakdown of run 06's three power runs
 ==============================================
 
+The layout behind these figures is run 06's (``06_routed.png``).
+
 The power check of run 06 (commit a90a128, full load 31.369 mW, open service
 22.233 mW, idle 3.655 mW, cells only at the typical corner) fails open service
 at 70.9% of full load against a limit of 70%. This run splits those three

@@ -11,7 +11,10 @@ floorplan gives), each judged by the project's power check on the tree-stage
 netlist. The parasitics for that check were OpenROAD's placement estimate
 (``estimate_parasitics -placement -spef_file``, with the stage's wire
 values), so the figures compare with each other, not with a routed run.
-Run 06's own tree stage gives 70.8% that way, against 70.9% routed.
+Run 06's own tree stage gives 70.8% that way, against 70.9% routed. The
+attempts ran that estimate from a scratch script. It is now ``make
+power-tree`` (``flow/tree_power.tcl``), which gives attempt 6's figures to the
+last digit (29.978, 20.916 and 2.513 mW) on attempt 6's database.
 
 Attempts
 --------
@@ -149,6 +152,10 @@ scratch build (same scripts as the flow, 8 threads):
    * - run 06, ECO, after repair (for comparison)
      - +0.279 (sign-off)
      - +0.042 (sign-off)
+
+.. image:: 08_routed_trial.png
+   :width: 800
+   :alt: routed trial of attempt 2d
 
 Detailed routing ended with 0 violations in 678 s, and the ECO with 0
 router markers and 0 antenna nets. The power check on its final netlist and
