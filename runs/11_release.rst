@@ -10,6 +10,8 @@ table, and empty ``signoff/pending``. So ``make signoff`` was not run again.
 In the same clone ``make handoff THREADS=8`` rebuilt nothing (every stage
 stamp matched) and collected 13 files into ``build/handoff`` (HANDOFF PASS).
 
+The layout is run 10's (``10_routed.png``), since nothing was built again.
+
 Wall time 855 s (14 minutes; DRC 847 s), from 09:57:30 UTC.
 
 ::
