@@ -126,7 +126,7 @@ reached, timing is at the slow corner in mode func (setup) and the fast corner
      - 0 router, 0 deck markers
      - 0.829
    * - 11 release run of 1.0 (``--release``)
-     - 5448dc6 (tag v1.0)
+     - 5448dc6 (release 1.0)
      - SIGNOFF PASS, release bars, nothing open
      - +0.102
      - 0.0
