@@ -40,6 +40,7 @@ signoff: flow
 -include flow/backend.mk
 -include checks.mk
 include handoff.mk
+include reports.mk
 
 clean:
 	rm -rf build/flow build/signoff

@@ -280,8 +280,9 @@ def table(title, header, rows):
 
 def figures(label, width, values):
     full, open_service, idle = values
+    ratio = f"{open_service / full:6.3f}" if full > 0 else f"{'n/a':>6s}"
     return (f"{label:{width}s} {full:8.3f} {open_service:8.3f} {idle:8.3f} {full - open_service:9.3f} "
-            f"{open_service - TARGET_RATIO * full:8.3f}")
+            f"{open_service - TARGET_RATIO * full:8.3f} {ratio}")
 
 
 def main():
@@ -334,11 +335,12 @@ def main():
         print(f"cells    no {report} to compare with")
     print(f"ratio    open service / full load {100 * totals[1] / totals[0]:.1f}%, "
           f"idle / full load {100 * totals[2] / totals[0]:.1f}%")
+    print(f"columns  open/full is the item's own open-service to full-load ratio")
     print(f"excess   open - {TARGET_RATIO} x full; a cell without a unit in its name is given the unit "
           "of most of its loads, which is a guess")
 
     # by kind, by unit
-    columns = f"{'full':>8s} {'open':>8s} {'idle':>8s} {'full-open':>9s} {'excess':>8s}"
+    columns = f"{'full':>8s} {'open':>8s} {'idle':>8s} {'full-open':>9s} {'excess':>8s} {'open/full':>6s}"
     by_kind = collections.defaultdict(lambda: [0.0, 0.0, 0.0])
     by_unit = collections.defaultdict(lambda: [0.0, 0.0, 0.0])
     for (kind, unit), values in shares.items():
