@@ -221,7 +221,7 @@ def hold_path(name, check):
     if f"{name}/A" not in data or f"{name}/X" not in data:
         fail(f"the path through {name} lacks its pins: {check['startpoint']} -> {check['endpoint']}")
     path = {"start": check["startpoint"], "end": check["endpoint"], "slack": check["slack"] * 1e9,
-            "hold time": -check.get("margin", 0.0) * 1e9,
+            "hold time": check.get("margin", 0.0) * 1e9,
             "delay": (data[f"{name}/X"] - data[f"{name}/A"]) * 1e9}
     path["launch"] = clock_pin(source) if source else None
     path["capture"] = clock_pin(target) if target else None
