@@ -134,3 +134,12 @@ reached, timing is at the slow corner in mode func (setup) and the fast corner
      - 0
      - 0 deck markers
      - 0.829
+   * - 12 reports on the release-1.0 build: repair and hold buffers, ties, power
+     - 484243c, 3b4ede9 (reports on d518a94)
+     - reports on run 10
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
