@@ -23,6 +23,11 @@ if {[info exists ::env(STITCH_SCAN)] && $::env(STITCH_SCAN)} {
   source $flow_dir/scan_stitch.tcl
 }
 
+# Shared ties, after stitching and ahead of repair, so that legalisation packs the area
+# of the removed ties
+file delete $flow_build/ties.rpt
+source $flow_dir/ties.tcl
+
 # Port buffers and electrical repair. The test pins are released from their case analysis
 # meanwhile: buffer_ports and repair_design skip constant nets, and scan_en and test_mode
 # fan out to every flop and clock gate in the test modes.
@@ -44,6 +49,7 @@ check_placement -verbose
 puts "time: detailed placement [expr {[clock seconds] - $start}] s"
 write_db $flow_build/3_place.odb
 write_def $flow_build/3_place.def
+tie_report "placed" $flow_build/ties.rpt
 
 # Timing at the slow corner, functional mode
 estimate_parasitics -placement
