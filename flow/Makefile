@@ -70,7 +70,7 @@ $(FLOW_BUILD)/2_pdn.odb: $(FLOW_BUILD)/pdn.stamp
 	$(call flow_run,pdn,$(OPENROAD) -exit -no_init flow/pdn.tcl)
 
 $(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/2_pdn.odb FORCE
-	$(call flow_stamp,$(FLOW_BUILD)/pdn.stamp flow/place.tcl flow/scan_stitch.tcl flow/ties.tcl flow/report.tcl $(FLOW_SDC) $(FLOW_COMMON),$(TIMING_DRIVEN) $(STITCH_SCAN) $(TWIDDLE_PATTERN) $(CONJ_PATTERN))
+	$(call flow_stamp,$(FLOW_BUILD)/pdn.stamp flow/place.tcl flow/scan_stitch.tcl flow/ties.tcl flow/spares.tcl flow/report.tcl $(FLOW_SDC) $(FLOW_COMMON),$(TIMING_DRIVEN) $(STITCH_SCAN) $(TWIDDLE_PATTERN) $(CONJ_PATTERN))
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/place.stamp
 	$(call flow_run,place,$(OPENROAD) -exit -no_init flow/place.tcl)

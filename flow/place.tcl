@@ -23,10 +23,11 @@ if {[info exists ::env(STITCH_SCAN)] && $::env(STITCH_SCAN)} {
   source $flow_dir/scan_stitch.tcl
 }
 
-# Shared ties, after stitching and ahead of repair, so that legalisation packs the area
-# of the removed ties
+# Shared ties and spare cells, after stitching and ahead of repair, so that legalisation
+# packs the area of the removed ties
 file delete $flow_build/ties.rpt
 source $flow_dir/ties.tcl
+source $flow_dir/spares.tcl
 
 # Port buffers and electrical repair. The test pins are released from their case analysis
 # meanwhile: buffer_ports and repair_design skip constant nets, and scan_en and test_mode
