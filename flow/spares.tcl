@@ -2,7 +2,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set spare_clusters 30
+set spare_clusters 33
 set spare_kinds {
   inv_2 sg13g2_inv_2
   inv_2 sg13g2_inv_2
@@ -15,7 +15,6 @@ set spare_kinds {
   a21oi sg13g2_a21oi_1
   a22oi sg13g2_a22oi_1
   mux2 sg13g2_mux2_1
-  flop sg13g2_sdfrbpq_1
 }
 
 # Anchors
@@ -40,21 +39,20 @@ for {set cluster 0} {$cluster < $spare_clusters} {incr cluster} {
   lappend anchors [list $x $y]
 }
 
-proc new_tie {block name master} {
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+proc new_tie {block name} {
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] $name]
   set net [odb::dbNet_create $block ${name}_net]
-  [$inst findITerm [expr {$master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]] connect $net
+  [$inst findITerm L_LO] connect $net
   return [list $inst $net]
 }
 
 # Clusters
-# Cells stand side by side from the anchor, two rows of about 40 um, and detailed
-# placement spreads them. Every input is tied, the reset pin of the flop high and all
-# other inputs low, at most eight pins a tie. Outputs stay open.
+# Cells stand side by side from the anchor, in rows of about 40 um, and detailed
+# placement spreads them. Every input is tied low, at most eight pins a tie, and the
+# outputs stay open.
 set row_height [expr {round(3.78 * $dbu)}]
 set row_width [expr {40 * $dbu}]
 set spare_count 0
-set logic_spares {}
 set cluster 0
 foreach anchor $anchors {
   lassign $anchor anchor_x anchor_y
@@ -64,7 +62,6 @@ foreach anchor $anchors {
   set ties {}
   set low_net NULL
   set low_loads 0
-  set high_net NULL
   set index 0
   foreach {kind master_name} $spare_kinds {
     set master [$db findMaster $master_name]
@@ -78,23 +75,14 @@ foreach anchor $anchors {
     set x [expr {$x + [$master getWidth]}]
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} continue
-      if {[[$iterm getMTerm] getName] eq "RESET_B"} {
-        if {$high_net eq "NULL"} {
-          lassign [new_tie $block ${prefix}_tiehi sg13g2_tiehi] tie high_net
-          lappend ties $tie
-        }
-        $iterm connect $high_net
-        continue
-      }
       if {$low_net eq "NULL" || $low_loads == $tie_fanout} {
-        lassign [new_tie $block ${prefix}_tielo_[llength $ties] sg13g2_tielo] tie low_net
+        lassign [new_tie $block ${prefix}_tielo_[llength $ties]] tie low_net
         lappend ties $tie
         set low_loads 0
       }
       $iterm connect $low_net
       incr low_loads
     }
-    if {$kind ne "flop"} { lappend logic_spares $inst }
     incr index
     incr spare_count
   }
@@ -111,9 +99,12 @@ foreach anchor $anchors {
   incr cluster
 }
 
-# Dont-touch on the logic spares, so that repair leaves them alone. global_connect skips
-# cells that are dont-touch, so the supplies are connected first. A flop that cannot be
-# touched stops the clock tree builder (ODB-0370), so the spare flops stay without it.
+# Dont-touch, so that repair leaves the spares alone. global_connect skips cells that are
+# dont-touch, so the supplies are connected first.
 global_connect
-foreach inst $logic_spares { $inst setDoNotTouch 1 }
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 puts "spares: $spare_count cells in $spare_clusters clusters"
