@@ -7,7 +7,8 @@ CHECKS_CASES = tests/cases/checks
 PYTHON ?= python3
 OPENROAD ?= openroad
 
-.PHONY: check-scan check-xstate check-gating power power-tree power-breakdown checks-selftest checks-netlist-place
+.PHONY: check-scan check-xstate check-gating power power-tree power-breakdown checks-selftest checks-netlist-place \
+  check-floorplan-selftest-spare
 
 # Netlists from the databases, when the flow has written none
 # The checks judge a layout and never build one. The databases are named by their full paths,
@@ -68,6 +69,7 @@ define checks_fails
 	@grep FAIL $(CHECKS_BUILD)/selftest/$(1).log
 endef
 
+comma := ,
 define checks_reports
 	@grep -qF '$(2)' $(CHECKS_BUILD)/selftest/$(1).log || { echo "selftest: $(1) did not report: $(2)"; exit 1; }
 endef
@@ -78,12 +80,32 @@ checks-selftest:
 	$(call checks_reports,scan,chains are unbalanced)
 	$(call checks_reports,scan,ends on the synchronizer)
 	$(call checks_reports,scan,chain 4 gives 0 in shift cycle)
+	$(call checks_fails,scan_spare,$(PYTHON) scripts/check_scan.py $(CHECKS_CASES)/scan_bad_spare.v --build $(CHECKS_BUILD)/selftest/scan_spare)
+	$(call checks_reports,scan_spare,spare flop spare_00_flop_11 takes SCE from port scan_en)
+	$(call checks_reports,scan_spare,spare flop spare_00_flop_11 takes SCD from flop3_0)
+	$(call checks_reports,scan_spare,chain 3 forks after 1 flops into flop3_1$(comma) spare_00_flop_11)
+	$(call checks_reports,scan_spare,spare flop spare_01_flop_11 takes CLK from port clk)
 	$(call checks_fails,xstate,$(PYTHON) scripts/check_xstate.py $(CHECKS_CASES)/xstate_bad.v --build $(CHECKS_BUILD)/selftest/xstate)
 	$(call checks_reports,xstate,map_last is X or Z)
 	$(call checks_fails,gating,$(PYTHON) scripts/check_gating.py $(CHECKS_CASES)/gating_bad.v)
 	$(call checks_reports,gating,anded9 clocked from clock_and)
 	$(call checks_reports,gating,20.0% of flops are behind a clock gate)
+	$(call checks_fails,gating_spare,$(PYTHON) scripts/check_gating.py $(CHECKS_CASES)/gating_bad_spare.v)
+	$(call checks_reports,gating_spare,spare flop spare_00_flop_11 clocked from port clk)
+	$(call checks_reports,gating_spare,behind a gate   2 (100.0%))
 	$(call checks_fails,power,$(PYTHON) scripts/power_figures.py --reports $(CHECKS_CASES)/power_bad.rpt)
 	$(call checks_reports,power,idle is 28.1% of full load)
 	$(call checks_reports,power,open service is 78.8% of full load)
 	@echo "selftest: every check fails on its bad input"
+
+# The floorplan check must also fail on spare cells wired wrong and on a tie with nine loads.
+# This runs ahead of the floorplan self-test of the flow.
+check-floorplan-selftest: check-floorplan-selftest-spare
+
+check-floorplan-selftest-spare:
+	$(call checks_fails,floorplan_spare,$(PYTHON) scripts/check_floorplan.py $(CHECKS_CASES)/floorplan_bad_spare.def)
+	$(call checks_reports,floorplan_spare,at most 9 loads (spare_01_tielo_0))
+	$(call checks_reports,floorplan_spare,spare_00_flop_11/CLK not on an sg13g2_tielo)
+	$(call checks_reports,floorplan_spare,spare_00_flop_11/SCE not on an sg13g2_tielo)
+	$(call checks_reports,floorplan_spare,spare_00_nand2_4/B untied)
+	@echo "selftest: the spare cells wired wrong fail as they should"

@@ -11,6 +11,10 @@ try:
 except ImportError:
     odb = None
 
+SPARE = "spare_"
+TIE_FANOUT = 8
+SPARE_FLOP_TIES = {"CLK": "sg13g2_tielo", "SCE": "sg13g2_tielo", "SCD": "sg13g2_tielo", "D": "sg13g2_tielo",
+                   "RESET_B": "sg13g2_tiehi"}
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLOW = os.path.join(ROOT, "flow")
 
@@ -320,8 +324,76 @@ def through_buffers(iterm):
     return None
 
 
+def tie_of(iterm):
+    """The tie cell that drives a pin straight, or None."""
+    net = iterm.getNet()
+    driver = driver_of(net) if net else None
+    if driver is None or not driver.getInst().getMaster().getName().startswith("sg13g2_tie"):
+        return None
+    return driver.getInst().getMaster().getName()
+
+
+def check_ties(block, report):
+    ties = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_tie")]
+    loads = []
+    for inst in ties:
+        net = driver_net = None
+        for iterm in inst.getITerms():
+            if iterm.isOutputSignal():
+                driver_net = iterm.getNet()
+        if driver_net is not None:
+            net = [iterm for iterm in driver_net.getITerms() if iterm.getInst().getName() != inst.getName()]
+        loads.append((len(net or []), inst.getName()))
+    worst = max(loads) if loads else (0, "-")
+    report.item(worst[0] <= TIE_FANOUT, "tie fanout", "%d ties, at most %d loads (%s), limit %d"
+                % (len(ties), worst[0], worst[1], TIE_FANOUT))
+
+
+def check_spares(block, report, database):
+    spares = [inst for inst in block.getInsts() if inst.getName().startswith(SPARE)]
+    cells = [inst for inst in spares if not inst.getMaster().getName().startswith("sg13g2_tie")]
+    flops = [inst for inst in cells if re.match(r"sg13g2_s?df", inst.getMaster().getName())]
+    flop_names = {inst.getName() for inst in flops}
+    clusters = {inst.getName().split("_")[1] for inst in cells}
+    report.item(len(cells) > 0, "spare cells", "%d cells (%d flops) and %d ties in %d clusters"
+                % (len(cells), len(flops), len(spares) - len(cells), len(clusters)))
+
+    wrong = []
+    for inst in flops:
+        for pin, tie in SPARE_FLOP_TIES.items():
+            iterm = inst.findITerm(pin)
+            if iterm is None or tie_of(iterm) != tie:
+                wrong.append("%s/%s not on an %s" % (inst.getName(), pin, tie))
+    report.item(not wrong, "spare flops", "%d flops, clock, scan and data pins tied low, reset high%s"
+                % (len(flops), ": " + ", ".join(wrong[:4]) if wrong else ""))
+
+    loose = []
+    for inst in cells:
+        if inst.getName() in flop_names:
+            continue
+        for iterm in inst.getITerms():
+            if iterm.getMTerm().getSigType() in ("POWER", "GROUND"):
+                continue
+            if iterm.isInputSignal() and tie_of(iterm) is None:
+                loose.append("%s/%s untied" % (inst.getName(), iterm.getMTerm().getName()))
+            if iterm.isOutputSignal() and iterm.getNet() is not None:
+                loose.append("%s/%s connected" % (inst.getName(), iterm.getMTerm().getName()))
+    for inst in flops:
+        output = inst.findITerm("Q")
+        if output is not None and output.getNet() is not None:
+            loose.append("%s/Q connected" % inst.getName())
+    report.item(not loose, "spare pins", "inputs tied, outputs open%s" % (": " + ", ".join(loose[:4]) if loose else ""))
+
+    # DEF carries no dont-touch flag
+    if database.endswith(".odb"):
+        untouchable = [inst.getName() for inst in cells if inst.isDoNotTouch() == (inst.getName() in flop_names)]
+        report.item(not untouchable, "spare dont_touch", "on the %d logic spares, off the flops%s"
+                    % (len(cells) - len(flops), ": wrong on " + " ".join(untouchable[:4]) if untouchable else ""))
+
+
 def check_scan(block, report, require):
-    flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdfrbpq")]
+    flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdfrbpq")
+             and not inst.getName().startswith(SPARE)]
     others = [inst for inst in block.getInsts() if inst.getMaster().isSequential() and not inst.getMaster().isBlock()
               and not inst.getMaster().getName().startswith(("sg13g2_sdfrbpq", "sg13g2_slgcp"))]
     report.item(flops and not others, "scan flops", "%d scan flops, %d other registers" % (len(flops), len(others)))
@@ -396,6 +468,8 @@ def main():
     check_pins(block, dbu, settings, die, boxes, report)
     check_layers(block, settings, report)
     check_scan(block, report, args.require_scan)
+    check_ties(block, report)
+    check_spares(block, report, args.database)
 
     print("\n".join(report.lines))
     if report.failed:

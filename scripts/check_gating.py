@@ -2,6 +2,7 @@
 """Share of flops clocked through a clock gate, from the gate-level netlist."""
 import argparse
 import collections
+import fnmatch
 import sys
 
 import netlist
@@ -9,6 +10,7 @@ from netlist import CLOCK_GATE, FLOP, plain
 
 TARGET = 0.90
 EVERY_CYCLE_BUDGET = 220
+SPARE = "spare_*"
 
 
 def is_gate(design, source):
@@ -34,6 +36,8 @@ def main():
         print(f"GATING FAIL cannot read the netlist: {error}")
         return 1
     flops = [name for name, (cell, _) in design.instances.items() if FLOP.match(cell)]
+    spares = [name for name in flops if fnmatch.fnmatchcase(plain(name), SPARE)]
+    flops = [name for name in flops if name not in set(spares)]
     if not flops:
         print(f"GATING FAIL no flops in {args.netlist}")
         return 1
@@ -56,11 +60,17 @@ def main():
         else:
             strange.append(f"{plain(flop)} clocked from {describe(design, source)}")
 
+    # Spare flops carry no function, so their clock must stay tied low and off the tree
+    for flop in spares:
+        source = design.source(design.pin(flop, "CLK"))
+        if source is None or source[0] == "port" or design.cell(source[0]) != "sg13g2_tielo":
+            strange.append(f"spare flop {plain(flop)} clocked from {describe(design, source)}, not from an sg13g2_tielo")
+
     total = len(flops)
     gated = sum(gates.values())
     share = gated / total
     print(f"netlist         {args.netlist}")
-    print(f"flops           {total}")
+    print(f"flops           {total}, and {len(spares)} spare flops left out ({SPARE})")
     print(f"behind a gate   {gated} ({100 * share:.1f}%), on {len(gates)} gates")
     print(f"straight on {args.clock:4s} {sum(ungated.values())}, by unit:")
     for name, count in ungated.most_common():

@@ -16,6 +16,23 @@ BALANCE = 1.10
 SHIFT_PERIOD_NS = 50.0
 FLUSH = (0, 0, 1, 1)
 SYNCHRONIZER_FIRST_STAGE = "u_reset_sync.stage1*"
+SPARE = "spare_*"
+SPARE_TIES = {"CLK": "sg13g2_tielo", "SCE": "sg13g2_tielo", "SCD": "sg13g2_tielo", "RESET_B": "sg13g2_tiehi"}
+
+
+def is_spare(name):
+    return fnmatch.fnmatchcase(plain(name), SPARE)
+
+
+def spare_problems(design, flop):
+    """A spare flop stays off the chains and the clock, so each control pin must sit on its tie."""
+    problems = []
+    for pin, tie in SPARE_TIES.items():
+        source = design.source(design.pin(flop, pin))
+        if source is None or source[0] == "port" or design.cell(source[0]) != tie:
+            where = "nothing" if source is None else f"port {source[1]}" if source[0] == "port" else plain(source[0])
+            problems.append(f"spare flop {plain(flop)} takes {pin} from {where}, not from an {tie}")
+    return problems
 
 
 def follow(design, net):
@@ -127,7 +144,10 @@ def main():
     failures += problems
     lengths = [len(flops) for flops, _, _ in chains]
     on_chains = {flop for flops, _, _ in chains for flop in flops}
-    flops = [name for name, (cell, _) in design.instances.items() if FLOP.match(cell)]
+    flops = [name for name, (cell, _) in design.instances.items() if FLOP.match(cell) and not is_spare(name)]
+    spares = [name for name, (cell, _) in design.instances.items() if FLOP.match(cell) and is_spare(name)]
+    for flop in spares:
+        failures += spare_problems(design, flop)
     off_chains = [name for name in flops if name not in on_chains]
     if off_chains:
         failures.append(f"{len(off_chains)} flops are on no chain, e.g. {plain(off_chains[0])}")
@@ -136,7 +156,7 @@ def main():
         failures.append(f"{len(no_enable)} chain flops do not take SCE from scan_en, e.g. {plain(no_enable[0])}")
 
     print(f"netlist  {args.netlist}")
-    print(f"flops    {len(flops)}, {len(on_chains)} on chains")
+    print(f"flops    {len(flops)}, {len(on_chains)} on chains, {len(spares)} spare flops left out ({SPARE})")
     print("chain  length  ends on")
     for index, (flops_in_chain, end, inverted) in enumerate(chains):
         last = plain(flops_in_chain[-1]) if flops_in_chain else "-"
