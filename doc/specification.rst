@@ -720,26 +720,164 @@ Tie cells
 ~~~~~~~~~
 
 Synthesis maps every flop to the scan flop with an asynchronous reset and
-ties ``RESET_B`` high on the flops that have no functional reset. It places one
-tie cell on every constant pin. Run 06's final netlist holds 6,479 tie cells
-(4,997 ``sg13g2_tiehi`` and 1,482 ``sg13g2_tielo``), 12.8% of its 50,610
-placed cells. Of these, 4,624 hold the reset pins of flops, 1,854 hold the
-constant pins of the macros (BIST inputs, bit masks, ``A_DLY`` and ``B_DLY``,
-and the fixed controls and data of the one-way ports) and one holds a flop's
-data input. The ties on the scan inputs are gone by
-then, since stitching replaces them with the chains. Every tie drives exactly
-one pin. At 1.92 x 3.78 µm (7.26 µm², from the kit's LEF) they take
-47,022 µm², 5.6% of the cell area, and they draw no dynamic power because
-their outputs never switch.
+ties ``RESET_B`` high on the flops that have no functional reset. It puts one
+tie cell on every constant pin. Run 10 holds 6,479 tie cells, 12.8% of its
+50,209 placed cells and 47,022 µm² at 7.26 µm² each. Of these, 4,624 hold the
+reset pins of flops, 1,854 hold the constant pins of the macros (BIST inputs,
+bit masks, ``A_DLY`` and ``B_DLY``, and the fixed controls and data of the
+one-way ports) and one holds a flop's data input. The ties on the scan inputs
+are gone by then, since stitching replaces them with the chains.
 
-We keep one tie a pin. The placer puts each reset tie next to its flop, so in
-run 06's layout its routed net is 4.7 µm long in the median and 31 µm at most.
-That adds almost no routing and no antenna risk, and run 06's router found no
-antenna violation. The macro ties must stand outside the 40 µm pin halo, so
-their nets are longer (54 µm in the median, 203 µm at most). Sharing one tie
-among nearby loads, with a limit on fanout and distance, would save most of
-the tie area, but it would run long constant nets across the rows. The area
-would buy nothing anyway, because the outline is frozen.
+Placement shares these ties. After global placement and scan stitching, and
+before repair and detailed placement, the ties that hold one pin each are
+merged into groups, and each group keeps one tie of its own:
+
+* Flop reset pins tied high are grouped around the first free pin, nearest
+  first, for as long as the pins fit in 50 µm of half perimeter. The kept tie
+  moves to the middle of its pins.
+* Constant pins of one value on one macro are taken from west to east, and a
+  group closes at 8 pins or at 60 µm along the pin edge. Pins of the other
+  value may stand between them. The kept tie moves above the middle of its
+  pins, outside the 40 µm pin halo.
+* The tie on the flop data input is left alone.
+
+Detailed placement then legalises the kept ties and packs the area of the
+removed ones.
+
+No group holds more than 8 pins, the fanout limit that sign-off applies on
+this kit. We keep no margin under it, because nothing adds a load to a
+constant net after placement. Repair skips constant nets, and a metal-only
+change that takes a spare cell into use only removes loads from the spare
+ties. No constant net runs across the block, since every group has its own
+tie next to it.
+
+The distance limits keep every shared net far inside the antenna rules. The
+kit allows 200 times the connected gate area in metal on each layer, so a
+single reset input (0.3276 µm² of gate) already covers about 300 µm of
+minimum-width Metal2. The tie's own diffusion is on the net from Metal1 up,
+which raises that allowance further. The longest shared net, 108 µm on a
+macro, is also shorter than the longest macro tie net of run 10 (163 µm),
+which routed with no antenna violation.
+
+The table gives the half perimeter of the tie nets, tie included, from the
+placed databases. Run 10's figures come from its final layout, and the shared
+ties from ``make place`` on commit d41e57c, whose tie report prints these
+lines after detailed placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Run 10 ties / pins
+     - Run 10 half perimeter, median / max (µm)
+     - Shared ties / pins
+     - Shared half perimeter, median / max (µm)
+   * - flop reset
+     - 4,624 / 4,624
+     - 4.8 / 33.0
+     - 869 / 4,624
+     - 46.6 / 57.2
+   * - macro
+     - 1,854 / 1,854
+     - 52.8 / 162.8
+     - 270 / 1,854
+     - 78.1 / 108.1
+   * - flop data input
+     - 1 / 1
+     - 4.2 / 4.2
+     - 1 / 1
+     - 16.4 / 16.4
+   * - total
+     - 6,479
+     -
+     - 1,140
+     -
+
+Sharing removes 5,339 ties (38,748 µm²). The reset groups are limited by
+distance rather than by fanout, with 5.3 pins a tie on average, and the macro
+groups hold 6.9. The spare cells add 99 ties of their own (see Spare cells),
+so the placed block holds 1,239. The floorplan check counts ties and spares
+as cells, so the starting utilization that it reads from the placed block
+falls from 52.9% in run 10 to 51.9%, still inside its bound of 51.5%.
+
+Scan stitching still runs on one tie a pin, and it recognises a flop without a
+functional reset by the tie on its reset net. That test holds after sharing
+as well, because a shared reset net is still driven by a tie. The four-state
+reset check names such a flop in the same way.
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare logic for metal-only changes after tape-out. Right
+after the shared ties, placement adds 33 clusters of 11 cells, 363 cells in
+all or 1.0% of the 35,740 logic cells of synthesis.
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs
+   * - ``sg13g2_inv_2``
+     - 2
+     - ``A``
+   * - ``sg13g2_buf_2``
+     - 2
+     - ``A``
+   * - ``sg13g2_nand2_1``
+     - 2
+     - ``A``, ``B``
+   * - ``sg13g2_nor2_1``
+     - 2
+     - ``A``, ``B``
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - ``A1``, ``A2``, ``B1``
+   * - ``sg13g2_a22oi_1``
+     - 1
+     - ``A1``, ``A2``, ``B1``, ``B2``
+   * - ``sg13g2_mux2_1``
+     - 1
+     - ``A0``, ``A1``, ``S``
+   * - ``sg13g2_tielo``
+     - 3
+     - none, holds the 22 inputs above low, at most 8 each
+
+Every output of a spare is open. Each cell and tie is named
+``spare_NN_...``, where ``NN`` is the cluster from 00 to 32, for example
+``spare_07_nand2_4`` or ``spare_07_tielo_0``. The spares are dont-touch, so
+repair, the clock tree stage and the ECO leave them alone.
+
+The clusters are spread in proportion to the logic. Placement takes the
+placed cells bin by bin, in 100 µm bins and rows of bins from the south, and
+puts the cluster anchors at evenly spaced positions in that order. A band with
+twice the cells therefore gets twice the clusters. In the placement of commit
+d41e57c, 17.8% of the placed cells and 5 clusters stand above y = 1,050 µm
+(the north band), 45.5% and 16 clusters between 600 and 1,050 µm (the middle
+channel and the pockets of the north tier), and 36.7% and 12 clusters below
+(the south channel, the pockets of the middle tier and the sides of the south
+tier). Detailed placement legalises each cluster around its anchor, and no
+cluster stands in a macro halo, since the halos are placement blockages and
+the floorplan check finds no cell inside them.
+
+The spares stand outside full scan and clock gating because they carry no
+function. None of them is a flop. A spare flop with its clock tied low would
+stand outside the clock tree and draw no clock power, and the early sign-off
+run accepts it, but two steps of our own flow reject it. In a trial placement
+with one ``sg13g2_sdfrbpq_1`` a cluster (commit f40424e), the flow check
+failed with ``There are 30 unclocked register/latch pins`` from
+``check_setup``. The lines of the ECO stage that average the clock arrival of
+all flops, run on that trial's tree database, stopped on the flops without an
+arrival (``can't use empty string as operand of "+"``). The clock tree stage
+itself ran with those flops and left them tied. A metal-only change can
+therefore not add a register.
+
+The scan, gated-flop and floorplan checks leave the ``spare_*`` names out of
+their flop counts and hold the spares to their ties instead. Should a spare
+flop be added, it must take ``CLK``, ``SCE`` and ``SCD`` from an
+``sg13g2_tielo`` and ``RESET_B`` from an ``sg13g2_tiehi``. The floorplan check also requires every input of a
+spare to sit on a tie, every output to be open, every spare logic cell to be
+dont-touch and no tie to drive more than 8 pins.
 
 Floorplan
 ---------
