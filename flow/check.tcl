@@ -24,6 +24,40 @@ tee -quiet -file $flow_build/check_setup.log { check_setup -verbose -unconstrain
 set handle [open $flow_build/check_setup.log]
 set setup_text [string trim [read $handle]]
 close $handle
+
+# Spare flops have their clock tied low on purpose. Their pins leave check_setup's list
+# of unclocked pins only where the clock net is driven by an sg13g2_tielo.
+set kept {}
+set unclocked {}
+set spare_clocks 0
+set section ""
+foreach line [split $setup_text "\n"] {
+  if {[regexp {unclocked register/latch pins} $line]} {
+    set section unclocked
+    continue
+  }
+  if {![regexp {^\s} $line]} { set section "" }
+  if {$section eq "unclocked"} {
+    set name [string trim $line]
+    set inst [$block findInst [file dirname $name]]
+    if {[string match spare_* [file dirname $name]] && $inst ne "NULL"} {
+      set net [[$inst findITerm CLK] getNet]
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_tielo"} {
+        incr spare_clocks
+        continue
+      }
+    }
+    lappend unclocked $line
+    continue
+  }
+  lappend kept $line
+}
+if {[llength $unclocked]} {
+  lappend kept "Warning: There are [llength $unclocked] unclocked register/latch pins." {*}$unclocked
+}
+set setup_text [string trim [join $kept "\n"]]
+verdict "spare flop clocks" 1 "$spare_clocks spare flops with their clock on an sg13g2_tielo, left out of check_setup"
 set problems [llength [regexp -all -inline -line {^\S.*$} $setup_text]]
 verdict "check_setup" [expr {$setup_text eq ""}] [expr {$setup_text eq "" ? "clean" : "$problems lines in check_setup.log"}]
 

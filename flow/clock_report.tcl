@@ -31,6 +31,8 @@ proc flop_cells {} {
   foreach cell [all_registers -cells] {
     set master [[sta::sta_to_db_inst $cell] getMaster]
     if {[$master isBlock] || [$master getName] eq "sg13g2_slgcp_1"} continue
+    # spare flops, clock tied low
+    if {[string match spare_* [get_full_name $cell]]} continue
     lappend found $cell
   }
   return $found

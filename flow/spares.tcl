@@ -2,7 +2,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set spare_clusters 33
+set spare_clusters 30
 set spare_kinds {
   inv_2 sg13g2_inv_2
   inv_2 sg13g2_inv_2
@@ -15,6 +15,7 @@ set spare_kinds {
   a21oi sg13g2_a21oi_1
   a22oi sg13g2_a22oi_1
   mux2 sg13g2_mux2_1
+  flop sg13g2_sdfrbpq_1
 }
 
 # Anchors
@@ -39,17 +40,19 @@ for {set cluster 0} {$cluster < $spare_clusters} {incr cluster} {
   lappend anchors [list $x $y]
 }
 
-proc new_tie {block name} {
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] $name]
+proc new_tie {block name master} {
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set net [odb::dbNet_create $block ${name}_net]
-  [$inst findITerm L_LO] connect $net
+  [$inst findITerm [expr {$master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]] connect $net
   return [list $inst $net]
 }
 
 # Clusters
 # Cells stand side by side from the anchor, in rows of about 40 um, and detailed
-# placement spreads them. Every input is tied low, at most eight pins a tie, and the
-# outputs stay open.
+# placement spreads them. Every input is tied, the flop's reset pin high and all other
+# inputs low (its clock, scan enable and scan input too), at most eight pins a tie. The
+# outputs stay open. The flop is made after stitching, so it stays off the chains, and
+# its tied clock keeps it off the tree.
 set row_height [expr {round(3.78 * $dbu)}]
 set row_width [expr {40 * $dbu}]
 set spare_count 0
@@ -62,6 +65,7 @@ foreach anchor $anchors {
   set ties {}
   set low_net NULL
   set low_loads 0
+  set high_net NULL
   set index 0
   foreach {kind master_name} $spare_kinds {
     set master [$db findMaster $master_name]
@@ -75,8 +79,16 @@ foreach anchor $anchors {
     set x [expr {$x + [$master getWidth]}]
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+        if {$high_net eq "NULL"} {
+          lassign [new_tie $block ${prefix}_tiehi sg13g2_tiehi] tie high_net
+          lappend ties $tie
+        }
+        $iterm connect $high_net
+        continue
+      }
       if {$low_net eq "NULL" || $low_loads == $tie_fanout} {
-        lassign [new_tie $block ${prefix}_tielo_[llength $ties]] tie low_net
+        lassign [new_tie $block ${prefix}_tielo_[llength $ties] sg13g2_tielo] tie low_net
         lappend ties $tie
         set low_loads 0
       }
@@ -100,10 +112,12 @@ foreach anchor $anchors {
 }
 
 # Dont-touch, so that repair leaves the spares alone. global_connect skips cells that are
-# dont-touch, so the supplies are connected first.
+# dont-touch, so the supplies are connected first. The flops stay free, because a
+# dont-touch flop stops the tree builder (ODB-0370).
 global_connect
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && ![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]] && ![string match sg13g2_tie* $master] && ![string match sg13g2_sdf* $master]} {
     $inst setDoNotTouch 1
   }
 }
