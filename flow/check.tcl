@@ -57,7 +57,17 @@ if {[llength $unclocked]} {
   lappend kept "Warning: There are [llength $unclocked] unclocked register/latch pins." {*}$unclocked
 }
 set setup_text [string trim [join $kept "\n"]]
-verdict "spare flop clocks" 1 "$spare_clocks spare flops with their clock on an sg13g2_tielo, left out of check_setup"
+set spare_flops {}
+set spare_wrong {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [[$inst getMaster] findMTerm CLK] eq "NULL"} continue
+  lappend spare_flops $inst
+  set net [[$inst findITerm CLK] getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_tielo"} { lappend spare_wrong [$inst getName] }
+}
+verdict "spare flop clocks" [expr {![llength $spare_wrong]}] \
+  "[llength $spare_flops] spare flops, $spare_clocks left out of check_setup with their clock on an sg13g2_tielo [join [lrange $spare_wrong 0 4] {, }]"
 set problems [llength [regexp -all -inline -line {^\S.*$} $setup_text]]
 verdict "check_setup" [expr {$setup_text eq ""}] [expr {$setup_text eq "" ? "clean" : "$problems lines in check_setup.log"}]
 
