@@ -100,6 +100,7 @@ module ddm_map #(
   logic [8:0]            store_address;
   logic [63:0]           store_write_data;
   logic [63:0]           store_read_data;
+  logic                  store_upper;
   logic                  active;
   logic                  address_clk;
   logic                  write_data_clk;
@@ -191,11 +192,14 @@ module ddm_map #(
     end
   end
 
-  ddm_sram_1p_512x64 u_store (
+  ddm_sram_1p_512x64 #(
+    .SPLIT_CAPTURE (1'b1)
+  ) u_store (
     .clk        (clk),
     .scan_en    (scan_en),
     .enable     (store_enable),
     .write      (store_write),
+    .read_upper (store_upper),
     .address    (store_address),
     .write_data (store_write_data),
     .read_data  (store_read_data)
@@ -257,6 +261,7 @@ module ddm_map #(
   logic [15:0] active_slot;
   logic [31:0] active_counts;
   logic [31:0] active_settings;
+  logic        frame_b;
   logic        active_clk;
 
   ddm_clock_gate u_active_gate (
@@ -272,6 +277,8 @@ module ddm_map #(
     active_counts <= pending_counts;
     active_settings <= pending_settings;
   end
+
+  assign frame_b = active_settings[4];
 
   // Readout state, clocked while a frame waits or is sent
   logic                      readout_clk;
@@ -299,6 +306,10 @@ module ddm_map #(
     .scan_en   (scan_en),
     .gated_clk (readout_clk)
   );
+
+  // Code B's half of a fetched entry is captured only for a frame with code B.
+  // A dump read always takes both halves.
+  assign store_upper = ~fetch_wait | frame_b;
 
   // reserved counts entries fetched and not yet sent, present those that
   // have landed in the buffer
@@ -365,25 +376,42 @@ module ddm_map #(
     end
   end
 
-  // Fetched entries, each slot clocked only when it is written
+  // Fetched entries. A slot is clocked only when it is written, and its upper
+  // half only in a frame with code B.
   logic [63:0] buffer [DEPTH];
 
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_buffer
+    logic        slot_write;
     logic        slot_clk;
-    logic [63:0] data;
+    logic        upper_clk;
+    logic [31:0] lower;
+    logic [31:0] upper;
+
+    assign slot_write = fetch_land & (write_slot == 2'(slot));
 
     ddm_clock_gate u_slot_gate (
       .clk       (clk),
-      .enable    ((fetch_land & (write_slot == 2'(slot))) | ~rst_n),
+      .enable    (slot_write | ~rst_n),
       .scan_en   (scan_en),
       .gated_clk (slot_clk)
     );
 
+    ddm_clock_gate u_upper_gate (
+      .clk       (clk),
+      .enable    ((slot_write & frame_b) | ~rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (upper_clk)
+    );
+
     always_ff @(posedge slot_clk) begin
-      data <= store_read_data;
+      lower <= store_read_data[31:0];
     end
 
-    assign buffer[slot] = data;
+    always_ff @(posedge upper_clk) begin
+      upper <= store_read_data[63:32];
+    end
+
+    assign buffer[slot] = {upper, lower};
   end
 
   // Next word of the frame
@@ -410,7 +438,9 @@ module ddm_map #(
       WORD_HEADER_2: word = active_settings;
       default: begin
         if (data_ready) begin
-          word = head_half ? head_entry[63:32] : head_entry[31:0];
+          // The upper halves are stale in a frame without code B, whose
+          // code B words are all zero.
+          word = head_half ? head_entry[63:32] & {32{frame_b}} : head_entry[31:0];
           word_last = head_half & (reserved == 2'd1) & fetch_entry[ENTRY_BITS];
         end else begin
           word = {4'hF, active_number, 5'b0, 11'({fetch_entry, 1'b0})};

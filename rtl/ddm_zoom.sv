@@ -224,6 +224,7 @@ module ddm_zoom #(
     .scan_en    (scan_en),
     .enable     (acc_enable[0]),
     .write      (acc_write),
+    .read_upper (1'b1),
     .address    (acc_address),
     .write_data ({16'b0, write_data_a}),
     .read_data  (word_a)
@@ -234,6 +235,7 @@ module ddm_zoom #(
     .scan_en    (scan_en),
     .enable     (acc_enable[1]),
     .write      (acc_write),
+    .read_upper (1'b1),
     .address    (acc_address),
     .write_data ({16'b0, write_data_b}),
     .read_data  (word_b)
