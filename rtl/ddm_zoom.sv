@@ -219,6 +219,33 @@ module ddm_zoom #(
     end
   end
 
+  // Code B's copy of the address and write strobe is clocked only in passes
+  // that access code B's accumulator, so its macro pins and their hold buffers
+  // stay still while code B is off.
+  logic [8:0] acc_b_address;
+  logic       acc_b_write;
+  logic       address_b_clk;
+
+  ddm_clock_gate u_address_b_gate (
+    .clk       (clk),
+    .enable    ((count_enable & (stage[1] | stage[4]) & (pass_enabled[1] | pass_dump[1])) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (address_b_clk)
+  );
+
+  always_ff @(posedge address_b_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_b_address <= '0;
+      acc_b_write <= 1'b0;
+    end else if (stage[1]) begin
+      acc_b_address <= entry;
+      acc_b_write <= 1'b0;
+    end else begin
+      acc_b_address <= entry - 9'd2;
+      acc_b_write <= 1'b1;
+    end
+  end
+
   ddm_sram_1p_512x64 u_acc_a (
     .clk        (clk),
     .scan_en    (scan_en),
@@ -234,9 +261,9 @@ module ddm_zoom #(
     .clk        (clk),
     .scan_en    (scan_en),
     .enable     (acc_enable[1]),
-    .write      (acc_write),
+    .write      (acc_b_write),
     .read_upper (1'b1),
-    .address    (acc_address),
+    .address    (acc_b_address),
     .write_data ({16'b0, write_data_b}),
     .read_data  (word_b)
   );
