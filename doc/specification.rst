@@ -470,7 +470,14 @@ One clock, one domain. Clock gates are ``sg13g2_slgcp_1`` cells behind
 unit level and below: one for each FFT stage and each word of its 64- and
 32-word circular buffers, one for the correlator, one for each code's lag
 buffer (one for each lag) and multiply-accumulate, and one for each register
-group of eight or more flops. At least 90% of the flops are behind a gate.
+group of eight or more flops. Where the two codes share a register or a macro
+word, code B's part has a gate of its own, so that it stays still while code B
+is off. The upper halves of the map's capture register and of its three
+readout slots load only for a frame with code B (a dump read loads both
+halves), and the readout sends zero for code B's words of any other frame,
+whose upper halves are then stale. Code B's accumulator has its own copy of
+the address and write strobe, clocked only in passes that enable or dump code
+B. At least 90% of the flops are behind a gate.
 Fine gates stand below a unit gate where a unit is idle for long stretches
 and its fine gates lie close together (the lag buffers and the FFT ring
 words), so that the free-running clock reaches few sinks. The zoom's gates
@@ -491,7 +498,7 @@ gate's clock arrives earlier than the clock of its registers.
 
 Above the gates the clock toggles in every cycle of every workload, so that
 part of the tree follows its sinks instead of the die. The tree builder makes
-only the trees below the 141 gates. ``clk`` keeps a root buffer, the
+only the trees below the 146 gates. ``clk`` keeps a root buffer, the
 builder's long-wire repeaters and one buffer for each group of up to eight
 sinks, and the branches are balanced with small delay cells below the gates
 (run 08).
@@ -1078,6 +1085,44 @@ die (run 08). Measured for the cells only at the typical corner:
 Both ratios are met in run 10. The rest of the power that open service shares
 with full load lies in the free tree (1.5 mW), code A's zoom path, the map
 and the always-on control (run 07's breakdown, repeated on run 10).
+
+Open service also spent power on code B wherever the two codes share a
+register or a macro word. In run 10 the map clocked code B's half of its
+capture register and of its readout slots for every word it read out, which
+cost about 0.13 mW in the flops alone in both workloads, and the pins of code
+B's accumulator followed the shared address and write strobe through 0.07 mW of
+hold buffers. Both parts now have gates of their own (see Clocking and clock
+gating). We compared the two RTL versions at the clock-tree stage, each placed
+and built at 4 threads and measured with ``make power-tree``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage of
+     - Full load (mW)
+     - Open service (mW)
+     - Idle (mW)
+     - Open service share
+     - Idle share
+   * - commit 49308b4 (release 1.0 RTL)
+     - 29.978
+     - 20.916
+     - 2.513
+     - 69.8%
+     - 8.4%
+   * - commit 74e7a28 (code B gates)
+     - 29.571
+     - 20.205
+     - 2.474
+     - 68.3%
+     - 8.4%
+
+These figures compare with each other and not with a routed run. Measured as
+open service less 69.5% of full load, the change gains 0.43 mW, of which the
+breakdown puts 0.30 mW in the map and 0.12 mW in the zoom. The worst setup
+slack of the tree stage went from +0.11 ns to -0.04 ns on a path that the
+change leaves alone (code A's power into the map's adder), so the routed run
+and sign-off timing must confirm the change.
 
 The three workloads are those of the power runs:
 

@@ -125,10 +125,10 @@ Mutants
 -------
 
 The mutants check draws its mutants from the text of the RTL, so the same
-mutants come back until that text changes. At 128 points two of them survive
-all runs. Neither changes what the ports show for inputs that keep to the
-interface, so we answer them with the arguments below rather than with a
-test.
+mutants come back until that text changes. At 128 points four of them survive
+all runs. Three of them change nothing that the ports show for inputs that
+keep to the interface, so we answer them with the arguments below rather than
+with a test. The fourth (9) is a gap in the bench that still needs a case.
 
 .. list-table::
    :header-rows: 1
@@ -136,6 +136,16 @@ test.
    * - Survivor
      - Change
      - Why no port shows it
+   * - 9, ``ddm_sram_1p_512x64.sv`` line 57
+     - Bit 14 of the map's capture register, in code A's word, is stuck at 0.
+     - A port would show it, but no case reaches it. No expected frame holds
+       a code A word with bit 14 set (the largest, in ``lengths``, use bits 0
+       to 12 and 16 to 18), so a case with larger map words is needed.
+   * - 29, ``ddm_map.sv`` line 390
+     - The write select of readout slot 2 ignores bit 0 of ``write_slot``, so
+       the slot would also load with ``write_slot`` at 3.
+     - ``write_slot`` counts 0, 1 and 2 and then wraps to 0, so it is never
+       3.
    * - 91, ``ddm_sequencer.sv`` line 138
      - ``forward_start`` ignores the code enables, so windows with both codes
        disabled are also transformed.
