@@ -802,8 +802,8 @@ lines after detailed placement.
 
 Sharing removes 5,339 ties (38,748 µm²). The reset groups are limited by
 distance rather than by fanout, with 5.3 pins a tie on average, and the macro
-groups hold 6.9. The spare cells add 99 ties of their own (see Spare cells),
-so the placed block holds 1,239. The floorplan check counts ties and spares
+groups hold 6.9. The spare cells add 150 ties of their own (see Spare cells),
+so the placed block holds 1,290. The floorplan check counts ties and spares
 as cells, so the starting utilization that it reads from the placed block
 falls from 52.9% in run 10 to 51.9%, still inside its bound of 51.5%.
 
@@ -815,8 +815,8 @@ reset check names such a flop in the same way.
 Spare cells
 ~~~~~~~~~~~
 
-The block carries spare logic for metal-only changes after tape-out. Right
-after the shared ties, placement adds 33 clusters of 11 cells, 363 cells in
+The block carries spare cells for metal-only changes after tape-out. Right
+after the shared ties, placement adds 30 clusters of 12 cells, 360 cells in
 all or 1.0% of the 35,740 logic cells of synthesis.
 
 .. list-table:: One cluster
@@ -846,45 +846,55 @@ all or 1.0% of the 35,740 logic cells of synthesis.
    * - ``sg13g2_mux2_1``
      - 1
      - ``A0``, ``A1``, ``S``
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - ``D``, ``SCD``, ``SCE``, ``CLK`` low, ``RESET_B`` high
    * - ``sg13g2_tielo``
-     - 3
-     - none, holds the 22 inputs above low, at most 8 each
+     - 4
+     - none, holds the 26 low inputs above, at most 8 each
+   * - ``sg13g2_tiehi``
+     - 1
+     - none, holds the flop's ``RESET_B``
 
 Every output of a spare is open. Each cell and tie is named
-``spare_NN_...``, where ``NN`` is the cluster from 00 to 32, for example
-``spare_07_nand2_4`` or ``spare_07_tielo_0``. The spares are dont-touch, so
-repair, the clock tree stage and the ECO leave them alone.
+``spare_NN_...``, where ``NN`` is the cluster from 00 to 29, for example
+``spare_07_nand2_4``, ``spare_07_flop_11`` or ``spare_07_tielo_0``. The logic
+spares are dont-touch, so repair, the clock tree stage and the ECO leave them
+alone. The flops are not, because the tree builder stops on a dont-touch flop
+(``ODB-0370``). They need no protection, since their clock, scan and data
+inputs are constant and nothing times them.
 
 The clusters are spread in proportion to the logic. Placement takes the
 placed cells bin by bin, in 100 µm bins and rows of bins from the south, and
 puts the cluster anchors at evenly spaced positions in that order. A band with
 twice the cells therefore gets twice the clusters. In the placement of commit
-d41e57c, 17.8% of the placed cells and 5 clusters stand above y = 1,050 µm
-(the north band), 45.5% and 16 clusters between 600 and 1,050 µm (the middle
-channel and the pockets of the north tier), and 36.7% and 12 clusters below
-(the south channel, the pockets of the middle tier and the sides of the south
-tier). Detailed placement legalises each cluster around its anchor, and no
-cluster stands in a macro halo, since the halos are placement blockages and
-the floorplan check finds no cell inside them.
+e36d75e (``make place THREADS=4``), 17.7% of the placed cells and 5 clusters
+stand above y = 1,050 µm (the north band), 45.5% and 14 clusters between 600
+and 1,050 µm (the middle channel and the pockets of the north tier), and
+36.7% and 11 clusters below (the south channel, the pockets of the middle tier
+and the sides of the south tier). Detailed placement legalises each cluster
+around its anchor, and no cluster stands in a macro halo, since the halos are
+placement blockages and the floorplan check finds no cell inside them.
 
 The spares stand outside full scan and clock gating because they carry no
-function. None of them is a flop. A spare flop with its clock tied low would
-stand outside the clock tree and draw no clock power, and the early sign-off
-run accepts it, but two steps of our own flow reject it. In a trial placement
-with one ``sg13g2_sdfrbpq_1`` a cluster (commit f40424e), the flow check
-failed with ``There are 30 unclocked register/latch pins`` from
-``check_setup``. The lines of the ECO stage that average the clock arrival of
-all flops, run on that trial's tree database, stopped on the flops without an
-arrival (``can't use empty string as operand of "+"``). The clock tree stage
-itself ran with those flops and left them tied. A metal-only change can
-therefore not add a register.
+function. The spare flops are made after scan stitching, so the stitcher never
+sees them, and their clock is tied low, so they stand outside the clock tree
+and draw no clock power. Sign-off accepts such a flop: its constraint check
+counts no register clock pin without a clock, because the tied pin is
+constant. Two steps of our own flow read every register and had to leave the
+spare flops out. The flow check takes a spare flop's clock pin out of
+``check_setup``'s unclocked pins only where its net is driven by an
+``sg13g2_tielo``, and fails on any spare flop whose clock is not. The list of
+working flops that the clock tree stage balances and the ECO averages leaves
+``spare_*`` out.
 
 The scan, gated-flop and floorplan checks leave the ``spare_*`` names out of
-their flop counts and hold the spares to their ties instead. Should a spare
-flop be added, it must take ``CLK``, ``SCE`` and ``SCD`` from an
-``sg13g2_tielo`` and ``RESET_B`` from an ``sg13g2_tiehi``. The floorplan check also requires every input of a
+their flop counts and hold the spares to their ties instead. A spare flop must
+take ``CLK``, ``SCE`` and ``SCD`` from an ``sg13g2_tielo`` and ``RESET_B``
+from an ``sg13g2_tiehi``. The floorplan check also requires every input of a
 spare to sit on a tie, every output to be open, every spare logic cell to be
-dont-touch and no tie to drive more than 8 pins.
+dont-touch, no spare flop to be dont-touch and no tie to drive more than 8
+pins.
 
 Floorplan
 ---------
