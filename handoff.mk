@@ -16,7 +16,8 @@ HANDOFF_FILES = \
   power/workload.saif=$(CHECKS_BUILD)/power/workload.saif \
   power/open_service.saif=$(CHECKS_BUILD)/power/open_service.saif \
   power/idle.saif=$(CHECKS_BUILD)/power/idle.saif \
-  power/power.rpt=$(HANDOFF_POWER_REPORT)
+  power/power.rpt=$(HANDOFF_POWER_REPORT) \
+  ddm_spares.csv=$(FLOW_BUILD)/spares.csv
 
 .PHONY: handoff handoff-collect
 
@@ -24,8 +25,12 @@ define handoff_collect
 	$(PYTHON) scripts/handoff.py collect --to $(HANDOFF_DIR) --power-report power/power.rpt $(HANDOFF_FILES)
 endef
 
-handoff: finish views $(HANDOFF_POWER_REPORT)
+handoff: finish views $(HANDOFF_POWER_REPORT) $(FLOW_BUILD)/spares.csv
 	$(handoff_collect)
+
+# Spare cells of the final layout, for metal-only changes
+$(FLOW_BUILD)/spares.csv: $(FLOW_BUILD)/6_final.gds
+	$(PYTHON) scripts/handoff.py spares $(FLOW_BUILD)/6_final.def $@
 
 # Collection alone, from files built before; FLOW_BUILD and CHECKS_BUILD say where they are
 handoff-collect:

@@ -208,6 +208,61 @@ def collect(arguments):
     return 0
 
 
+def spare_rows(def_path):
+    """Spare cells of a placed DEF: name, cell, place in um and the nets on each pin."""
+    units = None
+    rows = {}
+    nets = {}
+    section = None
+    component = ""
+    net = None
+    for line in open(def_path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "UNITS":
+            units = float(words[3])
+        elif words[0] in ("COMPONENTS", "NETS") and section is None:
+            section = words[0]
+        elif words[0] == "END" and len(words) > 1 and words[1] == section:
+            section = None
+        elif section == "COMPONENTS":
+            component += " " + line.strip()
+            if not component.rstrip().endswith(";"):
+                continue
+            fields = component.split()
+            component = ""
+            if len(fields) > 2 and fields[1].startswith("spare_"):
+                if "(" not in fields:
+                    raise ValueError(f"spare {fields[1]} has no place in {def_path}")
+                at = fields.index("(")
+                rows[fields[1]] = [fields[2], float(fields[at + 1]), float(fields[at + 2])]
+        elif section == "NETS":
+            if words[0] == "-":
+                net = words[1]
+            for index, word in enumerate(words):
+                if word == "(" and index + 2 < len(words) and words[index + 1].startswith("spare_"):
+                    nets.setdefault(words[index + 1], []).append(f"{words[index + 2]}={net}")
+    if units is None:
+        raise ValueError(f"{def_path} has no UNITS")
+    if not rows:
+        raise ValueError(f"no spare_* cells in {def_path}")
+    return [(name, cell, x / units, y / units, " ".join(sorted(nets.get(name, []))))
+            for name, (cell, x, y) in sorted(rows.items())]
+
+
+def write_spares(arguments):
+    rows = spare_rows(arguments.def_file)
+    with open(arguments.output, "w") as handle:
+        handle.write(f"# spare cells of {arguments.def_file}, written by scripts/handoff.py spares\n")
+        handle.write("name,cell,x_um,y_um,pins\n")
+        for name, cell, x, y, pins in rows:
+            handle.write(f"{name},{cell},{x:.2f},{y:.2f},{pins}\n")
+    flops = sum(1 for row in rows if row[1].startswith("sg13g2_sdf"))
+    print(f"spares: {len(rows)} cells ({flops} flops, ties included) in {arguments.output}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -222,6 +277,11 @@ def main():
     files.add_argument("--power-report", help="NAME of the collected report_power output of the power check")
     files.add_argument("files", nargs="+")
     files.set_defaults(run=collect)
+
+    spares = commands.add_parser("spares", help="list the spare cells of a placed DEF as CSV")
+    spares.add_argument("def_file")
+    spares.add_argument("output")
+    spares.set_defaults(run=write_spares)
 
     arguments = parser.parse_args()
     try:
