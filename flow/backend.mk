@@ -25,20 +25,20 @@ define backend_run
 endef
 
 $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/3_place.odb FORCE
-	$(call flow_stamp,$(FLOW_BUILD)/place.stamp flow/cts.tcl flow/clock_report.tcl flow/clock_place.tcl $(FLOW_SDC) $(FLOW_COMMON),)
+	$(call flow_stamp,$(FLOW_BUILD)/place.stamp flow/cts.tcl flow/clock_report.tcl flow/clock_place.tcl flow/scan_hold.tcl $(FLOW_SDC) $(FLOW_COMMON),)
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/cts.stamp
 	$(call backend_run,cts,$(OPENROAD) -exit -no_init flow/cts.tcl)
 
 $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/4_cts.odb FORCE
-	$(call flow_stamp,$(FLOW_BUILD)/cts.stamp flow/route.tcl $(FLOW_SDC) $(FLOW_COMMON),)
+	$(call flow_stamp,$(FLOW_BUILD)/cts.stamp flow/route.tcl flow/scan_hold.tcl $(FLOW_SDC) $(FLOW_COMMON),)
 
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.stamp
 	$(call backend_run,route,$(OPENROAD) -exit -no_init flow/route.tcl)
 
 # Timing ECO on the routed block, with its own extraction
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/5_route.odb FORCE
-	$(call flow_stamp,$(FLOW_BUILD)/route.stamp flow/eco.tcl flow/parasitics.tcl flow/clock_report.tcl flow/clock_place.tcl $(FLOW_SDC) $(FLOW_COMMON),)
+	$(call flow_stamp,$(FLOW_BUILD)/route.stamp flow/eco.tcl flow/parasitics.tcl flow/clock_report.tcl flow/clock_place.tcl flow/scan_hold.tcl $(FLOW_SDC) $(FLOW_COMMON),)
 
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco.stamp
 	$(call backend_run,eco_extract,$(OPENROAD) -exit -no_init flow/eco.tcl,ECO_SESSION=extract)

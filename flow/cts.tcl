@@ -546,19 +546,14 @@ repair_design -max_wire_length 400 -slew_margin 20 -cap_margin 30
 set_case_analysis 0 $test_pins
 
 # Repair at both corners
-# Hold is repaired with scan_en free, so that the shift paths are repaired too. test_mode
-# stays held, because releasing it would add removal checks that no mode has.
-set scan_enable [get_ports scan_en]
+# test_mode stays held through hold repair, because releasing it would add removal checks
+# that no mode has.
+source $flow_dir/scan_hold.tcl
 proc repair_both {} {
-  global scan_enable
   set start [clock seconds]
   repair_timing -setup -setup_margin 0.0 -repair_tns 100
   puts "time: setup repair [expr {[clock seconds] - $start}] s"
-  set start [clock seconds]
-  unset_case_analysis $scan_enable
-  repair_timing -hold -hold_margin 0.05
-  set_case_analysis 0 $scan_enable
-  puts "time: hold repair [expr {[clock seconds] - $start}] s"
+  repair_hold 0.05 placement
 }
 repair_both
 

@@ -203,10 +203,8 @@ unset_case_analysis $test_pins
 repair_design
 set_case_analysis 0 $test_pins
 repair_timing -setup -setup_margin 0.02
-set scan_enable [get_ports scan_en]
-unset_case_analysis $scan_enable
-repair_timing -hold -hold_margin 0.05
-set_case_analysis 0 $scan_enable
+source $flow_dir/scan_hold.tcl
+repair_hold 0.05 ""
 report_timing_summary "after repair"
 
 # Only new and resized cells may move

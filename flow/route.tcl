@@ -103,10 +103,8 @@ estimate_parasitics -global_routing
 report_timing_summary "global route after repair_design"
 
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
-set scan_enable [get_ports scan_en]
-unset_case_analysis $scan_enable
-repair_timing -hold -hold_margin 0.05
-set_case_analysis 0 $scan_enable
+source $flow_dir/scan_hold.tcl
+repair_hold 0.05 global_routing
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_build/congestion_repair.rpt
