@@ -716,6 +716,15 @@ balanced within 10%, stitched by placement. No chain ends on a synchronizer's
 first stage. The scan ports stand in the RTL, with ``scan_out`` tied low, and
 the flow rewires them.
 
+A chain climbs the west half of its vertical strip and comes down the east
+half. Each half is stitched as a walk that starts at its lowest flop and steps
+to the nearest flop left. A flop on the same clock branch (its clock pin
+on the same gate, or on ``clk`` itself) counts 80 µm nearer, and a step down
+counts double, so the walk still climbs. Few shift paths then cross between
+gates and carry the skew of the tree. A scan input that still fails hold gets
+a delay cell of its own right at the pin, because a delay cell on the flop's
+output would also slow its functional paths.
+
 Tie cells
 ~~~~~~~~~
 

@@ -3,27 +3,49 @@
 # ends lie near the scan pins on the south edge.
 set block [ord::get_db_block]
 set chains 8
-set band [expr {round(3 * 3.78 * [$block getDbUnitsPerMicron])}]
 
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
-    lappend flops [list $x $y $inst]
+    lappend flops [list $x $y $inst [[[$inst findITerm CLK] getNet] getName]]
   }
 }
 set flops [lsort -integer -index 0 $flops]
 set total [llength $flops]
 
-proc serpentine {flops band descending} {
-  set rows {}
-  foreach flop $flops { dict lappend rows [expr {[lindex $flop 1] / $band}] $flop }
-  set order {}
-  set forward 1
-  foreach row [lsort -integer [dict keys $rows]] {
-    set sorted [lsort -integer -index 0 [dict get $rows $row]]
-    lappend order {*}[expr {$forward ? $sorted : [lreverse $sorted]}]
-    set forward [expr {!$forward}]
+# Clock branches
+# A shift path between two clock gates carries their skew (0.45 ns at the fast corner after
+# the tree), and hold repair then puts a delay cell on it. So each half strip is walked from
+# its lowest flop to the nearest one left, where a flop on the same branch (the net on the
+# clock pins, a gate's output or clk itself) counts 80 um nearer and a step down counts
+# double, so that the walk still climbs. Taken row by row, 3,035 of the 5,496 links crossed
+# between branches.
+set bonus [expr {round(80 * [$block getDbUnitsPerMicron])}]
+
+proc branch_walk {flops bonus descending} {
+  set left [lsort -integer -index 1 [lsort -integer -index 0 $flops]]
+  set current [lindex $left 0]
+  set left [lrange $left 1 end]
+  set order [list $current]
+  while {[llength $left]} {
+    lassign $current x y inst branch
+    set best 0
+    set best_cost ""
+    set index 0
+    foreach flop $left {
+      set dy [expr {[lindex $flop 1] - $y}]
+      set cost [expr {abs([lindex $flop 0] - $x) + ($dy < 0 ? -2 * $dy : $dy)}]
+      if {[lindex $flop 3] eq $branch} { set cost [expr {$cost - $bonus}] }
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best_cost $cost
+        set best $index
+      }
+      incr index
+    }
+    set current [lindex $left $best]
+    set left [lreplace $left $best $best]
+    lappend order $current
   }
   return [expr {$descending ? [lreverse $order] : $order}]
 }
@@ -78,13 +100,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 set lengths {}
+set crossings 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $total / $chains}]
   set last [expr {($chain + 1) * $total / $chains - 1}]
   set strip [lrange $flops $first $last]
   set half [expr {[llength $strip] / 2}]
-  set order [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] $band 0] \
-    [serpentine [lrange $strip $half end] $band 1]]
+  set order [concat [branch_walk [lrange $strip 0 [expr {$half - 1}]] $bonus 0] \
+    [branch_walk [lrange $strip $half end] $bonus 1]]
 
   # Each chain ends on a flop with a working reset, so that scan_out is known right
   # after reset, and never on the reset synchronizer
@@ -93,6 +116,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {[has_reset $inst] && ![string match *reset_sync* [$inst getName]]} { break }
   }
   set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    if {[lindex $order $index 3] ne [lindex $order [expr {$index - 1}] 3]} { incr crossings }
+  }
 
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
   foreach flop $order {
@@ -119,4 +146,4 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   lappend lengths [llength $order]
 }
-puts "scan: $chains chains of [join $lengths { }] flops"
+puts "scan: $chains chains of [join $lengths { }] flops, $crossings links between clock branches"
