@@ -551,7 +551,9 @@ set_case_analysis 0 $test_pins
 source $flow_dir/scan_hold.tcl
 proc repair_both {} {
   set start [clock seconds]
-  repair_timing -setup -setup_margin 0.0 -repair_tns 100
+  # Gate cloning would copy a clock gate, which the gate count below forbids (one
+  # placement of the code B gates cloned u_correlate.u_read_gate)
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_gate_cloning
   puts "time: setup repair [expr {[clock seconds] - $start}] s"
   repair_hold 0.05 placement
 }

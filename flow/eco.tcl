@@ -202,7 +202,7 @@ set test_pins [get_ports {scan_en test_mode}]
 unset_case_analysis $test_pins
 repair_design
 set_case_analysis 0 $test_pins
-repair_timing -setup -setup_margin 0.02
+repair_timing -setup -setup_margin 0.02 -skip_gate_cloning
 source $flow_dir/scan_hold.tcl
 repair_hold 0.05 ""
 report_timing_summary "after repair"

@@ -102,7 +102,7 @@ global_route -end_incremental -congestion_report_file $flow_build/congestion_rep
 estimate_parasitics -global_routing
 report_timing_summary "global route after repair_design"
 
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_gate_cloning
 source $flow_dir/scan_hold.tcl
 repair_hold 0.05 global_routing
 global_route -start_incremental
