@@ -68,7 +68,8 @@ Runs
        to 0 in the place of the last two at 256 points)
      - R3, C4
    * - ``lengths``
-     - ``N`` and ``M`` at 1 and at their largest (256 and 1,024)
+     - ``N`` and ``M`` at 1 and at their largest (256 and 1,024), with code A
+       near full scale so that the map words of code A reach bit 20
      -
    * - ``scaling``
      - full-scale inputs, matched and full-scale replicas, a lag that
@@ -125,10 +126,10 @@ Mutants
 -------
 
 The mutants check draws its mutants from the text of the RTL, so the same
-mutants come back until that text changes. At 128 points four of them survive
-all runs. Three of them change nothing that the ports show for inputs that
+mutants come back until that text changes. At 128 points three of them
+survive all runs. None of them changes what the ports show for inputs that
 keep to the interface, so we answer them with the arguments below rather than
-with a test. The fourth (9) is a gap in the bench that still needs a case.
+with a test.
 
 .. list-table::
    :header-rows: 1
@@ -136,11 +137,6 @@ with a test. The fourth (9) is a gap in the bench that still needs a case.
    * - Survivor
      - Change
      - Why no port shows it
-   * - 9, ``ddm_sram_1p_512x64.sv`` line 57
-     - Bit 14 of the map's capture register, in code A's word, is stuck at 0.
-     - A port would show it, but no case reaches it. No expected frame holds
-       a code A word with bit 14 set (the largest, in ``lengths``, use bits 0
-       to 12 and 16 to 18), so a case with larger map words is needed.
    * - 29, ``ddm_map.sv`` line 390
      - The write select of readout slot 2 ignores bit 0 of ``write_slot``, so
        the slot would also load with ``write_slot`` at 3.
@@ -168,6 +164,17 @@ A third survivor of an earlier draw, 97 (``ddm_replica_in.sv``, the
 condition of ``config_last`` stuck at 1), let a replica cut after its fourth
 payload word apply the words that a short configuration packet had left
 staged. The ``replicas`` case now sends that pair, and the mutant is caught.
+
+Survivor 9 of the current draw (``ddm_sram_1p_512x64.sv`` line 57, bit 14 of
+the map's capture register stuck at 0 in code A's word) was a gap in the
+bench. No expected frame held a code A word with bit 14 set, because the
+largest words, in ``lengths``, used only bits 0 to 12 and 16 to 18. The
+``lengths`` case now drives code A near full scale. In its ``M = 1,024``
+frame the peak lag gives 24,677 in all 16 bins, its ``N = 256`` peak is
+1,559,168, and together its code A words set every bit from 0 to 18 and
+bit 20. The ``lengths`` run catches the mutant. Code B's words stay below
+2**7 in every case (the largest, 70, is in ``scaling``), so a mutant on an
+upper bit of code B's half of the capture register would still survive.
 
 The argument for 91 relies on the window schedule, in which the forward burst
 of a disabled window takes the place that it would take if a code were

@@ -487,7 +487,11 @@ def case_lengths():
     life.next_window()
     life.next_window()
     windows = LENGTHS_COHERENT + LENGTHS_INCOHERENT + 12
-    signal = signal_for(110, windows, 8, amplitude=(4.0, 0.0), sigma=1.0, step=(CENTRE, CENTRE))
+
+    # Code A is driven close to full scale, with about half the samples on a
+    # rail, so that the M = 1,024 map sums pass 2**14 and the N = 256 peak
+    # still sets bits 16 to 18. Weaker levels leave map bits 13 to 15 untested.
+    signal = signal_for(110, windows, 8, amplitude=(7.6, 0.0), sigma=1.0, step=(CENTRE, CENTRE))
     return Case("lengths", life, signal)
 
 
