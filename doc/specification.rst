@@ -800,6 +800,12 @@ so the placed block holds 1,239. The floorplan check counts ties and spares
 as cells, so the starting utilization that it reads from the placed block
 falls from 52.9% in run 10 to 51.9%, still inside its bound of 51.5%.
 
+Carried on to the layout (``make finish`` on commit d41e57c), the block holds
+45,285 placed cells and 0.793 mm² of cells, against 50,209 and 0.829 mm² in
+run 10. The router and the ECO found no antenna violation, and the sign-off
+checks structure, equiv, placement, routing, lvs and electrical pass on that
+layout. The other sign-off checks were not run on it.
+
 Scan stitching still runs on one tie a pin, and it recognises a flop without a
 functional reset by the tie on its reset net. That test holds after sharing
 as well, because a shared reset net is still driven by a tie. The four-state
