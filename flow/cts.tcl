@@ -88,11 +88,49 @@ estimate_parasitics -placement
 
 # Long clock leaves and wide nets
 # Where a gate's flops lie far apart, the tree builder makes leaf nets of several hundred
-# microns (0.3 ns of slew at typical once routed), and it left one net with 16 loads. Such a
-# net gets a buffer for each group of sinks within 150 um, or a larger driver if its sinks
-# are close. Only the slew at flops and gates counts, because splitting a net of buffers a
-# second time put a port flop 0.5 ns late. Nets and buffers get different names, since
-# Verilog has one namespace for both.
+# microns, and it left one net with 16 loads. Such a net gets a buffer for each group of sinks
+# within 150 um, or a larger driver if its sinks are close. Only the slew at flops and gates
+# counts, because splitting a net of buffers a second time put a port flop 0.5 ns late. Nets
+# and buffers get different names, since Verilog has one namespace for both.
+#
+# A leaf net below a gate with a flop or gate more than 200 um from its driver and a box that
+# overlaps a macro or its pin halo is split in the same way, whatever its estimated slew. On
+# run 10's routed block such nets took up to 3.4 times their estimated wire capacitance, going
+# round the macro, and their clock pins reached up to 2.6 times the estimated slew (0.43 ns at
+# the slow corner). The free tree is left out, because a buffer there toggles in every cycle
+# of every workload and its long nets drive only gates, whose own output restores the edge.
+set far_limit [expr {200 * $dbu}]
+set keepouts {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] + round($macro_halo * $dbu)}]]
+}
+
+proc far_across_macro {driver sinks} {
+  global far_limit keepouts
+  lassign [center_of $driver] driver_x driver_y
+  set xs [list $driver_x]
+  set ys [list $driver_y]
+  set far 0
+  foreach iterm $sinks {
+    lassign [center_of $iterm] x y
+    lappend xs $x
+    lappend ys $y
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} { set far 1 }
+  }
+  if {!$far} { return 0 }
+  set x_low [tcl::mathfunc::min {*}$xs]
+  set x_high [tcl::mathfunc::max {*}$xs]
+  set y_low [tcl::mathfunc::min {*}$ys]
+  set y_high [tcl::mathfunc::max {*}$ys]
+  foreach box $keepouts {
+    lassign $box left bottom right top
+    if {$x_low < $right && $x_high > $left && $y_low < $top && $y_high > $bottom} { return 1 }
+  }
+  return 0
+}
+
 set large_master [[ord::get_db] findMaster sg13g2_buf_16]
 for {set pass 0} {$pass < 2} {incr pass} {
   set changed 0
@@ -108,7 +146,8 @@ for {set pass 0} {$pass < 2} {incr pass} {
       if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
       set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
     }
-    if {$worst < 0.16 && [llength $sinks] <= 8} continue
+    set far_only [expr {$worst < 0.16 && [llength $sinks] <= 8}]
+    if {$far_only && ([gate_above $driver] eq "" || ![far_across_macro $driver $sinks])} continue
     # A net over the fanout limit is split by count alone. Split by distance, the sparse
     # gates on the free tree each got a buffer of their own, 111 of them toggling in every
     # cycle with 1.4 loads each.
@@ -130,10 +169,13 @@ for {set pass 0} {$pass < 2} {incr pass} {
       }
       set x [expr {$x / [llength $group]}]
       set y [expr {$y / [llength $group]}]
-      if {[llength $groups] == 1 && abs($x - $driver_x) + abs($y - $driver_y) < 100 * $dbu} {
+      set near [expr {abs($x - $driver_x) + abs($y - $driver_y) < 100 * $dbu}]
+      if {[llength $groups] == 1 && $near} {
         [$driver getInst] swapMaster $large_master
         continue
       }
+      # Split for distance alone, a group near the driver stays on it
+      if {$far_only && $near} continue
       insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name clock_split -net_name clock_split_net \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }
@@ -147,10 +189,14 @@ for {set pass 0} {$pass < 2} {incr pass} {
 # The tree builder left sg13g2_buf_16 at most leaves (830 in run 05), each driving up to eight
 # flops, and they took 4.5 mW of the 25.4 mW open-service power. Every leaf buffer (one that
 # drives a flop or gate clock pin) now takes the smallest size, from sg13g2_buf_4 up, whose
-# slew at the slow corner stays under 0.18 ns at those pins (about 0.12 ns at the typical
-# corner, where the limit is 0.15). The buffers above the leaves keep their sizes: at
-# sg13g2_buf_4 they put 0.9 ns on the insertion delay. This runs before the balance below,
-# which then sees the slower edges.
+# estimated slew at the slow corner stays within 0.15 ns at those pins. The buffers above the
+# leaves keep their sizes: at sg13g2_buf_4 they put 0.9 ns on the insertion delay. This runs
+# before the balance below, which then sees the slower edges.
+#
+# The limit comes from run 10's routed block. Leaf nets clear of the split above reached at
+# most 1.12 times their estimated slew, so a pin estimated at 0.15 ns routes to at most
+# 0.168 ns, below the 0.17 ns at which the ECO rebuilds a leaf. At the typical corner a clock
+# pin read at most 0.84 of its slow-corner slew, which gives 0.141 ns against the 150 ps limit.
 proc clock_leaf_buffers {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -172,7 +218,7 @@ proc clock_slew_ok {inst} {
   foreach iterm [[[$inst findITerm X] getNet] getITerms] {
     if {![$iterm isInputSignal] && ![$iterm isClocked]} continue
     set sink [$iterm getInst]
-    set limit [expr {[string match sg13g2_buf_* [[$sink getMaster] getName]] ? 0.25 : 0.18}]
+    set limit [expr {[string match sg13g2_buf_* [[$sink getMaster] getName]] ? 0.25 : 0.15}]
     set slew [get_property [get_pins [$sink getName]/[[$iterm getMTerm] getName]] slew_max]
     if {$slew > $limit} { return 0 }
   }
