@@ -332,10 +332,54 @@ proc clock_group_of {iterm} {
 # The target leaves out the flops behind two gates in series (the ring words of FFT stage 2
 # and the lag buffers, about a quarter of all flops). They sit a gate and two or more tree
 # levels lower, and balancing the rest up to them put 205 delay cells into run 06.
+# Ungated flops whose loads are only gate enables, reset pins, scan inputs or other such flops
+# stay out of the balance and keep their early clock. These are the reset synchronizer's two
+# flops. With three delay cells (1.8 ns at the slow corner) in front of each, its path through
+# the reset tree into the gate enables missed setup by 0.57 ns before repair, and the cells
+# toggled in every cycle of every workload. The earlier launch takes removal margin at the
+# reset pins instead, which hold repair below restores.
+proc early_flops {} {
+  set candidates [dict create]
+  foreach cell [flop_cells] {
+    if {[gate_above [sta::sta_to_db_pin [clock_pin_of $cell]]] ne ""} continue
+    set name [get_full_name $cell]
+    set loads {}
+    foreach pin [get_fanout -from [get_pins $name/Q] -flat -endpoints_only] {
+      if {[catch {get_cells -of_objects $pin} owner] || ![llength $owner]} {
+        lappend loads {{} port {}}
+        continue
+      }
+      lappend loads [list [get_full_name $owner] [get_property $pin lib_pin_name] [get_property $owner ref_name]]
+    }
+    dict set candidates $name $loads
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    dict for {name loads} $candidates {
+      foreach load $loads {
+        lassign $load owner pin master
+        if {$master eq "sg13g2_slgcp_1" && $pin eq "GATE"} continue
+        if {$pin in {RESET_B SCD}} continue
+        if {$pin eq "D" && [dict exists $candidates $owner]} continue
+        dict unset candidates $name
+        set changed 1
+        break
+      }
+    }
+  }
+  return [dict keys $candidates]
+}
+set early [dict create]
+foreach name [early_flops] { dict set early $name 1 }
+puts "balance: [dict size $early] flops kept early: [lsort [dict keys $early]]"
+
 proc balance_groups {} {
+  global early
   set groups [dict create]
   set times {}
   foreach cell [flop_cells] {
+    if {[dict exists $early [get_full_name $cell]]} continue
     set pin [clock_pin_of $cell]
     set time [clock_arrival $pin slow]
     if {$time eq ""} continue
