@@ -503,7 +503,7 @@ Every macro input (address, data and enables) is driven from a flop, and every
 read lands in the capture register of its wrapper with no logic in between. The
 macros need their inputs held for a long time after the clock edge, longer than
 the clock-to-output of the flops that drive them. We therefore clock every
-macro a fixed time ``t`` ahead of its interface flops, which are the flops that
+macro a time ``t`` ahead of its interface flops, which are the flops that
 drive its pins and its capture register. The figures in this section are
 printed by ``scripts/sram_timing.py``, which reads them from the kit's Liberty
 files.
@@ -687,17 +687,101 @@ not what limits ``t``.
 Chosen advance
 ~~~~~~~~~~~~~~
 
-The advance must lie between 0.74 ns, set by the data hold of the 1P_512x64 at
-the slow corner, and 1.76 ns, set by the read-data hold of the window ring at
-the fast corner. We clock all eight macros 1.0 ns ahead of their interface
-flops. This keeps 0.26 ns of hold margin at the worst macro pin and 0.76 ns at
-the worst capture register, so the clock tree can miss the target by 0.2 ns in
-either direction and still leave room for the clock-path variation that the
-figures above leave out.
+The kit figures allow an advance between the least advance of each type in
+the table above (0.60 to 0.74 ns, set by the data hold at the macro pins at
+the slow corner) and 1.76 ns (the read-data hold of the window ring at the
+fast corner). Within that window each macro takes the least advance that its
+own paths need at the clock-tree stage, plus 0.15 ns, the error that the tap
+search accepts.
+
+The need comes from the slacks of the macro's paths at the tree stage before
+repair, with the advance ``t0`` that the tree gave the macro. The tree moves
+a macro clock at the fast corner by a fraction ``r`` of its move at the slow
+corner (0.42 to 0.50, from the macro's advance at both corners). A path is
+met when its slack is at least 0.05 ns, the margin of hold repair::
+
+    need = max(least advance, t0 - (hold_in,fast - 0.05) / r,
+               t0 - (hold_in,slow - 0.05), t0 - read setup)
+    t    = need + 0.15
+
+Here ``hold_in`` is the worst hold slack into the macro pins and ``read
+setup`` the worst setup slack from the macro clock into the capture register.
+We took the larger need of two trees built on run 10's placement, the tree of
+run 10 and the same stage with the leaf rule and the early flops described
+under Clocking and clock gating:
+
+.. list-table:: Advance at the slow corner (ns)
+   :header-rows: 1
+
+   * - Macro
+     - Least advance
+     - From hold in, fast
+     - From hold in, slow
+     - Need
+     - Target ``t``
+   * - ``u_sample_in.u_ring``
+     - 0.60
+     - 0.91
+     - 0.80
+     - 0.91
+     - 1.06
+   * - ``u_fft.u_delay128``
+     - 0.73
+     - 0.80
+     - 0.86
+     - 0.86
+     - 1.01
+   * - ``u_correlate.u_spectrum``
+     - 0.73
+     - 0.59
+     - 0.47
+     - 0.73
+     - 0.88
+   * - ``u_replica_in.u_bank_a``
+     - 0.72
+     - 0.39
+     - 0.53
+     - 0.72
+     - 0.87
+   * - ``u_replica_in.u_bank_b``
+     - 0.72
+     - 0.49
+     - 0.49
+     - 0.72
+     - 0.87
+   * - ``u_map.u_store``
+     - 0.74
+     - 0.86
+     - 0.77
+     - 0.86
+     - 1.01
+   * - ``u_zoom.u_acc_a``
+     - 0.74
+     - 0.82
+     - 0.79
+     - 0.82
+     - 0.97
+   * - ``u_zoom.u_acc_b``
+     - 0.74
+     - 0.79
+     - 0.72
+     - 0.79
+     - 0.94
+
+The read setup asks for no advance at all (its bound lies below zero for
+every macro), so the hold at the macro inputs sets every need. The upper
+bounds lie far off. The read data holds at the capture register by at least
+1.3 ns at the fast corner, and the paths into the macros keep at least 2.7 ns
+of setup at the slow corner, so a macro could take 2.7 ns more advance before
+a path from it needed a hold buffer. Note that no hold buffer sat between a
+macro output and its capture register in either tree. The hold buffers that
+the advance decides are those in front of the macro inputs, three of them at
+the window ring in run 10's tree, where the ring got 0.88 ns.
 
 After clock tree synthesis, the advance at every macro clock pin must lie
-between 0.8 ns and 1.6 ns, measured against the clock at its interface flops.
-Sign-off timing at both corners remains the final check.
+between the least advance of its type and 1.6 ns, measured against the clock
+at its interface flops. Sign-off timing at both corners remains the final
+check.
 
 Reset
 -----

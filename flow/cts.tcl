@@ -329,15 +329,13 @@ proc clock_group_of {iterm} {
   return [list gate $gate]
 }
 
-# The target leaves out the flops behind two gates in series (the ring words of FFT stage 2
-# and the lag buffers, about a quarter of all flops). They sit a gate and two or more tree
-# levels lower, and balancing the rest up to them put 205 delay cells into run 06.
 # Ungated flops whose loads are only gate enables, reset pins, scan inputs or other such flops
-# stay out of the balance and keep their early clock. These are the reset synchronizer's two
-# flops. With three delay cells (1.8 ns at the slow corner) in front of each, its path through
-# the reset tree into the gate enables missed setup by 0.57 ns before repair, and the cells
-# toggled in every cycle of every workload. The earlier launch takes removal margin at the
-# reset pins instead, which hold repair below restores.
+# stay out of the balance and keep their early clock: the reset synchronizer, the SRAM read
+# strobes and config_last of the replica parser. With three delay cells (1.8 ns at the slow
+# corner) in front of each synchronizer flop, its path through the reset tree into the gate
+# enables missed setup by 0.57 ns before repair, and the cells toggled in every cycle of every
+# workload. The earlier launch takes removal margin at the reset pins instead, which hold
+# repair below restores.
 proc early_flops {} {
   set candidates [dict create]
   foreach cell [flop_cells] {
@@ -374,6 +372,9 @@ set early [dict create]
 foreach name [early_flops] { dict set early $name 1 }
 puts "balance: [dict size $early] flops kept early: [lsort [dict keys $early]]"
 
+# The target leaves out the flops behind two gates in series (the ring words of FFT stage 2
+# and the lag buffers, about a quarter of all flops). They sit a gate and two or more tree
+# levels lower, and balancing the rest up to them put 205 delay cells into run 06.
 proc balance_groups {} {
   global early
   set groups [dict create]
@@ -519,11 +520,21 @@ proc load_count {net} {
 }
 
 # Macro taps
-# Each macro clock is taken from the ungated tree net that puts it the advance ahead of the
+# Each macro clock is taken from the ungated tree net that puts it its own advance ahead of the
 # mean of its interface flops at the slow corner. A head buffer beside that net's driver and a
 # tail past the pin halo keep the long wire off the tree and the macro pins. The guess of
 # 0.3 ns for the buffers and 0.3 ps/um is corrected each round by the error just measured.
-set advance 1.0
+# The advances are those of the specification (SRAM interface timing, Chosen advance).
+set advances {
+  u_sample_in.u_ring.u_macro 1.06
+  u_fft.u_delay128.u_macro 1.01
+  u_correlate.u_spectrum.u_macro 0.88
+  u_replica_in.u_bank_a.u_macro 0.87
+  u_replica_in.u_bank_b.u_macro 0.87
+  u_map.u_store.u_macro 1.01
+  u_zoom.u_acc_a.u_macro 0.97
+  u_zoom.u_acc_b.u_macro 0.94
+}
 set tree {}
 foreach entry [ungated_nets $clock_net] {
   lassign $entry net driver
@@ -534,7 +545,7 @@ set targets {}
 foreach inst $macros {
   set times {}
   foreach cell [interface_flops $inst] { lappend times [clock_arrival [clock_pin_of $cell] slow] }
-  dict set targets [$inst getName] [expr {[mean $times] - $advance}]
+  dict set targets [$inst getName] [expr {[mean $times] - [dict get $advances [$inst getName]]}]
 }
 
 # The heads are sg13g2_buf_4: the tail restores the edge at the macro, and the trunk between
@@ -598,7 +609,7 @@ foreach inst $macros {
     $input connect $candidate
     estimate_parasitics -placement
     set error [expr {[clock_arrival $pin slow] - $target}]
-    puts [format "tap: %s round %d on %s, advance %.3f ns" $name $round [$candidate getName] [expr {$advance - $error}]]
+    puts [format "tap: %s round %d on %s, advance %.3f ns" $name $round [$candidate getName] [expr {[dict get $advances $name] - $error}]]
     if {![llength $best] || abs($error) < abs([lindex $best 0])} { set best [list $error $candidate $driver] }
     if {abs($error) < 0.15} {
       set best [list $error $candidate $driver]
