@@ -496,6 +496,51 @@ builder's long-wire repeaters and one buffer for each group of up to eight
 sinks, and the branches are balanced with small delay cells below the gates
 (run 08).
 
+Every flop and gate clock pin may see at most 150 ps at the typical corner.
+The tree stage has only estimated wires, so it works at the slow corner with
+two ratios taken from run 10's routed block and its extracted parasitics. A
+leaf net with a pin more than 200 µm from its driver whose box overlaps a
+macro or its pin halo routed round the macro. Such nets took up to 3.4 times
+their estimated wire capacitance and reached up to 2.6 times their estimated
+slew (0.43 ns at the slow corner at ``u_zoom.bin_phase[11]``). Every other
+leaf net stayed within 1.12 times its estimated slew, counting the pins from
+0.12 ns up. At the typical corner no flop or gate clock pin read more than
+0.84 of its slow-corner slew. The tree stage therefore does two things:
+
+* a leaf net below a gate that has such a far pin across a macro is split
+  into groups of at most 150 µm, and each group away from the driver gets a
+  buffer beside it
+* every leaf buffer takes the smallest size whose estimated slew at its flop
+  and gate pins stays within 0.15 ns at the slow corner
+
+Routed, a pin then stays within 0.15 x 1.12 = 0.168 ns at the slow corner,
+below the 0.17 ns at which the ECO rebuilds a leaf net, and within
+0.168 x 0.84 = 0.141 ns at the typical corner. The ECO's rebuild stays in the
+flow as a safety net. The free tree is left out of the split, because its long
+nets drive only gates and a buffer there would toggle in every cycle of every
+workload. Those gates can still see a slow edge on their clock pin (up to
+0.23 ns at the typical corner in run 10).
+
+Ungated flops whose loads are only gate enables, reset pins, scan inputs or
+other such flops are left out of the branch balance and keep the early clock
+of the free tree. These are the two flops of the reset synchronizer, the read
+strobes of the eight SRAM wrappers (``read_issued``) and the replica parser's
+``config_last``. They feed gates whose own clock comes early, so delay cells
+in front of them only took setup margin (the synchronizer into the readout
+gate's enable missed setup by 0.57 ns at the tree stage before repair), and
+those cells toggled in every workload. The earlier launch moves the removal
+check at the reset pins instead. Hold repair at the tree stage meets it with
+one delay cell on the synchronizer output, which switches only at reset.
+
+The reset tree below the synchronizer is built by placement's fanout repair
+from ``sg13g2_buf_1`` cells with edges of up to 0.58 ns at the slow corner, six
+of them in series on the way to the readout gate. With the early clock these
+drivers no longer limit setup or recovery, and the limit is the removal check
+at the fast corner on the shortest branch, three logic cells and no buffer
+from the synchronizer to ``u_zoom.stage[2]``. A rebuilt reset tree should
+therefore have the same depth to every reset pin rather than stronger
+drivers, because a faster tree would only take removal margin.
+
 SRAM interface timing
 ---------------------
 
