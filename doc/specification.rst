@@ -503,6 +503,51 @@ builder's long-wire repeaters and one buffer for each group of up to eight
 sinks, and the branches are balanced with small delay cells below the gates
 (run 08).
 
+Every flop and gate clock pin may see at most 150 ps at the typical corner.
+The tree stage has only estimated wires, so it works at the slow corner with
+two ratios taken from run 10's routed block and its extracted parasitics. A
+leaf net with a pin more than 200 µm from its driver whose box overlaps a
+macro or its pin halo routed round the macro. Such nets took up to 3.4 times
+their estimated wire capacitance and reached up to 2.6 times their estimated
+slew (0.43 ns at the slow corner at ``u_zoom.bin_phase[11]``). Every other
+leaf net stayed within 1.12 times its estimated slew, counting the pins from
+0.12 ns up. At the typical corner no flop or gate clock pin read more than
+0.84 of its slow-corner slew. The tree stage therefore does two things:
+
+* a leaf net below a gate that has such a far pin across a macro is split
+  into groups of at most 150 µm, and each group away from the driver gets a
+  buffer beside it
+* every leaf buffer takes the smallest size whose estimated slew at its flop
+  and gate pins stays within 0.15 ns at the slow corner
+
+Routed, a pin then stays within 0.15 x 1.12 = 0.168 ns at the slow corner,
+below the 0.17 ns at which the ECO rebuilds a leaf net, and within
+0.168 x 0.84 = 0.141 ns at the typical corner. The ECO's rebuild stays in the
+flow as a safety net. The free tree is left out of the split, because its long
+nets drive only gates and a buffer there would toggle in every cycle of every
+workload. Those gates can still see a slow edge on their clock pin (up to
+0.23 ns at the typical corner in run 10).
+
+Ungated flops whose loads are only gate enables, reset pins, scan inputs or
+other such flops are left out of the branch balance and keep the early clock
+of the free tree. These are the two flops of the reset synchronizer, the read
+strobes of the eight SRAM wrappers (``read_issued``) and the replica parser's
+``config_last``. They feed gates whose own clock comes early, so delay cells
+in front of them only took setup margin (the synchronizer into the readout
+gate's enable missed setup by 0.57 ns at the tree stage before repair), and
+those cells toggled in every workload. The earlier launch moves the removal
+check at the reset pins instead. Hold repair at the tree stage meets it with
+one delay cell on the synchronizer output, which switches only at reset.
+
+The reset tree below the synchronizer is built by placement's fanout repair
+from ``sg13g2_buf_1`` cells with edges of up to 0.58 ns at the slow corner, six
+of them in series on the way to the readout gate. With the early clock these
+drivers no longer limit setup or recovery, and the limit is the removal check
+at the fast corner on the shortest branch, three logic cells and no buffer
+from the synchronizer to ``u_zoom.stage[2]``. A rebuilt reset tree should
+therefore have the same depth to every reset pin rather than stronger
+drivers, because a faster tree would only take removal margin.
+
 SRAM interface timing
 ---------------------
 
@@ -510,7 +555,7 @@ Every macro input (address, data and enables) is driven from a flop, and every
 read lands in the capture register of its wrapper with no logic in between. The
 macros need their inputs held for a long time after the clock edge, longer than
 the clock-to-output of the flops that drive them. We therefore clock every
-macro a fixed time ``t`` ahead of its interface flops, which are the flops that
+macro a time ``t`` ahead of its interface flops, which are the flops that
 drive its pins and its capture register. The figures in this section are
 printed by ``scripts/sram_timing.py``, which reads them from the kit's Liberty
 files.
@@ -694,17 +739,101 @@ not what limits ``t``.
 Chosen advance
 ~~~~~~~~~~~~~~
 
-The advance must lie between 0.74 ns, set by the data hold of the 1P_512x64 at
-the slow corner, and 1.76 ns, set by the read-data hold of the window ring at
-the fast corner. We clock all eight macros 1.0 ns ahead of their interface
-flops. This keeps 0.26 ns of hold margin at the worst macro pin and 0.76 ns at
-the worst capture register, so the clock tree can miss the target by 0.2 ns in
-either direction and still leave room for the clock-path variation that the
-figures above leave out.
+The kit figures allow an advance between the least advance of each type in
+the table above (0.60 to 0.74 ns, set by the data hold at the macro pins at
+the slow corner) and 1.76 ns (the read-data hold of the window ring at the
+fast corner). Within that window each macro takes the least advance that its
+own paths need at the clock-tree stage, plus 0.15 ns, the error that the tap
+search accepts.
+
+The need comes from the slacks of the macro's paths at the tree stage before
+repair, with the advance ``t0`` that the tree gave the macro. The tree moves
+a macro clock at the fast corner by a fraction ``r`` of its move at the slow
+corner (0.42 to 0.50, from the macro's advance at both corners). A path is
+met when its slack is at least 0.05 ns, the margin of hold repair::
+
+    need = max(least advance, t0 - (hold_in,fast - 0.05) / r,
+               t0 - (hold_in,slow - 0.05), t0 - read setup)
+    t    = need + 0.15
+
+Here ``hold_in`` is the worst hold slack into the macro pins and ``read
+setup`` the worst setup slack from the macro clock into the capture register.
+We took the larger need of two trees built on run 10's placement, the tree of
+run 10 and the same stage with the leaf rule and the early flops described
+under Clocking and clock gating:
+
+.. list-table:: Advance at the slow corner (ns)
+   :header-rows: 1
+
+   * - Macro
+     - Least advance
+     - From hold in, fast
+     - From hold in, slow
+     - Need
+     - Target ``t``
+   * - ``u_sample_in.u_ring``
+     - 0.60
+     - 0.91
+     - 0.80
+     - 0.91
+     - 1.06
+   * - ``u_fft.u_delay128``
+     - 0.73
+     - 0.80
+     - 0.86
+     - 0.86
+     - 1.01
+   * - ``u_correlate.u_spectrum``
+     - 0.73
+     - 0.59
+     - 0.47
+     - 0.73
+     - 0.88
+   * - ``u_replica_in.u_bank_a``
+     - 0.72
+     - 0.39
+     - 0.53
+     - 0.72
+     - 0.87
+   * - ``u_replica_in.u_bank_b``
+     - 0.72
+     - 0.49
+     - 0.49
+     - 0.72
+     - 0.87
+   * - ``u_map.u_store``
+     - 0.74
+     - 0.86
+     - 0.77
+     - 0.86
+     - 1.01
+   * - ``u_zoom.u_acc_a``
+     - 0.74
+     - 0.82
+     - 0.79
+     - 0.82
+     - 0.97
+   * - ``u_zoom.u_acc_b``
+     - 0.74
+     - 0.79
+     - 0.72
+     - 0.79
+     - 0.94
+
+The read setup asks for no advance at all (its bound lies below zero for
+every macro), so the hold at the macro inputs sets every need. The upper
+bounds lie far off. The read data holds at the capture register by at least
+1.3 ns at the fast corner, and the paths into the macros keep at least 2.7 ns
+of setup at the slow corner, so a macro could take 2.7 ns more advance before
+a path from it needed a hold buffer. Note that no hold buffer sat between a
+macro output and its capture register in either tree. The hold buffers that
+the advance decides are those in front of the macro inputs, three of them at
+the window ring in run 10's tree, where the ring got 0.88 ns.
 
 After clock tree synthesis, the advance at every macro clock pin must lie
-between 0.8 ns and 1.6 ns, measured against the clock at its interface flops.
-Sign-off timing at both corners remains the final check.
+between the least advance of its type and 1.6 ns, measured against the clock
+at its interface flops. Sign-off timing at both corners remains the final
+check.
 
 Reset
 -----

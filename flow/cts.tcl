@@ -88,11 +88,49 @@ estimate_parasitics -placement
 
 # Long clock leaves and wide nets
 # Where a gate's flops lie far apart, the tree builder makes leaf nets of several hundred
-# microns (0.3 ns of slew at typical once routed), and it left one net with 16 loads. Such a
-# net gets a buffer for each group of sinks within 150 um, or a larger driver if its sinks
-# are close. Only the slew at flops and gates counts, because splitting a net of buffers a
-# second time put a port flop 0.5 ns late. Nets and buffers get different names, since
-# Verilog has one namespace for both.
+# microns, and it left one net with 16 loads. Such a net gets a buffer for each group of sinks
+# within 150 um, or a larger driver if its sinks are close. Only the slew at flops and gates
+# counts, because splitting a net of buffers a second time put a port flop 0.5 ns late. Nets
+# and buffers get different names, since Verilog has one namespace for both.
+#
+# A leaf net below a gate with a flop or gate more than 200 um from its driver and a box that
+# overlaps a macro or its pin halo is split in the same way, whatever its estimated slew. On
+# run 10's routed block such nets took up to 3.4 times their estimated wire capacitance, going
+# round the macro, and their clock pins reached up to 2.6 times the estimated slew (0.43 ns at
+# the slow corner). The free tree is left out, because a buffer there toggles in every cycle
+# of every workload and its long nets drive only gates, whose own output restores the edge.
+set far_limit [expr {200 * $dbu}]
+set keepouts {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] + round($macro_halo * $dbu)}]]
+}
+
+proc far_across_macro {driver sinks} {
+  global far_limit keepouts
+  lassign [center_of $driver] driver_x driver_y
+  set xs [list $driver_x]
+  set ys [list $driver_y]
+  set far 0
+  foreach iterm $sinks {
+    lassign [center_of $iterm] x y
+    lappend xs $x
+    lappend ys $y
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} { set far 1 }
+  }
+  if {!$far} { return 0 }
+  set x_low [tcl::mathfunc::min {*}$xs]
+  set x_high [tcl::mathfunc::max {*}$xs]
+  set y_low [tcl::mathfunc::min {*}$ys]
+  set y_high [tcl::mathfunc::max {*}$ys]
+  foreach box $keepouts {
+    lassign $box left bottom right top
+    if {$x_low < $right && $x_high > $left && $y_low < $top && $y_high > $bottom} { return 1 }
+  }
+  return 0
+}
+
 set large_master [[ord::get_db] findMaster sg13g2_buf_16]
 for {set pass 0} {$pass < 2} {incr pass} {
   set changed 0
@@ -108,7 +146,8 @@ for {set pass 0} {$pass < 2} {incr pass} {
       if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
       set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
     }
-    if {$worst < 0.16 && [llength $sinks] <= 8} continue
+    set far_only [expr {$worst < 0.16 && [llength $sinks] <= 8}]
+    if {$far_only && ([gate_above $driver] eq "" || ![far_across_macro $driver $sinks])} continue
     # A net over the fanout limit is split by count alone. Split by distance, the sparse
     # gates on the free tree each got a buffer of their own, 111 of them toggling in every
     # cycle with 1.4 loads each.
@@ -130,10 +169,13 @@ for {set pass 0} {$pass < 2} {incr pass} {
       }
       set x [expr {$x / [llength $group]}]
       set y [expr {$y / [llength $group]}]
-      if {[llength $groups] == 1 && abs($x - $driver_x) + abs($y - $driver_y) < 100 * $dbu} {
+      set near [expr {abs($x - $driver_x) + abs($y - $driver_y) < 100 * $dbu}]
+      if {[llength $groups] == 1 && $near} {
         [$driver getInst] swapMaster $large_master
         continue
       }
+      # Split for distance alone, a group near the driver stays on it
+      if {$far_only && $near} continue
       insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name clock_split -net_name clock_split_net \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }
@@ -147,10 +189,14 @@ for {set pass 0} {$pass < 2} {incr pass} {
 # The tree builder left sg13g2_buf_16 at most leaves (830 in run 05), each driving up to eight
 # flops, and they took 4.5 mW of the 25.4 mW open-service power. Every leaf buffer (one that
 # drives a flop or gate clock pin) now takes the smallest size, from sg13g2_buf_4 up, whose
-# slew at the slow corner stays under 0.18 ns at those pins (about 0.12 ns at the typical
-# corner, where the limit is 0.15). The buffers above the leaves keep their sizes: at
-# sg13g2_buf_4 they put 0.9 ns on the insertion delay. This runs before the balance below,
-# which then sees the slower edges.
+# estimated slew at the slow corner stays within 0.15 ns at those pins. The buffers above the
+# leaves keep their sizes: at sg13g2_buf_4 they put 0.9 ns on the insertion delay. This runs
+# before the balance below, which then sees the slower edges.
+#
+# The limit comes from run 10's routed block. Leaf nets clear of the split above reached at
+# most 1.12 times their estimated slew, so a pin estimated at 0.15 ns routes to at most
+# 0.168 ns, below the 0.17 ns at which the ECO rebuilds a leaf. At the typical corner a clock
+# pin read at most 0.84 of its slow-corner slew, which gives 0.141 ns against the 150 ps limit.
 proc clock_leaf_buffers {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -172,7 +218,7 @@ proc clock_slew_ok {inst} {
   foreach iterm [[[$inst findITerm X] getNet] getITerms] {
     if {![$iterm isInputSignal] && ![$iterm isClocked]} continue
     set sink [$iterm getInst]
-    set limit [expr {[string match sg13g2_buf_* [[$sink getMaster] getName]] ? 0.25 : 0.18}]
+    set limit [expr {[string match sg13g2_buf_* [[$sink getMaster] getName]] ? 0.25 : 0.15}]
     set slew [get_property [get_pins [$sink getName]/[[$iterm getMTerm] getName]] slew_max]
     if {$slew > $limit} { return 0 }
   }
@@ -283,13 +329,58 @@ proc clock_group_of {iterm} {
   return [list gate $gate]
 }
 
+# Ungated flops whose loads are only gate enables, reset pins, scan inputs or other such flops
+# stay out of the balance and keep their early clock: the reset synchronizer, the SRAM read
+# strobes and config_last of the replica parser. With three delay cells (1.8 ns at the slow
+# corner) in front of each synchronizer flop, its path through the reset tree into the gate
+# enables missed setup by 0.57 ns before repair, and the cells toggled in every cycle of every
+# workload. The earlier launch takes removal margin at the reset pins instead, which hold
+# repair below restores.
+proc early_flops {} {
+  set candidates [dict create]
+  foreach cell [flop_cells] {
+    if {[gate_above [sta::sta_to_db_pin [clock_pin_of $cell]]] ne ""} continue
+    set name [get_full_name $cell]
+    set loads {}
+    foreach pin [get_fanout -from [get_pins $name/Q] -flat -endpoints_only] {
+      if {[catch {get_cells -of_objects $pin} owner] || ![llength $owner]} {
+        lappend loads {{} port {}}
+        continue
+      }
+      lappend loads [list [get_full_name $owner] [get_property $pin lib_pin_name] [get_property $owner ref_name]]
+    }
+    dict set candidates $name $loads
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    dict for {name loads} $candidates {
+      foreach load $loads {
+        lassign $load owner pin master
+        if {$master eq "sg13g2_slgcp_1" && $pin eq "GATE"} continue
+        if {$pin in {RESET_B SCD}} continue
+        if {$pin eq "D" && [dict exists $candidates $owner]} continue
+        dict unset candidates $name
+        set changed 1
+        break
+      }
+    }
+  }
+  return [dict keys $candidates]
+}
+set early [dict create]
+foreach name [early_flops] { dict set early $name 1 }
+puts "balance: [dict size $early] flops kept early: [lsort [dict keys $early]]"
+
 # The target leaves out the flops behind two gates in series (the ring words of FFT stage 2
 # and the lag buffers, about a quarter of all flops). They sit a gate and two or more tree
 # levels lower, and balancing the rest up to them put 205 delay cells into run 06.
 proc balance_groups {} {
+  global early
   set groups [dict create]
   set times {}
   foreach cell [flop_cells] {
+    if {[dict exists $early [get_full_name $cell]]} continue
     set pin [clock_pin_of $cell]
     set time [clock_arrival $pin slow]
     if {$time eq ""} continue
@@ -429,11 +520,21 @@ proc load_count {net} {
 }
 
 # Macro taps
-# Each macro clock is taken from the ungated tree net that puts it the advance ahead of the
+# Each macro clock is taken from the ungated tree net that puts it its own advance ahead of the
 # mean of its interface flops at the slow corner. A head buffer beside that net's driver and a
 # tail past the pin halo keep the long wire off the tree and the macro pins. The guess of
 # 0.3 ns for the buffers and 0.3 ps/um is corrected each round by the error just measured.
-set advance 1.0
+# The advances are those of the specification (SRAM interface timing, Chosen advance).
+set advances {
+  u_sample_in.u_ring.u_macro 1.06
+  u_fft.u_delay128.u_macro 1.01
+  u_correlate.u_spectrum.u_macro 0.88
+  u_replica_in.u_bank_a.u_macro 0.87
+  u_replica_in.u_bank_b.u_macro 0.87
+  u_map.u_store.u_macro 1.01
+  u_zoom.u_acc_a.u_macro 0.97
+  u_zoom.u_acc_b.u_macro 0.94
+}
 set tree {}
 foreach entry [ungated_nets $clock_net] {
   lassign $entry net driver
@@ -444,7 +545,7 @@ set targets {}
 foreach inst $macros {
   set times {}
   foreach cell [interface_flops $inst] { lappend times [clock_arrival [clock_pin_of $cell] slow] }
-  dict set targets [$inst getName] [expr {[mean $times] - $advance}]
+  dict set targets [$inst getName] [expr {[mean $times] - [dict get $advances [$inst getName]]}]
 }
 
 # The heads are sg13g2_buf_4: the tail restores the edge at the macro, and the trunk between
@@ -508,7 +609,7 @@ foreach inst $macros {
     $input connect $candidate
     estimate_parasitics -placement
     set error [expr {[clock_arrival $pin slow] - $target}]
-    puts [format "tap: %s round %d on %s, advance %.3f ns" $name $round [$candidate getName] [expr {$advance - $error}]]
+    puts [format "tap: %s round %d on %s, advance %.3f ns" $name $round [$candidate getName] [expr {[dict get $advances $name] - $error}]]
     if {![llength $best] || abs($error) < abs([lindex $best 0])} { set best [list $error $candidate $driver] }
     if {abs($error) < 0.15} {
       set best [list $error $candidate $driver]
