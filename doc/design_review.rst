@@ -221,7 +221,7 @@ Review of the clock tree above the gates
 
 The clock-tree stage was changed to cut the power of the tree above the
 gates, which toggles in every cycle of every workload (runs 07 and 08). The
-change was read by an engineer who had no part in it, with the specification,
+change was read by a review that had no part in it, with the specification,
 the constraints and the stage's script, on two clock-tree databases of the
 change (estimated parasitics, read-only OpenROAD sessions). Nine findings came
 back. The fixes went into the same change before its first whole run.
@@ -303,3 +303,73 @@ back. The fixes went into the same change before its first whole run.
 Not checked by that reading: power (measured in run 08 instead),
 equivalence and the scan flush check (run by ``make signoff``), and
 sign-off itself.
+
+
+Review of code B's own gates in the map and zoom
+-------------------------------------------------
+
+Two RTL changes after the freeze cut the power that open service spends on
+code B (commits 41310a9 and 74e7a28, answering the map and zoom lines of the
+power breakdown in run 12). They were read by a review with no part in them,
+which had only the requirements, the specification, the interface document
+and the changed modules. It worked the cases below through the RTL cycle by
+cycle, ran the twelve bench runs on both versions, and compared the zoom and
+map of both versions side by side in a simulation of its own with random code
+enables, block lengths, resets in mid-window and ``map_ready`` stalls of 500
+to 3,000 cycles (28 seeds, about 1.3 million map words and 3,500 frames). No
+output differed. Four findings came back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - What failed
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A frame without code B is fully fetched and ``map_ready`` then stays
+       low, so the frame stays active with ``frame_b`` low. The next block
+       turns code B on with ``M`` of 2, and its second dump reads an entry.
+       The upper half of the capture register loads only because
+       ``fetch_wait`` is low two cycles after the dump read. The mutation
+       ``store_upper = (~fetch_wait & ~active) | frame_b`` adds a stale
+       value to code B's total, yet passed all twelve bench runs. The
+       side-by-side simulation caught it (seeds 12 and 13).
+     - medium
+     - A bench case that reaches this order (no RTL change, the output is
+       right today).
+     - R1_COVER
+   * - G2
+     - The interface document did not say that every code B word of a
+       frame without code B is zero, which the readout now forces.
+     - low
+     - The interface document (Map frames) says so.
+     - The ``settings`` run fails if the zero mask is removed.
+   * - G3
+     - The specification still named commit 0ba0ce5 as the last RTL change
+       and counted the flops and flop-cycles of that RTL.
+     - low
+     - The freeze section names the two later changes, and the flop-cycle
+       tables are marked as counts of the RTL at 0ba0ce5.
+     - None needed.
+   * - G4
+     - The rule that a gate enable is a flop output or at most two gate
+       levels from registered state does not hold for the new enables
+       (``u_address_b_gate`` is six levels from ``pass_start``, the slot
+       upper gates four), nor for some older ones (code A's
+       multiply-accumulate gates, five).
+     - low
+     - The rule is restated as sign-off setup slack on every enable path,
+       which the tree stage and sign-off time.
+     - Setup at the slow corner in sign-off (the group of gate enables).
+
+Checked and found sound by that reading: the ``read_upper`` timing (sampled
+one cycle after the access), ``fetch_wait`` when the readout clock stops, the
+dump add path, the zero code B words against the reference model, code B's
+address copy in the zoom in every pass that enables or dumps code B, reset and
+the first cycle after it, the sources of every new gate enable (registers
+only), scan enable on every new gate, and the gate count (146). Not checked by
+that reading: the flow's SRAM advance groups and the tree-stage timing, which
+the tree stage and sign-off cover.

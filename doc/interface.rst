@@ -265,7 +265,8 @@ Data word ``d`` (0 to 1,023) holds entry ``e = d >> 1``, code A for even ``d``
 and code B for odd ``d``. Entry ``e`` is lag position ``m = e >> 4`` and bin
 ``b = e & 15``. Lag position ``m`` is lag ``bitrev5(m)``, so the lags leave in
 bit-reversed order: 0, 16, 8, 24, 4 and so on. Bin 8 is the centre of the
-Doppler grid and bin ``b`` lies ``(b - 8)·s`` from it.
+Doppler grid and bin ``b`` lies ``(b - 8)·s`` from it. In a frame whose header
+2 has bit 4 low (code B not enabled), every code B word is 0.
 
 With 128 points there are 16 lags, 256 entries and 512 data words, and lag
 position ``m`` is lag ``bitrev4(m)``.

@@ -492,9 +492,10 @@ stage of run 08), and sign-off timing judges it.
 Two further rules follow from the power estimate below: no more than about
 230 flops may be clocked in every cycle, and the power and map-add path of a
 code that is disabled must not be clocked, or the open-service ratio rises to
-about 72%. Every enable is a
-flop output or at most two gate levels from registered state, because the
-gate's clock arrives earlier than the clock of its registers.
+about 72%. Every enable comes from registered state, and its path must meet
+setup at the slow corner against the gate's clock, which arrives earlier than
+the clock of its registers. The tree stage and sign-off time these paths as a
+group of their own.
 
 Above the gates the clock toggles in every cycle of every workload, so that
 part of the tree follows its sinks instead of the die. The tree builder makes
@@ -1139,9 +1140,13 @@ the cell area noticeably shows up there rather than in a new outline.
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at commit 0ba0ce5 (the last RTL change: the zoom's gates
-one deep). From then on an RTL change needs a reason from a report, a review
-or a failing test, named in its commit. The floorplan stage of that RTL
+The RTL is frozen at commit 0ba0ce5 (the zoom's gates one deep). From then on
+an RTL change needs a reason from a report, a review or a failing test, named
+in its commit. Two have been made since, both for the open-service power of
+release 1.1 (the map and zoom lines of the power breakdown in run 12): code
+B's half of the map's capture register and readout slots (41310a9) and code
+B's own accumulator address (74e7a28). They add ten flops and five clock
+gates (146), and the outline stays frozen. The floorplan stage of that RTL
 (runs 05 and 06) counts 0.7335 mm² of cells, without the synthesis buffers
 and the scan ties, and 0.9936 mm² of macros, 1.7271 mm² in all. At 53%:
 
@@ -1309,7 +1314,9 @@ workloads. The targets are at most 15% of full load when idle and at most 70%
 of full load with only the open-service code. This is an estimate from clocked
 flop-cycles, not a power analysis. It leaves out the SRAM accesses, the clock
 tree and the combinational logic. The flop counts (5,496 flops in all) come
-from the synthesized netlist of the frozen RTL. The power runs ``workload``,
+from the synthesized netlist of the RTL at commit 0ba0ce5. The ten flops that
+commit 74e7a28 adds, and the upper-half gates of commit 41310a9, are not
+counted in the tables below. The power runs ``workload``,
 ``open_service`` and ``idle`` on the final netlist give the figures that
 count.
 
