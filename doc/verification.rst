@@ -60,7 +60,10 @@ Runs
      - R4, C3
    * - ``settings``
      - changes of Doppler grid, code enables and integration lengths at block
-       boundaries
+       boundaries, and ``map_ready`` low for 1,008 cycles (one and a half
+       windows) from word 512 of frame 5, the last frame without code B, so
+       that frame 5 is still being sent during the second dump of frame 6
+       (code B on, ``N = 1``, ``M = 3``)
      - R5
    * - ``offsets``
      - lag offset decreases 20 to 0, 110 to 55 and 111 to 0 (the largest),
@@ -175,6 +178,17 @@ frame the peak lag gives 24,677 in all 16 bins, its ``N = 256`` peak is
 bit 20. The ``lengths`` run catches the mutant. Code B's words stay below
 2**7 in every case (the largest, 70, is in ``scaling``), so a mutant on an
 upper bit of code B's half of the capture register would still survive.
+
+The review of code B's gates in the map found a path that no case drove
+(its finding R1). A dump read must load both halves of the store capture even
+while a frame without code B is being sent, and the map does so only because
+``fetch_wait`` is low two cycles after the dump read. With ``store_upper``
+changed to ``(~fetch_wait & ~active) | frame_b`` in ``ddm_map.sv``, the second
+dump of a frame adds code B's power to a stale upper half, and still every run
+passed. The ``settings`` case now holds frame 5, whose last entry has already
+been fetched, until after the second dump of frame 6. With that change the
+``settings`` run fails at word 4 of frame 6, the first code B word (5
+expected, 4 received), and with the RTL as it stands it passes.
 
 The argument for 91 relies on the window schedule, in which the forward burst
 of a disabled window takes the place that it would take if a code were

@@ -424,7 +424,12 @@ def case_settings():
             life.send(config_packet(**settings))
         life.replicas()
         window = life.next_window()
-    return Case("settings", life, signal_for(108, 44, 40))
+
+    # Frame 5, the last one without code B, is held with its last entry
+    # fetched until past the second dump of frame 6 (code B on, N = 1, M = 3).
+    # That dump read must still load code B's half of the store capture.
+    stall = (FRAME_WORDS - 3, 3 * WINDOW_CYCLES // 2, 5)
+    return Case("settings", life, signal_for(108, 44, 40), ready=READY_STALL, ready_args=stall)
 
 
 def case_offsets():
