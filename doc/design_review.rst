@@ -338,9 +338,12 @@ output differed. Four findings came back.
        value to code B's total, yet passed all twelve bench runs. The
        side-by-side simulation caught it (seeds 12 and 13).
      - medium
-     - A bench case that reaches this order (no RTL change, the output is
-       right today).
-     - R1_COVER
+     - The ``settings`` case holds ``map_ready`` low for 1,008 cycles once
+       frame 5 has fetched its last entry, over frame 6's second dump (no
+       RTL change, the output is right today).
+     - The ``settings`` run (commit 9fd05dc). On the mutated RTL it stops
+       with ``frame 6 word 4: expected 00000005, got 00000004``, and with
+       the old case it passed.
    * - G2
      - The interface document did not say that every code B word of a
        frame without code B is zero, which the readout now forces.

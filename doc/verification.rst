@@ -180,7 +180,7 @@ bit 20. The ``lengths`` run catches the mutant. Code B's words stay below
 upper bit of code B's half of the capture register would still survive.
 
 The review of code B's gates in the map found a path that no case drove
-(its finding R1). A dump read must load both halves of the store capture even
+(its finding G1). A dump read must load both halves of the store capture even
 while a frame without code B is being sent, and the map does so only because
 ``fetch_wait`` is low two cycles after the dump read. With ``store_upper``
 changed to ``(~fetch_wait & ~active) | frame_b`` in ``ddm_map.sv``, the second
