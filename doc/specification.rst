@@ -508,8 +508,8 @@ leaf net stayed within 1.12 times its estimated slew, counting the pins from
 0.84 of its slow-corner slew. The tree stage therefore does two things:
 
 * a leaf net below a gate that has such a far pin across a macro is split
-  into groups of at most 150 µm, and each group away from the driver gets a
-  buffer beside it
+  into groups of at most 150 µm, each with a buffer beside it, so that no
+  clock pin stays on the net that crosses the macro
 * every leaf buffer takes the smallest size whose estimated slew at its flop
   and gate pins stays within 0.15 ns at the slow corner
 

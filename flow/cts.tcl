@@ -174,8 +174,6 @@ for {set pass 0} {$pass < 2} {incr pass} {
         [$driver getInst] swapMaster $large_master
         continue
       }
-      # Split for distance alone, a group near the driver stays on it
-      if {$far_only && $near} continue
       insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name clock_split -net_name clock_split_net \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }
