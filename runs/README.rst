@@ -143,3 +143,12 @@ reached, timing is at the slow corner in mode func (setup) and the fast corner
      - n/a
      - n/a
      - n/a
+   * - 13 fixes of release 1.1 before routing (ties, spares, hold by kind, tree, RTL)
+     - 5df3ccf to 2043f69
+     - placement, tree stage, global route (one trial to GDS)
+     - 0.00 (tree stage, 8 threads)
+     - 0.0
+     - +0.05 (estimate)
+     - 0 (global route)
+     - 0 router (trial)
+     - 0.793 (trial)
