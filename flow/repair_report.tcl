@@ -22,9 +22,9 @@ puts $handle [json_checks -path_delay max -corner slow -path_group clk]
 # Hold at the fast corner with scan_en free, as the flow repairs it
 unset_case_analysis [get_ports scan_en]
 set count 0
-foreach inst [get_cells hold*] {
+foreach inst [get_cells {hold* scan_hold*}] {
   set name [get_full_name $inst]
-  if {![regexp {^hold[0-9]+$} $name]} continue
+  if {![regexp {^(scan_)?hold[0-9]+$} $name]} continue
   set output [get_pins $name/X]
   puts $handle "buffer $name"
   foreach pin [get_fanout -from $output -endpoints_only -flat] {

@@ -20,11 +20,12 @@ STAGES = (
     ("6_final", "finish"),
 )
 FINAL = "6_final"
-PREFIX = re.compile(r"(hold|rebuffer|split|clone|load_slew|max_cap|wire|max_length|fanout|input|output|place)\d+$")
+PREFIX = re.compile(r"(scan_hold|hold|rebuffer|split|clone|load_slew|max_cap|wire|max_length|fanout|input|output|place)\d+$")
 REASONS = (
     "hold, functional",
     "hold, scan only",
     "hold, scan and functional",
+    "hold, own cell at a scan input",
     "setup repair",
     "slew or capacitance",
     "wire length",
@@ -311,7 +312,11 @@ def repair(args):
         if name not in raw or any(name not in power[run] for run in RUNS):
             fail(f"{name} of {FINAL} is not in the power netlist")
         kind, unit = design.classify(raw[name])
-        if prefix == "hold":
+        if prefix == "scan_hold":
+            if name not in hold_buffers:
+                fail(f"the timing session has no paths for {name}")
+            reason = "hold, own cell at a scan input"
+        elif prefix == "hold":
             if name not in hold_buffers:
                 fail(f"the timing session has no paths for {name}")
             ends = hold_buffers[name][0]
@@ -447,7 +452,7 @@ def hold(args, setup, hold_buffers, focus, buffers, design):
         data = check["source_path"]
         for index, point in enumerate(data):
             instance = point.get("instance", "")
-            if re.fullmatch(r"hold\d+", instance) and point["pin"].endswith("/X"):
+            if re.fullmatch(r"(scan_)?hold\d+", instance) and point["pin"].endswith("/X"):
                 print(f"  {instance} adds {(point['arrival'] - data[index - 1]['arrival']) * 1e9:.3f} ns")
 
     for name in args.focus:
