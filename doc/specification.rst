@@ -1380,8 +1380,26 @@ die (run 08). Measured for the cells only at the typical corner:
      - 1.784
      - 2.662
      - 8.8% (limit 15%)
+   * - full load, run 14
+     - 12.767
+     - 9.113
+     - 7.819
+     - 29.699
+     - 100%
+   * - open service, run 14
+     - 8.617
+     - 5.930
+     - 5.721
+     - 20.267
+     - 68.2% (limit 70%)
+   * - idle, run 14
+     - 0.542
+     - 0.270
+     - 1.608
+     - 2.420
+     - 8.1% (limit 15%)
 
-Both ratios are met in run 10. The rest of the power that open service shares
+Both ratios are met in run 10 and in run 14 (release 1.1). The rest of the power that open service shares
 with full load lies in the free tree (1.5 mW), code A's zoom path, the map
 and the always-on control (run 07's breakdown, repeated on run 10).
 

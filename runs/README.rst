@@ -152,3 +152,12 @@ reached, timing is at the slow corner in mode func (setup) and the fast corner
      - 0 (global route)
      - 0 router (trial)
      - 0.793 (trial)
+   * - 14 release 1.1, make signoff from an empty build
+     - a33a89d
+     - GDS, SIGNOFF PASS, own checks pass
+     - +0.238
+     - 0.0
+     - +0.057
+     - 0
+     - 0 router, 0 deck markers
+     - 0.788

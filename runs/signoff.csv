@@ -1,16 +1,16 @@
 name,figure,value
 ddm,bench_window_cycles,672
 ddm,bench_window_latency_cycles,1071
-ddm,cell_area_um2,828613
+ddm,cell_area_um2,788357
 ddm,core_area_um2,3.26197e+06
 ddm,die_area_um2,3.34609e+06
-ddm,excepted_endpoints,1868
+ddm,excepted_endpoints,1900
 ddm,exceptions,8
-ddm,hold_slack_ns,0.027468
+ddm,hold_slack_ns,0.056893
 ddm,max_delays_ns,58.145
 ddm,period_ns,8.145
-ddm,power_mw,40.549
-ddm,setup_slack_ns,0.102205
-ddm,synth_cells,84389
-ddm,timed_endpoints,24475
-ddm,wire_length_um,2.57471e+06
+ddm,power_mw,40.2964
+ddm,setup_slack_ns,0.238412
+ddm,synth_cells,84585
+ddm,timed_endpoints,24547
+ddm,wire_length_um,2.52417e+06
