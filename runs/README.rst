@@ -161,3 +161,12 @@ reached, timing is at the slow corner in mode func (setup) and the fast corner
      - 0
      - 0 router, 0 deck markers
      - 0.788
+   * - 15 release run of 1.1 (``--release``)
+     - 1bbed7f (release 1.1)
+     - SIGNOFF PASS, release bars, nothing open
+     - +0.238
+     - 0.0
+     - +0.057
+     - 0
+     - 0 deck markers
+     - 0.788
