@@ -6,7 +6,9 @@ REPORT_SPEF_SLOW ?= $(REPORT_BUILD)/views/ddm_slow.spef
 REPORT_SPEF_FAST ?= $(REPORT_BUILD)/views/ddm_fast.spef
 REPORT_SDC ?= constraints/ddm_func.sdc
 REPORT_POWER ?= $(CHECKS_BUILD)/power
-REPORT_FOCUS ?= hold13272 hold13165
+# Hold buffers to follow to every endpoint, by name (run 12 named run 10's hold13272 and
+# hold13165); the hold buffers on the worst setup path are listed in any case
+REPORT_FOCUS ?=
 REPORT_OUT ?= build/reports
 REPORT_THREADS ?= $(if $(filter-out 1,$(THREADS)),2,1)
 REPORT_CASES = tests/cases/checks

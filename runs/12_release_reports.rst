@@ -19,7 +19,7 @@ Commands
 
 .. code-block:: sh
 
-   make repair-report THREADS=2    # 3 min 10 s, build/reports/repair.rpt
+   make repair-report THREADS=2 REPORT_FOCUS="hold13272 hold13165"    # 3 min 10 s, build/reports/repair.rpt
    make tie-report                 # 5 s, build/reports/ties.rpt
    make power-breakdown            # 55 s
    make reports-selftest
