@@ -68,6 +68,10 @@ structure,equiv,placement,routing,lvs,electrical``) passed all six checks,
 with 45,285 placed cells against run 10's 50,209. The other checks were not
 run on that trial.
 
+.. image:: 13_spare_trial.png
+   :width: 800
+   :alt: routed layout of the spare-cell trial on commit d41e57c
+
 Hold repair by kind and scan chain order
 ----------------------------------------
 

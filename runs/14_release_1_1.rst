@@ -168,8 +168,11 @@ without them. Tie cells from the placement log (``ties.rpt``)::
    total 1275 ties, largest fanout 8
 
 That is 5,204 ties fewer than run 10's 6,479 (5,354 without the spares'
-own). ``make repair-report`` on run 14's build (commit 457513d's generator,
-which counts the hold repair's own cells at scan inputs):
+own). The repair report on run 14's build, first run as
+``scripts/repair_report.py repair`` with no hold buffer named (commit
+457513d's generator, which counts the hold repair's own cells at scan
+inputs), and then as ``make repair-report THREADS=8`` on commit 2b0f3a1,
+which gave the same report:
 
 .. list-table:: Repair and hold buffers by reason
    :header-rows: 1
