@@ -506,22 +506,34 @@ sinks, and the branches are balanced with small delay cells below the gates
 
 Every flop and gate clock pin may see at most 150 ps at the typical corner.
 The tree stage has only estimated wires, so it works at the slow corner with
-two ratios taken from run 10's routed block and its extracted parasitics. A
+two ratios taken from the routed blocks of runs 10 and 16 (run 16 rebuilt
+release 1.1's layout of run 14 unchanged) and their extracted parasitics. A
 leaf net with a pin more than 200 µm from its driver whose box overlaps a
 macro or its pin halo routed round the macro. Such nets took up to 3.4 times
 their estimated wire capacitance and reached up to 2.6 times their estimated
-slew (0.43 ns at the slow corner at ``u_zoom.bin_phase[11]``). Every other
-leaf net stayed within 1.12 times its estimated slew, counting the pins from
+slew (0.43 ns at the slow corner at ``u_zoom.bin_phase[11]``, run 10). A
+leaf net with a pin on the far side of a macro from its driver routed round
+it too, however short the straight line: in run 16 the driver of
+``clknet_2_2__leaf_u_fft.input_clk`` stood under the south edge of the
+sample ring macro and ``u_fft.input_valid`` above its north edge, 197 µm
+away, and that pin reached 2.0 times its estimated slew (0.085 ns estimated,
+0.172 ns routed). Every other leaf net stayed within 1.12 times its
+estimated slew in run 10 and 1.16 times in run 16, counting the pins from
 0.12 ns up. At the typical corner no flop or gate clock pin read more than
 0.84 of its slow-corner slew. The tree stage therefore does two things:
 
-* a leaf net below a gate that has such a far pin across a macro is split
-  into groups of at most 150 µm, each with a buffer beside it, so that no
-  clock pin stays on the net that crosses the macro
+* a leaf net below a gate that has such a far pin across a macro, or a pin
+  on the far side of a macro from its driver, is split into groups of at
+  most 150 µm, each with a buffer beside it, so that no clock pin stays on
+  the net that crosses the macro. A pin is on the far side when the box
+  between it and the driver overlaps the macro, with one end beyond an edge
+  and the other past the macro's middle: the tree builder places its
+  buffers before they are legalized, some over a macro's edge, and
+  legalizing takes each to the nearer side
 * every leaf buffer takes the smallest size whose estimated slew at its flop
-  and gate pins stays within 0.15 ns at the slow corner
+  and gate pins stays within 0.145 ns at the slow corner
 
-Routed, a pin then stays within 0.15 x 1.12 = 0.168 ns at the slow corner,
+Routed, a pin then stays within 0.145 x 1.16 = 0.168 ns at the slow corner,
 below the 0.17 ns at which the ECO rebuilds a leaf net, and within
 0.168 x 0.84 = 0.141 ns at the typical corner. The ECO's rebuild stays in the
 flow as a safety net. The free tree is left out of the split, because its long

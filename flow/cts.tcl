@@ -99,11 +99,56 @@ estimate_parasitics -placement
 # round the macro, and their clock pins reached up to 2.6 times the estimated slew (0.43 ns at
 # the slow corner). The free tree is left out, because a buffer there toggles in every cycle
 # of every workload and its long nets drive only gates, whose own output restores the edge.
+#
+# A leaf net below a gate with a flop or gate on the far side of a macro from its driver is
+# split too, whatever the distance: the estimate draws its wire straight across the macro,
+# and the router goes round it. On run 16's routed block (run 14's, rebuilt unchanged) the
+# net clknet_2_2__leaf_u_fft.input_clk had its driver under the south edge of the sample ring
+# macro and u_fft.input_valid above its north edge, 197 um away, just inside the 200 um above:
+# 0.085 ns estimated and 0.172 ns routed at the slow corner at that flop, the one leaf net that
+# the ECO's slow-edge rule then rebuilt. On that placement this rule splits six leaf nets that
+# the 200 um rule leaves, that one and the one with the next slowest routed edge among them
+# (clknet_4_12__leaf_u_replica_in.shadow_clk, 0.166 ns).
 set far_limit [expr {200 * $dbu}]
 set keepouts {}
+set bodies {}
 foreach inst $macros {
   set box [$inst getBBox]
   lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] + round($macro_halo * $dbu)}]]
+  lappend bodies [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# 1 if a flop or gate among the sinks and the driver lie on opposite sides of a macro: the box
+# between them overlaps the macro in one direction, and in the other one end lies beyond an
+# edge and the other past the macro's middle. The tree builder places its buffers before they
+# are legalized, some of them over a macro's edge (clkbuf_2_2__f_u_fft.input_clk stood 1.9 um
+# inside the sample ring macro's south edge here, and 9 um below it once legalized), and
+# legalizing takes a cell to the nearer side.
+proc across_macro {driver sinks} {
+  global bodies
+  lassign [center_of $driver] driver_x driver_y
+  foreach iterm $sinks {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [center_of $iterm] x y
+    set x_low [expr {min($x, $driver_x)}]
+    set x_high [expr {max($x, $driver_x)}]
+    set y_low [expr {min($y, $driver_y)}]
+    set y_high [expr {max($y, $driver_y)}]
+    foreach box $bodies {
+      lassign $box left bottom right top
+      set middle_x [expr {($left + $right) / 2}]
+      set middle_y [expr {($bottom + $top) / 2}]
+      if {$x_high > $left && $x_low < $right &&
+          (($y_low <= $bottom && $y_high > $middle_y) || ($y_high >= $top && $y_low < $middle_y))} {
+        return 1
+      }
+      if {$y_high > $bottom && $y_low < $top &&
+          (($x_low <= $left && $x_high > $middle_x) || ($x_high >= $right && $x_low < $middle_x))} {
+        return 1
+      }
+    }
+  }
+  return 0
 }
 
 proc far_across_macro {driver sinks} {
@@ -147,7 +192,8 @@ for {set pass 0} {$pass < 2} {incr pass} {
       set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
     }
     set far_only [expr {$worst < 0.16 && [llength $sinks] <= 8}]
-    if {$far_only && ([gate_above $driver] eq "" || ![far_across_macro $driver $sinks])} continue
+    if {$far_only && ([gate_above $driver] eq "" ||
+        (![far_across_macro $driver $sinks] && ![across_macro $driver $sinks]))} continue
     # A net over the fanout limit is split by count alone. Split by distance, the sparse
     # gates on the free tree each got a buffer of their own, 111 of them toggling in every
     # cycle with 1.4 loads each.
@@ -187,14 +233,16 @@ for {set pass 0} {$pass < 2} {incr pass} {
 # The tree builder left sg13g2_buf_16 at most leaves (830 in run 05), each driving up to eight
 # flops, and they took 4.5 mW of the 25.4 mW open-service power. Every leaf buffer (one that
 # drives a flop or gate clock pin) now takes the smallest size, from sg13g2_buf_4 up, whose
-# estimated slew at the slow corner stays within 0.15 ns at those pins. The buffers above the
+# estimated slew at the slow corner stays within 0.145 ns at those pins. The buffers above the
 # leaves keep their sizes: at sg13g2_buf_4 they put 0.9 ns on the insertion delay. This runs
 # before the balance below, which then sees the slower edges.
 #
-# The limit comes from run 10's routed block. Leaf nets clear of the split above reached at
-# most 1.12 times their estimated slew, so a pin estimated at 0.15 ns routes to at most
-# 0.168 ns, below the 0.17 ns at which the ECO rebuilds a leaf. At the typical corner a clock
-# pin read at most 0.84 of its slow-corner slew, which gives 0.141 ns against the 150 ps limit.
+# The limit comes from the routed blocks of runs 10 and 16 (run 16 rebuilt run 14's). Leaf
+# nets clear of the splits above reached at most 1.12 times their estimated slew at a clock
+# pin in run 10, and 1.16 times in run 16 (u_replica_in.shadow_center[4]: 0.142 ns estimated,
+# 0.165 ns routed), so the limit is 0.145 ns, which routes to at most 0.168 ns, below the
+# 0.17 ns at which the ECO rebuilds a leaf. At the typical corner a clock pin read at most
+# 0.84 of its slow-corner slew, which gives 0.141 ns against the 150 ps limit.
 proc clock_leaf_buffers {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -216,7 +264,7 @@ proc clock_slew_ok {inst} {
   foreach iterm [[[$inst findITerm X] getNet] getITerms] {
     if {![$iterm isInputSignal] && ![$iterm isClocked]} continue
     set sink [$iterm getInst]
-    set limit [expr {[string match sg13g2_buf_* [[$sink getMaster] getName]] ? 0.25 : 0.15}]
+    set limit [expr {[string match sg13g2_buf_* [[$sink getMaster] getName]] ? 0.25 : 0.145}]
     set slew [get_property [get_pins [$sink getName]/[[$iterm getMTerm] getName]] slew_max]
     if {$slew > $limit} { return 0 }
   }

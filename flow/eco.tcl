@@ -131,7 +131,7 @@ foreach cell [port_flops] {
 # beside it, and the driver becomes an sg13g2_buf_16 for the group near it. Both causes
 # occur in run 09: a long wire (156 ps typical at a flop 280 um from an sg13g2_buf_16) and
 # a weak driver (0.18 ns at an sg13g2_buf_4), and a larger driver alone does not help the
-# first. Since the tree stage splits leaf nets across the macros and sizes leaves to 0.15 ns,
+# first. Since the tree stage splits leaf nets across the macros and sizes leaves to 0.145 ns,
 # this rule should find nothing, and it stays as a safety net.
 set large_master [[ord::get_db] findMaster sg13g2_buf_16]
 set slow_nets [dict create]
