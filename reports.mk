@@ -17,7 +17,7 @@ REPORT_ARGS = --build $(REPORT_BUILD) --database $(REPORT_DATABASE) --spef-slow 
   --spef-fast $(REPORT_SPEF_FAST) --sdc $(REPORT_SDC) --power $(REPORT_POWER) --out $(REPORT_OUT) \
   --threads $(REPORT_THREADS)
 
-.PHONY: repair-report tie-report reports reports-selftest
+.PHONY: repair-report tie-report clock-slew-report reports reports-selftest
 
 repair-report:
 	@mkdir -p $(REPORT_OUT)
@@ -29,7 +29,14 @@ tie-report:
 	$(PYTHON) scripts/repair_report.py ties $(REPORT_ARGS) > $(REPORT_OUT)/ties.rpt
 	@cat $(REPORT_OUT)/ties.rpt
 
-reports: repair-report tie-report power-breakdown
+# Flop clock-pin slews estimated at the tree stage against routed, before the ECO
+clock-slew-report:
+	@mkdir -p $(REPORT_OUT)
+	$(PYTHON) scripts/clock_slew_report.py --build $(REPORT_BUILD) --sdc $(REPORT_SDC) --out $(REPORT_OUT) \
+	  --threads $(REPORT_THREADS) > $(REPORT_OUT)/clock_slew.rpt
+	@cat $(REPORT_OUT)/clock_slew.rpt
+
+reports: repair-report tie-report clock-slew-report power-breakdown
 
 # Each report must stop with an error on a power folder whose SAIF is missing and on a missing layout
 define report_fails
@@ -43,4 +50,6 @@ reports-selftest:
 	$(call report_fails,repair,$(PYTHON) scripts/repair_report.py repair $(REPORT_ARGS) --power $(REPORT_CASES)/report_no_saif --out $(REPORT_OUT)/selftest)
 	$(call report_fails,ties,$(PYTHON) scripts/repair_report.py ties $(REPORT_ARGS) --database $(REPORT_CASES)/report_missing.odb --out $(REPORT_OUT)/selftest)
 	$(call report_fails,power,$(PYTHON) scripts/power_breakdown.py --build $(REPORT_CASES)/report_no_saif)
+	$(call report_fails,clock-slew,$(PYTHON) scripts/clock_slew_report.py --build $(REPORT_BUILD) --sdc $(REPORT_SDC) \
+	  --tree $(REPORT_CASES)/report_missing.odb --out $(REPORT_OUT)/selftest)
 	@echo "selftest: every report fails on its bad input"
