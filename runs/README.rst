@@ -170,3 +170,21 @@ reached, timing is at the slow corner in mode func (setup) and the fast corner
      - 0
      - 0 deck markers
      - 0.788
+   * - 16 release 1.1's first candidate rebuilt on a new machine; the slow leaf edge traced
+     - db30d13
+     - GDS, SIGNOFF PASS, own checks pass (run 14's figures exactly)
+     - +0.238
+     - 0.0
+     - +0.057
+     - 0
+     - 0 router, 0 deck markers
+     - 0.788
+   * - 17 tree stage with macro crossings split and leaves at 0.145 ns
+     - 961520f
+     - tree stage on run 16's placement, ``make power-tree``
+     - -0.04 (tree stage, 8 threads)
+     - -0.09
+     - +0.05 (estimate)
+     - n/a
+     - n/a
+     - n/a
