@@ -188,3 +188,12 @@ reached, timing is at the slow corner in mode func (setup) and the fast corner
      - n/a
      - n/a
      - n/a
+   * - 18 release 1.1, make signoff from an empty build
+     - 961520f
+     - GDS, SIGNOFF PASS, own checks pass, ECO slew rule idle
+     - +0.271
+     - 0.0
+     - +0.063
+     - 0
+     - 0 router, 0 deck markers
+     - 0.790
