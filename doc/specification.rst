@@ -507,7 +507,8 @@ sinks, and the branches are balanced with small delay cells below the gates
 Every flop and gate clock pin may see at most 150 ps at the typical corner.
 The tree stage has only estimated wires, so it works at the slow corner with
 two ratios taken from the routed blocks of runs 10 and 16 (run 16 rebuilt
-release 1.1's layout of run 14 unchanged) and their extracted parasitics. A
+the layout of run 14, release 1.1's first candidate, with the same figures)
+and their extracted parasitics. A
 leaf net with a pin more than 200 µm from its driver whose box overlaps a
 macro or its pin halo routed round the macro. Such nets took up to 3.4 times
 their estimated wire capacitance and reached up to 2.6 times their estimated
@@ -1410,8 +1411,27 @@ die (run 08). Measured for the cells only at the typical corner:
      - 1.608
      - 2.420
      - 8.1% (limit 15%)
+   * - full load, run 18
+     - 12.768
+     - 9.168
+     - 7.905
+     - 29.841
+     - 100%
+   * - open service, run 18
+     - 8.617
+     - 5.981
+     - 5.785
+     - 20.383
+     - 68.3% (limit 70%)
+   * - idle, run 18
+     - 0.541
+     - 0.316
+     - 1.624
+     - 2.482
+     - 8.3% (limit 15%)
 
-Both ratios are met in run 10 and in run 14 (release 1.1). The rest of the power that open service shares
+Both ratios are met in run 10, in run 14 (release 1.1's first candidate) and
+in run 18 (release 1.1). The rest of the power that open service shares
 with full load lies in the free tree (1.5 mW), code A's zoom path, the map
 and the always-on control (run 07's breakdown, repeated on run 10).
 
