@@ -197,3 +197,12 @@ reached, timing is at the slow corner in mode func (setup) and the fast corner
      - 0
      - 0 router, 0 deck markers
      - 0.790
+   * - 19 release run of 1.1 (``--release``)
+     - 86c3815 (release 1.1)
+     - SIGNOFF PASS, release bars, nothing open
+     - +0.271
+     - 0.0
+     - +0.063
+     - 0
+     - 0 deck markers
+     - 0.790
