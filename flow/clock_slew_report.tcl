@@ -11,8 +11,15 @@ if {$mode eq "estimated"} {
   read_db $::env(SLEW_DB)
   read_sdc $::env(SLEW_SDC)
   set_wire_estimates
-  set_wire_rc -signal -resistance 3.8e-3 -capacitance 1.85e-4
-  set_wire_rc -clock -resistance 0.92e-3 -capacitance 1.56e-4
+  # the tree stage's own wire settings, taken from its script so that the two cannot part
+  set handle [open $flow_dir/cts.tcl]
+  set settings [regexp -all -inline -line {^set_wire_rc -(?:signal|clock) -resistance .*$} [read $handle]]
+  close $handle
+  if {[llength $settings] != 2} { error "clock slew report: flow/cts.tcl has [llength $settings] set_wire_rc lines, 2 expected" }
+  foreach line $settings {
+    puts "clock slew report: $line"
+    eval $line
+  }
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 } elseif {$mode eq "routed"} {

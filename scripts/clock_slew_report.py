@@ -9,21 +9,23 @@ database (5_route.odb) with the parasitics that the ECO extracts before it chang
 """
 import argparse
 import os
+import re
 import subprocess
-import sys
 
-ECO_TRIGGER = 0.17
+from repair_report import fail, need
+
+FLOW = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow")
 RATIO_FROM = 0.12
 
 
-def fail(message):
-    sys.exit(f"REPORT FAIL {message}")
-
-
-def need(path):
-    if not os.path.exists(path):
-        fail(f"no {path}")
-    return path
+def eco_trigger():
+    """The slew at which the ECO rebuilds a leaf net, read from its own rule in flow/eco.tcl."""
+    path = os.path.join(FLOW, "eco.tcl")
+    found = re.findall(r"^\s*if \{\[get_property \[clock_pin_of \$cell\] slew_max\] < ([\d.]+)\} continue$",
+                       open(need(path)).read(), re.M)
+    if len(found) != 1:
+        fail(f"{path} has {len(found)} slow-edge rules, 1 expected")
+    return float(found[0])
 
 
 def session(args, mode, database, out):
@@ -31,7 +33,7 @@ def session(args, mode, database, out):
     env = dict(os.environ, FLOW_BUILD=args.build, SLEW_MODE=mode, SLEW_DB=database, SLEW_SPEF=args.spef,
                SLEW_SDC=args.sdc, SLEW_OUT=path, THREADS=str(args.threads))
     log = os.path.join(out, f"clock_slew_{mode}.log")
-    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "clock_slew_report.tcl")
+    script = os.path.join(FLOW, "clock_slew_report.tcl")
     with open(log, "w") as handle:
         result = subprocess.run(["openroad", "-no_init", "-exit", script], env=env, stdout=handle,
                                 stderr=subprocess.STDOUT)
@@ -66,6 +68,7 @@ def main():
     args.routed = need(args.routed or os.path.join(args.build, "5_route.odb"))
     args.spef = need(args.spef or os.path.join(args.build, "eco_slow.spef"))
     os.makedirs(args.out, exist_ok=True)
+    trigger = eco_trigger()
 
     estimated = session(args, "estimated", args.tree, args.out)
     routed = session(args, "routed", args.routed, args.out)
@@ -90,8 +93,8 @@ def main():
         note = "" if same else "  [net changed after the tree stage]"
         print(f"{slew:7.3f} {est:7.3f} {ratio:6.2f} {distance:7.0f}  {name} / {net} ({driver}){note}")
     print()
-    over = [row for row in rows if row[0] >= ECO_TRIGGER]
-    print(f"Flop clock pins at or over the ECO's {ECO_TRIGGER} ns: {len(over)} on "
+    over = [row for row in rows if row[0] >= trigger]
+    print(f"Flop clock pins at or over the ECO's {trigger} ns: {len(over)} on "
           f"{len({row[4] for row in over})} leaf nets")
     for slew, est, ratio, name, net, driver, distance, _ in sorted(over, reverse=True):
         print(f"  {slew:.3f} ns ({est:.3f} estimated) {name} on {net}")
