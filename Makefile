@@ -41,6 +41,7 @@ signoff: flow
 -include checks.mk
 include handoff.mk
 include reports.mk
+include eco.mk
 
 clean:
 	rm -rf build/flow build/signoff
