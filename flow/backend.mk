@@ -45,7 +45,7 @@ $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco.stamp
 	$(call backend_run,eco,$(OPENROAD) -exit -no_init flow/eco.tcl)
 
 $(FLOW_BUILD)/finish.stamp: $(FLOW_BUILD)/5_eco.odb FORCE
-	$(call flow_stamp,$(FLOW_BUILD)/eco.stamp flow/finish.tcl $(FLOW_COMMON),)
+	$(call flow_stamp,$(FLOW_BUILD)/eco.stamp flow/finish.tcl flow/stream.tcl scripts/gds_fixed_date.py $(FLOW_COMMON),)
 
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/finish.stamp
 	$(call backend_run,finish,$(OPENROAD) -exit -no_init flow/finish.tcl)

@@ -26,19 +26,19 @@ SCOPE = "activity_window/bench/dut"
 THREADS = 4
 
 
-def choose_spef(requested, folder):
+def choose_spef(requested, folder, views):
     """Parasitics for the typical corner, as a path and a note, or False and the reason."""
     os.makedirs(folder, exist_ok=True)
     if requested:
         if not os.path.exists(requested):
             return False, f"no SPEF at {requested}"
         return requested, f"parasitics from {requested}"
-    typical = sorted(glob.glob("build/flow/views/*typ*.spef"))
+    typical = sorted(glob.glob(os.path.join(views, "*typ*.spef")))
     if typical:
         return typical[0], f"parasitics from {typical[0]}"
-    corners = sorted(glob.glob("build/flow/views/*slow*.spef")) + sorted(glob.glob("build/flow/views/*.spef"))
+    corners = sorted(glob.glob(os.path.join(views, "*slow*.spef"))) + sorted(glob.glob(os.path.join(views, "*.spef")))
     if not corners:
-        return None, "no SPEF under build/flow/views, so wires carry no load"
+        return None, f"no SPEF under {views}, so wires carry no load"
 
     # The flow writes the nominal extraction with its capacitance unit scaled per corner,
     # so a unit of 1 PF gives back the nominal capacitance.
@@ -57,10 +57,10 @@ def choose_spef(requested, folder):
     return target, f"no typical SPEF, so {source} is read with its capacitance unit of {scale} PF set to 1 PF"
 
 
-def build_simulator(design, folder):
+def build_simulator(design, folder, bench):
     """Verilator model of the bench around the netlist, rebuilt only when an input changes."""
     models = gate_sim.liberty_models(os.path.join(folder, "models"))
-    sources = models + gate_sim.sram_files() + [design, "tb/ddm_tb.sv", "tb/checks/activity_window.sv"]
+    sources = models + gate_sim.sram_files() + [design, bench, "tb/checks/activity_window.sv"]
     config = os.path.join(folder, "trace.vlt")
     with open(config, "w") as handle:
         handle.write("`verilator_config\n")
@@ -201,6 +201,8 @@ def main():
     parser.add_argument("--spef", help="parasitics; by default the typical corner's under build/flow/views")
     parser.add_argument("--build", default="build/checks/power")
     parser.add_argument("--reports", help="judge the report_power output in this file instead of simulating")
+    parser.add_argument("--views", default="build/flow/views", help="where the typical SPEF is looked for")
+    parser.add_argument("--bench", default="tb/ddm_tb.sv", help="the testbench, or a copy that reads other cases")
     args = parser.parse_args()
     started = time.time()
 
@@ -211,7 +213,7 @@ def main():
     if not os.path.exists(args.netlist):
         print(f"POWER FAIL no netlist at {args.netlist}")
         return 1
-    spef, note = choose_spef(args.spef, args.build)
+    spef, note = choose_spef(args.spef, args.build, args.views)
     if spef is False:
         print(f"POWER FAIL {note}")
         return 1
@@ -220,7 +222,7 @@ def main():
     print(f"SPEF     {spef or 'none'}")
 
     # gate-level runs of the bench
-    binary, error = build_simulator(args.netlist, args.build)
+    binary, error = build_simulator(args.netlist, args.build, args.bench)
     if error:
         print(f"POWER FAIL {error}")
         return 1
