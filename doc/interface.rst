@@ -252,14 +252,55 @@ header words, then 1,024 data words, with ``map_last`` on the last data word.
      - 4
      - code B enabled in the frame
    * -
-     - 3:0
+     - 3
+     - mixed settings (from release 1.2)
+   * -
+     - 2
      - 0
+   * -
+     - 1:0
+     - layout revision: 0 in releases 1.0 and 1.1, 1 from release 1.2
 
 The four counters in header 1 count from reset. They are read at T0 of the
 window whose zoom pass makes the frame's last dump, before the skips decided
 at that T0 are added. Header 2 gives the lag offset of the frame's last
 window. A frame is sent only if some code was enabled in its last coherent
 block, so a block with both codes disabled produces no frame.
+
+Releases 1.0 and 1.1 send 0 in bits 3:0 of header 2. Release 1.2 is a
+metal-only change of the release 1.1 layout that fills bits 3 and 1:0, and
+the hub tells the two apart by bits 1:0, the layout revision, which is 1 in
+every frame of release 1.2. In a frame of revision 0, bit 3 is 0 and says
+nothing about the settings. Bit 2 is 0 in every release so far.
+
+Bit 3 is set when the windows of the frame did not all take their Doppler
+grid and lag offset from the same configuration. Header 2 gives no grid and
+only the last window's lag offset, so the ground processing must not assume
+one grid and one offset for a frame with bit 3 set. The block decides the
+bit at the copies of grid and offset into the window records, which happen
+at coherent block boundaries:
+
+* A configuration packet that completes and is accepted marks the next
+  copy, also when it repeats the values in force.
+* A marked copy that opens a coherent block other than the first of its
+  incoherent block sets bit 3 of the frame that the incoherent block makes.
+* A marked copy that opens an incoherent block sets nothing, so every
+  incoherent block starts clean.
+* With ``M = 1`` every copy opens an incoherent block, so bit 3 is always 0.
+
+For example, with ``N = 1`` and ``M = 2`` and a block of slots 4 and 5, the
+record of slot 6 is built at T0 of slot 5 and opens the next block. A packet
+that completes 10 cycles after that T0 reaches the record of slot 7, so the
+frame of slots 6 and 7 has bit 3 set and the frame of slots 4 and 5 does
+not. With ``N = 2`` and ``M = 2`` and a block of slots 4 to 7, a packet that
+completes 100 cycles after T0 of slot 3 misses the record of slot 4, which
+is already built, and reaches the record of slot 6, so the frame of slots 4
+to 7 has bit 3 set.
+
+The bit stays with its frame in the block's frame queue, so a truncated
+frame, a frame that waits behind another and a frame that takes the place
+of a dropped one each carry their own. Reset clears the mark of the block in
+progress.
 
 Data word ``d`` (0 to 1,023) holds entry ``e = d >> 1``, code A for even ``d``
 and code B for odd ``d``. Entry ``e`` is lag position ``m = e >> 4`` and bin
@@ -317,6 +358,11 @@ Where requests meet
    * - configuration packet completes in the cycle of the T0 that builds the
        next record
      - the packet applies from the boundary after that record
+   * - configuration packet completes in the cycle of the T0 that builds a
+       record at a coherent boundary
+     - the record keeps the old grid and offset, and the packet marks the
+       next copy instead (release 1.2), so header 2 bit 3 is set for the
+       incoherent block in which that copy falls unless the copy opens it
    * - replica for a window whose slot is skipped
      - discarded when the skip is decided, or at once if it completes later
    * - a header arrives while the idle bank holds a future replica of its
