@@ -456,7 +456,10 @@ Configuration packets set shadow registers. The Doppler grid and the lag
 offset are copied into the window record at the next boundary of a coherent
 block; the code enables and the integration lengths at the next boundary of
 an incoherent block. The record of a window is built at the T0 of the window
-before it, because the lag offset decides where the next window ends.
+before it, because the lag offset decides where the next window ends. Header 2
+of a frame carries no grid, and its bits 3:0 are 0 in release 1.1. Release
+1.2 fills them with a mark of a grid or offset change inside the incoherent
+block and with the layout revision (Release 1.2: mixed-settings status).
 
 Samples are packed and written to the window ring whenever ``smp_valid`` is
 high, also with both codes disabled, so the first window after an idle period
@@ -1053,6 +1056,194 @@ from an ``sg13g2_tiehi``. The floorplan check also requires every input of a
 spare to sit on a tie, every output to be open, every spare logic cell to be
 dont-touch, no spare flop to be dont-touch and no tie to drive more than 8
 pins.
+
+Release 1.2: mixed-settings status
+----------------------------------
+
+Release 1.2 changes the function of the release 1.1 layout in the metal
+layers only, with the spare cells above. Header 2 of every frame gains the
+mixed-settings bit (bit 3) and the layout revision (bits 1:0), as the
+interface document gives them (Map frames on ``map_*``). The sources of
+release 1.1 stay as they are. The change is a patch to the RTL, the model,
+the testbench and the design file (``eco/release_1_2.patch``), which the
+build applies to a copy of the sources for the bench and for the synthesis
+that equivalence compares with, and an ECO on the final database of release
+1.1.
+
+Mixed settings
+~~~~~~~~~~~~~~
+
+The grid and the lag offset reach the window records only at the copies
+from the shadow registers, one at each coherent boundary (Replicas and
+configuration). A frame is mixed when a copy other than the first of its
+incoherent block may have brought new values, that is, when a configuration
+packet was accepted between the block's first copy and one of its later
+ones. We do not compare values, so a packet that repeats the values in force
+marks the block too.
+
+A flag records that the shadow has been written since the last copy. At each
+copy that opens a coherent block inside the incoherent block, the flag is
+collected into a mark of the block in progress. The mark of a finished block
+then travels with the pass descriptor and the frame queue to header 2. Six
+registers do this:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Module
+     - Clock
+     - Next state
+   * - ``settings_written``
+     - ``ddm_sequencer``
+     - ``clk``
+     - 1 in a cycle of ``shadow_load`` (the enable of ``u_shadow_gate``),
+       else 0 in a cycle of ``window_update & coherent_end`` (a copy), else
+       held
+   * - ``block_mixed``
+     - ``ddm_sequencer``
+     - ``u_record_gate``
+     - 0 at an incoherent boundary, else ORs in ``coherent_end &
+       settings_written``
+   * - ``finished_mixed``
+     - ``ddm_sequencer``
+     - ``u_record_gate``
+     - ``block_mixed`` at an incoherent boundary with ``next_block != 0``,
+       else held
+   * - ``pass_header_settings[3]``
+     - ``ddm_sequencer``
+     - ``u_pass_gate``
+     - ``finished_mixed & !previous_block_first``, with the rest of the pass
+       descriptor
+   * - ``pending_settings[3]``
+     - ``ddm_map``
+     - ``u_frame_gate``
+     - ``pass_header_settings[3]``, with the rest of the waiting frame's
+       header
+   * - ``active_settings[3]``
+     - ``ddm_map``
+     - ``u_active_gate``
+     - ``pending_settings[3]``, with the rest of the header of the frame
+       being sent
+
+The record gate opens at T0 + 1 of every window, the pass gate in the cycle
+before each zoom pass, the frame gate when a dump completes a frame and the
+active gate when a frame starts. Reset clears the first four registers. The
+two bits of the map have no reset, like the words they belong to.
+
+``shadow_load`` is high in the cycle in which the shadow registers load, so
+a packet whose last word is taken in the cycle of a T0 loads them at T0 + 1,
+in the same cycle as the copy into the record that T0 builds. The record
+takes the old values, and because the set wins over the clear, the flag then
+carries the packet to the next copy. ``settings_written`` takes the free
+clock, since the shadow load and the copy open two different gates and a new
+gate would be a base-layer cell. It is the one new flop clocked in every
+cycle, one more than the 51 counted in Flop-cycles a window, far inside the
+bound of about 230.
+
+``block_mixed`` is cleared at the copy that opens an incoherent block, so a
+packet that comes before that copy never marks the block. It can only be set
+in a block of two or more coherent blocks, so with ``M = 1`` the bit is
+always 0.
+
+Why six registers
+~~~~~~~~~~~~~~~~~
+
+The mark of a block is complete at the record that ends the block, built at
+T0 + 1 of its last window, and it is needed by the dump pass of the next
+window, which makes the frame. In the 128-point build T0 comes every 672
+cycles, and the pass descriptor loads at the end of cycle T0 + 546 (one
+cycle after the window cycle counter reaches 545). A block's mark therefore
+has to be held for about 1,220 cycles after the record that ends the block.
+
+``block_mixed`` cannot hold it that long. With ``N = 1`` the next block's
+second coherent block opens at the next T0 + 1, and that copy may already
+mark the next block. ``finished_mixed`` holds the finished block's mark
+instead. A block of a single window (``N = M = 1``) ends at that same next
+T0 + 1, before the pass of the block before it has loaded its descriptor, so
+only a block of two or more coherent blocks writes ``finished_mixed``. The
+pass then masks it with ``previous_block_first``, because the last window of
+the dumped block lies in its first coherent block exactly when its ``M`` is
+1. Such a block reads 0 and leaves ``finished_mixed`` to the block before
+it.
+
+The pass descriptor needs a bit of its own. Counted from the T0 of the
+window whose pass dumps the block, the descriptor loads at T0 + 546, the
+next block can end at T0 + 673 (with ``N = 1``) and overwrite
+``finished_mixed``, and the frame queue takes the header only when the dump
+is complete, at about T0 + 1,070, just before the first frame word leaves at
+T0 + 1,071. The waiting frame and the frame being sent keep their bit in
+``pending_settings`` and ``active_settings`` as they keep the rest of header
+2, so a truncated frame, a waiting frame and the frame that replaces a
+dropped one each carry their own.
+
+Carried in the next, current and previous records, as the other settings
+are, the mark would take seven registers (the flag, three record bits, and
+the bits of the pass descriptor and the frame queue). The north band, where
+the sequencer, the replica parser and the map stand, holds five clusters and
+so five spare flops. The sixth flop therefore comes from a nearby cluster,
+and it can only be clocked through a spare buffer (see Spare cells used).
+
+Layout revision
+~~~~~~~~~~~~~~~
+
+Bits 1:0 of header 2 are a constant of the header-2 word in the map
+(``LAYOUT_REVISION``, 1 in release 1.2), which replaces
+``active_settings[1:0]`` in the readout's word multiplexer. In the netlist it
+is a decode of the header-2 word kind into bit 0 of the word that the output
+register and the skid register load, and it needs no register. Bit 2 stays 0
+and is kept for a later change.
+
+Spare cells used
+~~~~~~~~~~~~~~~~
+
+The spare cells used are listed in the run record of the release 1.2 build.
+Each used spare flop takes the name of its RTL register and each used logic
+spare an ``eco1_*`` name, so the scan, gated-flop and floorplan checks judge
+them as working cells. The sign-off comparison with the start layout
+(``[frozen]``) compares base-layer cells by master and place, so a renamed
+spare is no base-layer change. Its clock-tree item, however, sees a renamed
+flop as removed and added, so the used spares are named as its exception.
+
+A spare flop far from the leaf of its gate takes its clock through a spare
+``sg13g2_buf_2`` of its own cluster, because a new buffer would be a
+base-layer cell. The ECO stops on a touched clock pin above 0.145 ns of
+estimated slew, the bound of the tree stage, or on a leaf net with more than
+8 loads. Each used spare flop goes into the scan chain between two adjacent
+flops of its own gate branch, so that no new shift path crosses between
+gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Spare flop
+     - Cluster
+     - Clock source
+   * - ``settings_written``
+     -
+     -
+     -
+   * - ``block_mixed``
+     -
+     -
+     -
+   * - ``finished_mixed``
+     -
+     -
+     -
+   * - ``pass_header_settings[3]``
+     -
+     -
+     -
+   * - ``pending_settings[3]``
+     -
+     -
+     -
+   * - ``active_settings[3]``
+     -
+     -
+     -
 
 Floorplan
 ---------
