@@ -376,3 +376,112 @@ the first cycle after it, the sources of every new gate enable (registers
 only), scan enable on every new gate, and the gate count (146). Not checked by
 that reading: the flow's SRAM advance groups and the tree-stage timing, which
 the tree stage and sign-off cover.
+
+Review of the release 1.2 change
+--------------------------------
+
+Release 1.2 adds the mixed-settings bit and the layout revision to header 2
+by a metal-only change of the release 1.1 layout (specification, Release
+1.2: mixed-settings status). The plan of that change, from the RTL patch to
+the ECO on the final database of release 1.1, was reviewed by working cases
+through it. Five findings came back, and every fix is in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - What failed
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - Defined by when a configuration packet completes, the bit marks the
+       wrong frame. With ``N = 1``, ``M = 2`` and a block K of slots 4 and 5,
+       the record of slot 6, the first of block K+1, is built at T0 + 1 of
+       slot 5 with the old grid. A packet that completes at T0 + 10 of
+       slot 5 reaches the record of slot 7, so K+1 is mixed and K is clean,
+       yet the packet completes while K's last window is in flight and
+       marks K. With ``N = 2``, ``M = 2`` and K of slots 4 to 7, a packet at
+       T0 + 100 of slot 3 reaches the record of slot 6, so K is mixed, but
+       it completes before K's first T0 and leaves K clean.
+     - high
+     - Bit 3 follows the records. A flag is set by every shadow load and
+       cleared by every copy into a record, a block is marked at its copies
+       after the first, and the mark goes with the pass descriptor and the
+       frame queue to its own frame.
+     - The mixed-settings cases of the ``settings``, ``ready`` and
+       ``reset`` runs (listed below, not yet written).
+   * - K2
+     - Too few spare flops stand near the units, and a far one cannot be
+       clocked within the leaf rule. The north band holds 5 clusters and so
+       5 spare flops, while a natural patch needs 5 to 7 registers. A leaf
+       net stretched to a cluster 250 to 500 µm away, or across a macro,
+       reached 0.17 to 0.43 ns of slew at the slow corner in runs 10 and
+       16, well over what the limit of 150 ps at the typical corner allows,
+       and a new buffer is a base-layer change.
+     - high
+     - The patch uses as few registers as the function allows (six). A far
+       spare flop takes its clock through a spare ``sg13g2_buf_2`` of its
+       own cluster, and the used spare cells are the clock-tree exception.
+       The ECO stops on a touched clock pin above 0.145 ns estimated or on a
+       leaf net with more than 8 loads.
+     - The ECO run, with its log of touched clock pins (not yet run).
+   * - K3
+     - The project's checks fail every used spare, and a used spare stays
+       out of full scan. The gated-flop check fails a spare flop that is not
+       clocked from an ``sg13g2_tielo``, the scan check fails ``CLK``,
+       ``SCE`` or ``SCD`` off their ties, and the floorplan check fails a
+       spare with ``Q`` connected. Since the checks skip ``spare_*``, a used
+       spare left off every chain would pass unseen.
+     - high
+     - The ECO names each used spare flop after its RTL register and each
+       used logic spare ``eco1_*``, so the checks judge it as a working
+       cell. On a scratch copy with a renamed spare, the ``[frozen]``
+       base-layer comparison reported no change, since it compares cells by
+       master and place, and its clock-tree comparison listed the renamed
+       flop as removed and added, which the exception names. With no spare
+       used, the results of release 1.1 are unchanged. New bad inputs of the
+       check self-tests, a used spare left off every chain and one whose
+       clock is still tied, must make each check fail.
+     - ``make checks-selftest`` and ``make check-floorplan-selftest``, and
+       the checks on the ECO's layout.
+   * - K4
+     - A revision carried in the header registers becomes three registers:
+       bit 0 of ``pass_header_settings`` (0 after reset, 1 from the first
+       pass) and its copies in ``pending_settings`` and
+       ``active_settings``. A tied ECO has no counterpart for them, so
+       equivalence fails, or they take three more spare flops.
+     - medium
+     - The revision is a constant of the map's header-2 word.
+     - Every frame of every bench run, since the patched model writes bits
+       1:0 = 1 into every case.
+   * - K5
+     - A spare inserted into the nearest chain makes shift paths that cross
+       gate branches. Run 18 measured such crossings at +0.21 to +0.90 ns of
+       clock difference at the fast corner, which took 48 hold cells, and
+       the buffers of a spare give about 0.1 ns.
+     - medium
+     - Each used spare goes between two adjacent chain flops of its own
+       gate branch.
+     - The ECO run, with shift hold and the crossing count of the repair
+       report (not yet run).
+
+The mixed-settings cases of K1 are named here once they are written:
+
+* ``settings``: (case name)
+* ``ready``: (case name)
+* ``reset``: (case name)
+
+Checked and found to hold by that review:
+
+* The record, pass, frame and active gates open in every cycle in which the
+  bit must load.
+* The code enables change only at incoherent boundaries, so the flush pass
+  reads a consistent record.
+* With ``M = 1`` every coherent boundary is an incoherent one.
+* One more bench run keeps CI under 20 minutes.
+* The new flops behind gates are clocked about once a window, so open
+  service stays near 68.3% of full load (run 18).
+* The scan chains stay within 10% of each other with up to ten more flops,
+  and the change adds six.
