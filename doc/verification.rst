@@ -45,26 +45,35 @@ Runs
      - R6, C1, C5
    * - ``reset``
      - reset in mid-packet and mid-frame, then an access on every input in
-       the first cycle after reset ends
-     -
+       the first cycle after reset ends; from release 1.2 also
+       ``mixed_reset``, reset in the middle of a mixed block (see Header 2
+       status)
+     - K1, K4
    * - ``ready``
      - ``map_ready`` low for 40 cycles in mid-frame (``ready``), low for
        2,000 cycles in mid-frame with ``N = 2``, which truncates that frame
        and leaves the next one intact (``ready_stall``), and high every other
-       cycle with ``N = 2`` (``ready_half``)
-     - R2, R7, C2
+       cycle with ``N = 2`` (``ready_half``); from release 1.2 also
+       ``mixed_truncated`` and ``mixed_waiting``, a truncated frame and the
+       frame that waits behind it, each with its own header 2 bit 3
+     - R2, R7, C2, K1, K4
    * - ``replicas``
      - a late replica for each code, unknown tags, short and long packets of
        each kind, a lag offset one above the largest, lone headers with
-       ``rep_last``, and a hub that sends replicas ahead
-     - R4, C3
+       ``rep_last``, and a hub that sends replicas ahead; from release 1.2
+       also ``mixed_meetings``, configuration packets completing in the
+       cycle of a T0 and one cycle before it
+     - R4, C3, K1, K4
    * - ``settings``
      - changes of Doppler grid, code enables and integration lengths at block
        boundaries, and ``map_ready`` low for 1,008 cycles (one and a half
        windows) from word 512 of frame 5, the last frame without code B, so
        that frame 5 is still being sent during the second dump of frame 6
-       (code B on, ``N = 1``, ``M = 3``)
-     - R5
+       (code B on, ``N = 1``, ``M = 3``); from release 1.2 also
+       ``mixed_single``, ``mixed_pairs`` and ``mixed_single_block``,
+       configuration packets at each place in the blocks of frames with
+       ``N = 1``, ``N = 2`` and ``M = 1``
+     - R5, K1, K4
    * - ``offsets``
      - lag offset decreases 20 to 0, 110 to 55 and 111 to 0 (the largest),
        with replicas numbered by slot across each skip (120 to 60 and 223
@@ -341,6 +350,162 @@ for each of the 112 samples of the advance, and
 ``window_latency_cycles`` 1,071, eight cycles after the last zoom update at
 ``T0 + 1063``.
 
+Header 2 status (release 1.2)
+-----------------------------
+
+Release 1.2 sets header 2 bit 3, mixed settings, in a frame whose incoherent
+block did not take its Doppler grid and lag offset from one configuration,
+and bits 1:0 to the layout revision, which is 1 in every frame. Bit 2 stays
+0. The release is a patch on the sources of release 1.1: ``make eco1-src``
+copies the RTL, the model, the bench and the design description into
+``build/eco1/``, applies the patch there, and writes every case again with
+the patched model, so every expected frame of every case carries the
+revision. The bench of the copy differs only in the folder it reads. Seven
+cases join four of the twelve runs, and no run is added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases from release 1.2
+   * - ``reset``
+     - ``reset,mixed_reset``
+   * - ``ready``
+     - ``ready,ready_stall,ready_half,mixed_truncated,mixed_waiting``
+   * - ``replicas``
+     - ``replicas,mixed_meetings``
+   * - ``settings``
+     - ``settings,mixed_single,mixed_pairs,mixed_single_block``
+
+The model follows the definition of the bit. A flag is set by every write of
+the shadow configuration, that is by every configuration packet that
+completes and is accepted, and cleared by every copy of the grid and offset
+into a record, which happens when the record of the first window of a
+coherent block is built. When both fall in one cycle the flag stays set. A
+record built at a coherent boundary that is not the first of its incoherent
+block marks that block if the flag is set, and the mark travels with the
+block's records to header 2 of the frame that the block makes. A packet that
+repeats the old values sets the flag, and a dropped packet does not. With
+``M = 1`` a block has no boundary inside it, so bit 3 is 0.
+
+The generator checks bit 3 of every frame of each new case against the
+pattern that the case was written for, and stops if they differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it drives
+     - Bit 3, frame 0 first
+   * - ``mixed_single``
+     - ``N = 1`` and ``M = 2``, then ``M = 3`` from frame 9. A grid change
+       after T0 of a frame's last window, which built the record of the
+       next frame's first window, leaves that frame clean and mixes the
+       next (frame 1). A change after T0 of a frame's first window mixes
+       neither (frames 2 and 3). A packet that repeats the values mixes
+       (frame 4). A lag offset above the largest (frame 5), a packet cut
+       short and a lone configuration header (frame 8) mix nothing. The
+       offset rises (frame 6) and falls with a skipped slot (frame 7). At
+       ``M = 3`` a mark made at the first copy inside a frame holds over a
+       clean second copy (frame 10), a mark made at the second copy counts
+       (frame 11), and a change after the second copy mixes neither frame
+       (frames 12 and 13).
+     - 01001011001100
+   * - ``mixed_pairs``
+     - ``N = 2`` and ``M = 2``. A change after T0 of a frame's last window,
+       which built the record of the next frame's first window, but before
+       that window's T0, mixes the next frame (frame 1). A change inside a
+       frame's first block mixes it (frames 2 and 5). A change after the
+       copy for the second block mixes neither frame (frames 3 and 4, and
+       the second change in frame 5).
+     - 0110010
+   * - ``mixed_single_block``
+     - ``M = 1`` in frames 2 to 8 (``N = 1`` up to frame 4, then ``N = 2``),
+       with a configuration packet in every block: after T0 of the first or
+       the second window of a block, in the cycle of a T0, and one cycle
+       before a T0. Frames 2 and 11, with ``N = M = 1``, follow a mixed
+       frame with ``M = 2`` (frames 1 and 10), and their single window ends
+       its frame before the mixed frame's last dump.
+     - 010000000010
+   * - ``mixed_meetings``
+     - ``N = 1`` and ``M = 2``, with configuration packets whose last word is
+       taken one cycle before or in the cycle of a T0 that copies the grid
+       (interface document, Where requests meet). At T0 - 1 of a frame's
+       first window the copy takes the new values and marks the frame
+       (frame 1). At T0 of a frame's first window the copy keeps the old
+       values, and the packet counts for the next copy, which starts the
+       next frame and marks nothing (frame 2). At T0 of a frame's last
+       window it counts for the next frame's second copy (frame 3). At
+       T0 - 1 of a frame's last window the next frame's first copy takes it
+       (frame 4). A packet with an unknown tag, dropped and counted in
+       header 1, goes before each to set its cycle.
+     - 01010
+   * - ``mixed_truncated``
+     - ``N = 1`` and ``M = 2`` with every other frame mixed, and
+       ``map_ready`` low for 1,290 cycles from word 100 of frame 3. Frame 3
+       (mixed) is truncated after 104 data words, and frame 4 (clean) waits
+       behind it and then goes out whole.
+     - 0101010
+   * - ``mixed_waiting``
+     - As ``mixed_truncated``, with ``map_ready`` low for 2,000 cycles from
+       word 100 of frame 2. Frame 2 (clean) is truncated after 104 data
+       words, frame 3 (mixed) waits, is overwritten and goes out as its
+       header and a trailer with a count of 0, and frame 4 (clean) is
+       intact.
+     - 0101010
+   * - ``mixed_reset``
+     - Reset in traffic while an ``M = 3`` block is marked and the shadow
+       has been written since its last copy, 49 words into a replica and 76
+       words into a frame. After reset ``N = 1`` and ``M = 2``, and the
+       first frame is clean.
+     - 0101
+
+Every frame of every case, new or old, has 1 in bits 1:0 and 0 in bit 2. Of
+the older cases only ``settings`` has a mixed frame (frame 7).
+
+The truncated, waiting and overwritten frames above were seen in the runs of
+the patched RTL, since the model does not keep the readout queue. A third
+frame that completes while one frame is sent and another waits drops the
+waiting frame, whose number then never appears on the port (interface
+document, Where requests meet). The bench requires frame numbers to follow
+each other, so no case drops a frame, and the bench does not check the
+header of the frame that takes a dropped frame's place. With ``map_ready``
+low for 3,000 cycles in ``mixed_waiting``, the run stops with ``frame 4
+arrived, frame 3 was next``.
+
+Each of these changes to the patched RTL fails a run, and with the RTL of the
+patch every run passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - First failure
+   * - the copy wins over the load in a shared cycle
+     - ``replicas``: ``mixed_meetings`` frame 3 word 2, expected
+       ``28000079``, got ``28000071``
+   * - ``finished_mixed`` taken at the end of every incoherent block, also
+       of one with a single window
+     - ``settings``: ``mixed_single_block`` frame 1 word 2, expected
+       ``28000079``, got ``28000071``
+   * - a clean later copy clears the block's mark
+     - ``settings``: ``mixed_single`` frame 10 word 2, expected ``140000b9``,
+       got ``140000b1``
+   * - bit 3 without the mask of frames with ``M = 1``
+     - ``settings``: ``settings`` frame 8 word 2, expected ``28030011``, got
+       ``28030019``
+   * - the first copy of an incoherent block also marks it
+     - ``reset``, ``ready``, ``replicas`` and ``settings``, each at word 2 of
+       frame 0 of a case
+   * - header 2 bit 3 read from the sequencer when the frame is sent,
+       instead of queued with the frame
+     - ``ready``: ``mixed_waiting`` frame 3 word 2, expected ``28000079``,
+       got ``28000071``
+
+The reset value of the flag cannot be seen at the ports. Slot 0 ends its
+incoherent block, so T0 of slot 0 clears the flag before any copy that could
+mark a block. With the flag reset to 1, every run still passes.
+
 Timing of packets in the model
 ------------------------------
 
@@ -349,3 +514,16 @@ the bench sends it, with ``rep_ready`` low for one cycle after each header and
 while a replica waits for its bank. It refuses to write a case in which a
 replica or configuration packet completes within 16 cycles of a T0, because
 the outcome would then depend on cycle detail that the model does not keep.
+
+From release 1.2 there is one exception. A configuration packet whose last
+word is taken in the cycle of a T0, or one cycle before it, has the outcome
+that the interface document gives (Where requests meet), and its header and
+its last word may come that close to the T0. Every other event keeps the
+margin, a dropped packet included. The model steps every T0 up to the cycle
+of a word before it applies the word, so a packet completing in the cycle of
+a T0 applies from the copy after that T0's copy and keeps its flag set, and
+one completing a cycle earlier is written before the copy. The bench offers
+words from cycles ``C0 + 6·i``, and T0 falls on ``C0 + 6·j + 1``, so
+``mixed_meetings`` and ``mixed_single_block`` send a dropped packet with an
+unknown tag and 18 to 23 payload words from a sample marker, which puts the
+configuration packet's last word on the cycle needed.
