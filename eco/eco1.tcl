@@ -17,6 +17,27 @@ set_wire_rc -clock -resistance 0.92e-3 -capacitance 1.56e-4
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
+# Nets of release 1.1 with wires or vias on Metal5 (Via4 joins Metal4 and Metal5), from its
+# DEF. Such a net, once touched, would be routed again without them, so every choice below
+# takes another net where it can.
+proc high_nets {def} {
+  set found {}
+  set handle [open $def]
+  set in_nets 0
+  set name ""
+  while {[gets $handle line] >= 0} {
+    if {!$in_nets} {
+      if {[regexp {^NETS } $line]} { set in_nets 1 }
+      continue
+    }
+    if {[regexp {^END NETS} $line]} break
+    if {[regexp {^- (\S+)} $line -> name]} continue
+    if {$name ne "" && [regexp {Metal5|Via4_} $line]} { dict set found $name 1 }
+  }
+  close $handle
+  return $found
+}
+
 proc fail {message} {
   puts "eco1: STOP $message"
   exit 1
@@ -93,7 +114,7 @@ proc tap {net place} {
   foreach candidate [tree_nets [tree_root $net]] {
     if {[loads $candidate] > 7} continue
     foreach iterm [$candidate getITerms] {
-      set far [distance [centre $iterm] $place]
+      set far [expr {[distance [centre $iterm] $place] + [high_cost $candidate]}]
       if {$far < $best} {
         set best $far
         set chosen $candidate
@@ -140,17 +161,23 @@ proc net_pins {} {
   }
   return $found
 }
+set high [high_nets $flow_build/6_final.def]
+puts "eco1: [dict size $high] nets of release 1.1 use Metal5"
+proc high_cost {net} {
+  global high
+  return [expr {[dict exists $high [$net getName]] ? 1000 : 0}]
+}
 set before [net_pins]
 set placed {}
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-set_routing_layers -signal $min_signal_layer-$max_signal_layer
+# The changed nets route on Metal2 to Metal4, to hold Metal5 with the grid layers
+set_routing_layers -signal $min_signal_layer-Metal4
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
 
 # Nets of release 1.1 that the new logic reads
@@ -280,7 +307,7 @@ proc chain_link {leaf_nets place} {
     if {$scan_net eq "NULL"} continue
     set source [chain_source $scan_net]
     if {$source eq "" || ![dict exists $on_branch [$source getName]]} continue
-    set far [expr {[distance [centre $flop] $place] + [distance [centre $source] $place]}]
+    set far [expr {[distance [centre $flop] $place] + [distance [centre $source] $place] + [high_cost $scan_net]}]
     if {$far < $best} {
       set best $far
       set chosen [list $source $flop]
@@ -313,7 +340,7 @@ foreach {register cluster name sibling reset} $registers {
   set best 1e9
   foreach net $leaf_nets {
     if {[loads $net] > 7} continue
-    set far [distance [centre [$net getFirstOutput]] $place]
+    set far [expr {[distance [centre [$net getFirstOutput]] $place] + [high_cost $net]}]
     if {$far < $best} {
       set best $far
       set leaf $net
@@ -457,7 +484,18 @@ dict for {name pins} $after {
 }
 puts "eco1: [llength $touched] nets touched: [lsort $touched]"
 global_route -end_incremental
+
+# Antennas on the long new nets are mended by jumpers to a higher layer, since a diode
+# would be a new cell. The global routes are checked with a margin, as in the flow's route
+# stage, and the detailed routes again after the router.
+repair_antennas sg13g2_antennanp -jumper_only -ratio_margin 30
 detailed_route -output_drc $eco_build/eco1_drc.rpt -verbose 1
+for {set round 0} {$round < 2} {incr round} {
+  if {![check_antennas]} break
+  repair_antennas sg13g2_antennanp -jumper_only
+  detailed_route -output_drc $eco_build/eco1_drc.rpt -verbose 1
+}
+if {[llength [$block getInsts]] != [dict size $placed]} { fail "antenna repair added cells" }
 set handle [open $eco_build/eco1_drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
@@ -484,4 +522,8 @@ set flow_build $eco_build
 set stream_def $eco_build/6_final.def
 set stream_gds $eco_build/6_final.gds
 set stream_picture $eco_build/final.png
-source $flow_dir/stream.tcl
+if {[catch {source $flow_dir/stream.tcl} message]} {
+  puts $::errorInfo
+  fail "stream: $message"
+}
+puts "eco1: done"
