@@ -85,6 +85,12 @@ checks-selftest:
 	$(call checks_reports,scan_spare,spare flop spare_00_flop_11 takes SCD from flop3_0)
 	$(call checks_reports,scan_spare,chain 3 forks after 1 flops into flop3_1$(comma) spare_00_flop_11)
 	$(call checks_reports,scan_spare,spare flop spare_01_flop_11 takes CLK from port clk)
+	$(call checks_fails,scan_used_spare,$(PYTHON) scripts/check_scan.py $(CHECKS_CASES)/scan_bad_used_spare.v --build $(CHECKS_BUILD)/selftest/scan_used_spare)
+	$(call checks_reports,scan_used_spare,flops    18$(comma) 16 on chains$(comma) 1 spare flops left out)
+	$(call checks_reports,scan_used_spare,2 flops are on no chain)
+	$(call checks_reports,scan_used_spare,it takes SCD from spare_01_tielo_0 (sg13g2_tielo) and SCE from spare_01_tielo_0 (sg13g2_tielo))
+	$(call checks_reports,scan_used_spare,it takes SCD from spare_02_tielo_0 (sg13g2_tielo) and SCE from port scan_en)
+	$(call checks_reports,scan_used_spare,takes CLK from spare_00_tielo_0 (sg13g2_tielo)$(comma) so it cannot shift)
 	$(call checks_fails,xstate,$(PYTHON) scripts/check_xstate.py $(CHECKS_CASES)/xstate_bad.v --build $(CHECKS_BUILD)/selftest/xstate)
 	$(call checks_reports,xstate,map_last is X or Z)
 	$(call checks_fails,gating,$(PYTHON) scripts/check_gating.py $(CHECKS_CASES)/gating_bad.v)
@@ -93,12 +99,16 @@ checks-selftest:
 	$(call checks_fails,gating_spare,$(PYTHON) scripts/check_gating.py $(CHECKS_CASES)/gating_bad_spare.v)
 	$(call checks_reports,gating_spare,spare flop spare_00_flop_11 clocked from port clk)
 	$(call checks_reports,gating_spare,behind a gate   2 (100.0%))
+	$(call checks_fails,gating_used_spare,$(PYTHON) scripts/check_gating.py $(CHECKS_CASES)/gating_bad_used_spare.v)
+	$(call checks_reports,gating_used_spare,clocked from a tie$(comma) spare_01_tielo_0 (sg13g2_tielo))
+	$(call checks_reports,gating_used_spare,behind a gate   9 (90.0%))
 	$(call checks_fails,power,$(PYTHON) scripts/power_figures.py --reports $(CHECKS_CASES)/power_bad.rpt)
 	$(call checks_reports,power,idle is 28.1% of full load)
 	$(call checks_reports,power,open service is 78.8% of full load)
 	@echo "selftest: every check fails on its bad input"
 
-# The floorplan check must also fail on spare cells wired wrong and on a tie with nine loads.
+# The floorplan check must also fail on spare cells wired wrong and on a tie with nine loads,
+# and on spares taken into use (renamed) but left on their scan or clock ties.
 # This runs ahead of the floorplan self-test of the flow.
 check-floorplan-selftest: check-floorplan-selftest-spare
 
@@ -108,4 +118,11 @@ check-floorplan-selftest-spare:
 	$(call checks_reports,floorplan_spare,spare_00_flop_11/CLK not on an sg13g2_tielo)
 	$(call checks_reports,floorplan_spare,spare_00_flop_11/SCE not on an sg13g2_tielo)
 	$(call checks_reports,floorplan_spare,spare_00_nand2_4/B untied)
-	@echo "selftest: the spare cells wired wrong fail as they should"
+	$(call checks_fails,floorplan_used_spare,$(PYTHON) scripts/check_floorplan.py $(CHECKS_CASES)/floorplan_bad_used_spare.def)
+	$(call checks_reports,floorplan_used_spare,FAIL scan enable: 17 of 18 SCE pins on scan_en$(comma) not: u_sequencer.settings_written)
+	$(call checks_reports,floorplan_used_spare,(SCD on sg13g2_tielo spare_01_tielo_0))
+	$(call checks_reports,floorplan_used_spare,(SCD on sg13g2_tielo spare_02_tielo_0))
+	$(call checks_reports,floorplan_used_spare,1 on chains but not clocked)
+	$(call checks_reports,floorplan_used_spare,FAIL flop clocks: 1 of 18 flops clocked from a tie or from nothing)
+	$(call checks_reports,floorplan_used_spare,/CLK on sg13g2_tielo spare_00_tielo_0)
+	@echo "selftest: the spare cells wired wrong, and the used spares left on their ties, fail as they should"

@@ -1054,6 +1054,14 @@ spare to sit on a tie, every output to be open, every spare logic cell to be
 dont-touch, no spare flop to be dont-touch and no tie to drive more than 8
 pins.
 
+A spare that an ECO takes into use is renamed, a flop to the register name of
+synthesis and a logic cell to ``eco1_<function>_<n>``, so the checks judge it
+as any working flop. A flop that is not ``spare_*`` and whose ``CLK`` comes
+from a tie cell (or from nothing) fails the scan, gated-flop and floorplan
+checks, and the floorplan check's scan coverage does not count it. A used
+spare flop left off the chains fails the scan check, which names what its
+``SCD`` and ``SCE`` take, and the floorplan check's scan enable or coverage.
+
 Floorplan
 ---------
 

@@ -12,6 +12,7 @@ except ImportError:
     odb = None
 
 SPARE = "spare_"
+FLOP = re.compile(r"sg13g2_s?df")
 TIE_FANOUT = 8
 SPARE_FLOP_TIES = {"CLK": "sg13g2_tielo", "SCE": "sg13g2_tielo", "SCD": "sg13g2_tielo", "D": "sg13g2_tielo",
                    "RESET_B": "sg13g2_tiehi"}
@@ -333,6 +334,38 @@ def tie_of(iterm):
     return driver.getInst().getMaster().getName()
 
 
+def describe_source(source):
+    """A pin's source from through_buffers, as the report names it."""
+    if source is None:
+        return "nothing"
+    if isinstance(source, str):
+        return "port " + source
+    return "%s %s" % (source.getInst().getMaster().getName(), source.getInst().getName())
+
+
+def clock_fault(inst):
+    """Why a working flop's clock is dead, its clock pin on a tie cell or on nothing, or None."""
+    iterm = inst.findITerm("CLK")
+    source = through_buffers(iterm) if iterm is not None else None
+    if source is None or (not isinstance(source, str)
+                          and source.getInst().getMaster().getName().startswith("sg13g2_tie")):
+        return "%s/CLK on %s" % (inst.getName(), describe_source(source))
+    return None
+
+
+def check_clocks(block, report):
+    """Every flop that is not a spare, a spare taken into use and renamed by an ECO among them,
+    is a working flop and must be clocked. The unused spares are held to their ties in check_spares."""
+    flops = [inst for inst in block.getInsts() if FLOP.match(inst.getMaster().getName())
+             and not inst.getName().startswith(SPARE)]
+    dead = [fault for fault in map(clock_fault, flops) if fault]
+    if dead:
+        detail = "%d of %d flops clocked from a tie or from nothing: %s" % (len(dead), len(flops), ", ".join(dead[:4]))
+    else:
+        detail = "%d flops, none clocked from a tie or from nothing" % len(flops)
+    report.item(not dead, "flop clocks", detail)
+
+
 def check_ties(block, report):
     ties = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_tie")]
     loads = []
@@ -399,8 +432,13 @@ def check_scan(block, report, require):
     report.item(flops and not others, "scan flops", "%d scan flops, %d other registers" % (len(flops), len(others)))
     if not flops:
         return
-    enables = sum(1 for inst in flops if through_buffers(inst.findITerm("SCE")) == "scan_en")
-    report.item(enables == len(flops), "scan enable", "%d of %d SCE pins on scan_en" % (enables, len(flops)))
+    # The first few flops off scan_en are named, such as a used spare still on its tie
+    enable_sources = [(inst, through_buffers(inst.findITerm("SCE"))) for inst in flops]
+    off_enable = ["%s/SCE on %s" % (inst.getName(), describe_source(source))
+                  for inst, source in enable_sources if source != "scan_en"]
+    enables = len(flops) - len(off_enable)
+    report.item(enables == len(flops), "scan enable", "%d of %d SCE pins on scan_en%s"
+                % (enables, len(flops), ", not: " + ", ".join(off_enable[:4]) if off_enable else ""))
 
     tied = 0
     successor = {}
@@ -421,6 +459,7 @@ def check_scan(block, report, require):
         return
     lengths = []
     ends = 0
+    on_chains = set()
     for index in range(8):
         length = 0
         heads = successor.get("scan_in[%d]" % index, [])
@@ -429,6 +468,7 @@ def check_scan(block, report, require):
         seen = set()
         while current is not None and current.getName() not in seen:
             seen.add(current.getName())
+            on_chains.add(current.getName())
             length += 1
             last = current
             nexts = successor.get(current.getName(), [])
@@ -441,8 +481,17 @@ def check_scan(block, report, require):
         if last is not None and source is not None and not isinstance(source, str) and source.getInst().getName() == last.getName():
             ends += 1
     report.item(ends == 8, "scan outputs", "%d of 8 chains end on their scan_out" % ends)
-    report.item(sum(lengths) == len(flops), "scan coverage", "%d of %d flops on chains, %d SCD pins tied"
-                % (sum(lengths), len(flops), tied))
+    # A flop left off the chains, a used spare still on its ties among them, is named, and a chain
+    # flop whose clock is dead (see check_clocks) shifts nothing, so it is not covered either.
+    detail = "%d of %d flops on chains, %d SCD pins tied" % (sum(lengths), len(flops), tied)
+    off = [inst for inst in flops if inst.getName() not in on_chains]
+    dead = [fault for fault in (clock_fault(inst) for inst in flops if inst.getName() in on_chains) if fault]
+    if off:
+        detail += ", off the chains: " + ", ".join("%s (SCD on %s)" % (inst.getName(), describe_source(
+            through_buffers(inst.findITerm("SCD")))) for inst in off[:4])
+    if dead:
+        detail += ", %d on chains but not clocked: %s" % (len(dead), ", ".join(dead[:4]))
+    report.item(sum(lengths) == len(flops) and not off and not dead, "scan coverage", detail)
     spread = (max(lengths) - min(lengths)) / max(lengths) if max(lengths) else 1.0
     report.item(min(lengths) > 0 and spread <= 0.10, "scan balance",
                 "chains of %s flops, spread %.1f%% (at most 10%%)" % (" ".join(map(str, lengths)), 100 * spread))
@@ -468,6 +517,7 @@ def main():
     check_pins(block, dbu, settings, die, boxes, report)
     check_layers(block, settings, report)
     check_scan(block, report, args.require_scan)
+    check_clocks(block, report)
     check_ties(block, report)
     check_spares(block, report, args.database)
 

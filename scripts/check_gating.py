@@ -17,6 +17,10 @@ def is_gate(design, source):
     return source is not None and source[0] != "port" and CLOCK_GATE.match(design.cell(source[0])) is not None
 
 
+def is_tie(design, source):
+    return source is not None and source[0] != "port" and design.cell(source[0]).startswith("sg13g2_tie")
+
+
 def describe(design, source):
     if source is None:
         return "nothing"
@@ -57,6 +61,10 @@ def main():
             if upstream != root and not is_gate(design, upstream):
                 strange.append(f"{plain(flop)} behind a gate clocked from {describe(design, upstream)}")
             gates[gate] += 1
+        elif is_tie(design, source):
+            # a spare taken into use and renamed by an ECO is a working flop, and must be clocked
+            strange.append(f"flop {plain(flop)} clocked from a tie, {describe(design, source)}: "
+                           "a working flop must be clocked through a clock gate or from the clock tree")
         else:
             strange.append(f"{plain(flop)} clocked from {describe(design, source)}")
 

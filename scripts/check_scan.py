@@ -24,6 +24,28 @@ def is_spare(name):
     return fnmatch.fnmatchcase(plain(name), SPARE)
 
 
+def describe(design, source):
+    if source is None:
+        return "nothing"
+    instance, pin = source
+    return f"port {pin}" if instance == "port" else f"{plain(instance)} ({design.cell(instance)})"
+
+
+def pin_source(design, flop, pin):
+    """What drives a pin, or None when the netlist leaves it unconnected."""
+    nets = design.instances[flop][1].get(pin)
+    return design.source(nets[0]) if nets else None
+
+
+def clock_problem(design, flop):
+    """A working flop, a spare taken into use and renamed by an ECO among them, must be clocked:
+    a clock pin on a tie cell or on nothing never shifts."""
+    source = pin_source(design, flop, "CLK")
+    if source is None or (source[0] != "port" and design.cell(source[0]).startswith("sg13g2_tie")):
+        return f"flop {plain(flop)} takes CLK from {describe(design, source)}, so it cannot shift: a working flop must be clocked"
+    return None
+
+
 def spare_problems(design, flop):
     """A spare flop stays off the chains and the clock, so each control pin must sit on its tie."""
     problems = []
@@ -151,6 +173,14 @@ def main():
     off_chains = [name for name in flops if name not in on_chains]
     if off_chains:
         failures.append(f"{len(off_chains)} flops are on no chain, e.g. {plain(off_chains[0])}")
+    # The first few in netlist order, with what their scan pins take, such as a used spare still on its ties
+    for name in off_chains[:4]:
+        scd, sce = (describe(design, pin_source(design, name, pin)) for pin in ("SCD", "SCE"))
+        failures.append(f"flop {plain(name)} is on no chain: it takes SCD from {scd} and SCE from {sce}")
+    unclocked = [problem for problem in (clock_problem(design, name) for name in flops) if problem]
+    failures += unclocked[:4]
+    if len(unclocked) > 4:
+        failures.append(f"{len(unclocked) - 4} more flops take CLK from a tie or from nothing")
     no_enable = [name for name in on_chains if design.source(design.pin(name, "SCE")) != ("port", "scan_en")]
     if no_enable:
         failures.append(f"{len(no_enable)} chain flops do not take SCE from scan_en, e.g. {plain(no_enable[0])}")
