@@ -44,3 +44,35 @@ $(HANDOFF_POWER_REPORT): $(VIEW_DIR)/ddm_fast.lib
 	rm -f $@
 	$(MAKE) power || echo "handoff: make power failed, its report goes on with the verdict if it was written"
 	@test -s $@ || { echo "HANDOFF FAIL make power wrote no $@"; exit 1; }
+
+# Hand-off set of release 1.2: the changed layout's views, its power figures and the spares
+# left after the change; the power report comes from make eco1-checks
+ECO_HANDOFF_DIR ?= build/handoff_eco1
+ECO_VIEWS = $(ECO_FLOW)/views
+ECO_POWER = $(ECO_DIR)/checks/power
+
+ECO_HANDOFF_FILES = \
+  ddm.gds=$(ECO_FLOW)/6_final.gds \
+  ddm.lef=$(ECO_VIEWS)/ddm.lef \
+  ddm.v=$(ECO_VIEWS)/ddm.v \
+  ddm_slow.lib=$(ECO_VIEWS)/ddm_slow.lib \
+  ddm_fast.lib=$(ECO_VIEWS)/ddm_fast.lib \
+  ddm_slow.spef=$(ECO_VIEWS)/ddm_slow.spef \
+  ddm_fast.spef=$(ECO_VIEWS)/ddm_fast.spef \
+  ddm_func.sdc=$(ECO_VIEWS)/ddm_func.sdc \
+  ddm_shift.sdc=$(ECO_VIEWS)/ddm_shift.sdc \
+  power/workload.saif=$(ECO_POWER)/workload.saif \
+  power/open_service.saif=$(ECO_POWER)/open_service.saif \
+  power/idle.saif=$(ECO_POWER)/idle.saif \
+  power/power.rpt=$(ECO_POWER)/power.rpt \
+  ddm_spares.csv=$(ECO_FLOW)/spares.csv \
+  ddm_spares_used.csv=$(ECO_FLOW)/spares_used.csv
+
+.PHONY: handoff-eco1
+
+$(ECO_FLOW)/spares.csv: $(ECO_FLOW)/6_final.gds
+	$(PYTHON) scripts/handoff.py spares $(ECO_FLOW)/6_final.def $@
+
+handoff-eco1: $(ECO_VIEWS)/ddm_fast.lib $(ECO_FLOW)/spares.csv
+	@test -s $(ECO_POWER)/power.rpt || { echo "HANDOFF FAIL no $(ECO_POWER)/power.rpt: run make eco1-checks first"; exit 1; }
+	$(PYTHON) scripts/handoff.py collect --to $(ECO_HANDOFF_DIR) --power-report power/power.rpt $(ECO_HANDOFF_FILES)

@@ -410,8 +410,10 @@ through it. Five findings came back, and every fix is in the plan.
        cleared by every copy into a record, a block is marked at its copies
        after the first, and the mark goes with the pass descriptor and the
        frame queue to its own frame.
-     - The mixed-settings cases of the ``settings``, ``ready`` and
-       ``reset`` runs (listed below, not yet written).
+     - The mixed-settings cases, each in an existing run: ``mixed_single``,
+       ``mixed_pairs`` and ``mixed_single_block`` (``settings``),
+       ``mixed_meetings`` (``replicas``), ``mixed_truncated`` and
+       ``mixed_waiting`` (``ready``) and ``mixed_reset`` (``reset``).
    * - K2
      - Too few spare flops stand near the units, and a far one cannot be
        clocked within the leaf rule. The north band holds 5 clusters and so
@@ -466,12 +468,6 @@ through it. Five findings came back, and every fix is in the plan.
        gate branch.
      - The ECO run, with shift hold and the crossing count of the repair
        report (not yet run).
-
-The mixed-settings cases of K1 are named here once they are written:
-
-* ``settings``: (case name)
-* ``ready``: (case name)
-* ``reset``: (case name)
 
 Checked and found to hold by that review:
 

@@ -18,8 +18,8 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
 # Nets of release 1.1 with wires or vias on Metal5 (Via4 joins Metal4 and Metal5), from its
-# DEF. Such a net, once touched, would be routed again without them, so every choice below
-# takes another net where it can.
+# DEF. Such a net, once touched, is routed again without them, so every choice below takes
+# another net where one lies within 50 um more.
 proc high_nets {def} {
   set found {}
   set handle [open $def]
@@ -31,7 +31,7 @@ proc high_nets {def} {
       continue
     }
     if {[regexp {^END NETS} $line]} break
-    if {[regexp {^- (\S+)} $line -> name]} continue
+    if {[regexp {^\s*- (\S+)} $line -> name]} continue
     if {$name ne "" && [regexp {Metal5|Via4_} $line]} { dict set found $name 1 }
   }
   close $handle
@@ -165,7 +165,7 @@ set high [high_nets $flow_build/6_final.def]
 puts "eco1: [dict size $high] nets of release 1.1 use Metal5"
 proc high_cost {net} {
   global high
-  return [expr {[dict exists $high [$net getName]] ? 1000 : 0}]
+  return [expr {[dict exists $high [$net getName]] ? 50 : 0}]
 }
 set before [net_pins]
 set placed {}
@@ -173,11 +173,15 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# The changed nets route on Metal2 to Metal4, to hold Metal5 with the grid layers
-set_routing_layers -signal $min_signal_layer-Metal4
+# Layers for the changed nets, as in the route stage. Metal5 cannot be held: lowering the top
+# layer stops the detailed router at the old guides of the other nets (DRT-0155), and with no
+# capacity or little Metal3 capacity in the global router, pins of the spares lost their
+# access (DRT-1231).
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
 
 # Nets of release 1.1 that the new logic reads
@@ -223,13 +227,18 @@ set word_0 [tree_root [flop_d {u_map.skid_data\[0\]$_DFF_P_}]]
 # the early free clock of the SRAM strobes, which has a leaf beside cluster 27 (the
 # register's model is config_last, on that branch); its logic stays in cluster 15.
 # Instance names keep the synthesis' escaped brackets.
+# The last column gives the spare buffers put between a register's output and the next
+# flop of its chain, for shift hold. settings_written takes the early free clock, and its
+# nearest chain link on the free tree joins two flops of the sample input one delay cell
+# later, 300 um away; a link between early flops lies 600 um away, where its wires broke the
+# antenna rule.
 set registers {
-  settings_written 27 {u_sequencer.settings_written$_DFF_PN0_} {u_replica_in.config_last$_DFF_PN0_} reset
-  block_mixed 21 {u_sequencer.block_mixed$_DFF_PN0_} {u_sequencer.current_block_first$_DFF_PN0_} reset
-  finished_mixed 26 {u_sequencer.finished_mixed$_DFFE_PN0P_} {u_sequencer.current_block_first$_DFF_PN0_} reset
-  pass_mixed 15 {u_sequencer.pass_header_settings\[3\]$_DFF_PN0_} {u_sequencer.pass_header_settings\[4\]$_DFF_PN0_} reset
-  pending_mixed 25 {u_map.pending_settings\[3\]$_DFF_P_} {u_map.pending_settings\[4\]$_DFF_P_} none
-  active_mixed 29 {u_map.active_settings\[3\]$_DFF_P_} {u_map.active_settings\[4\]$_DFF_P_} none
+  settings_written 27 {u_sequencer.settings_written$_DFF_PN0_} {u_replica_in.config_last$_DFF_PN0_} reset 2
+  block_mixed 21 {u_sequencer.block_mixed$_DFF_PN0_} {u_sequencer.current_block_first$_DFF_PN0_} reset 0
+  finished_mixed 26 {u_sequencer.finished_mixed$_DFFE_PN0P_} {u_sequencer.current_block_first$_DFF_PN0_} reset 0
+  pass_mixed 15 {u_sequencer.pass_header_settings\[3\]$_DFF_PN0_} {u_sequencer.pass_header_settings\[4\]$_DFF_PN0_} reset 0
+  pending_mixed 25 {u_map.pending_settings\[3\]$_DFF_P_} {u_map.pending_settings\[4\]$_DFF_P_} none 0
+  active_mixed 29 {u_map.active_settings\[3\]$_DFF_P_} {u_map.active_settings\[4\]$_DFF_P_} none 0
 }
 
 # Clock branch of a register: the clock gate above its clock pin, or the clock port for the
@@ -278,8 +287,9 @@ proc leaves {root depth} {
   return $found
 }
 
-# Scan neighbours: a chain link from flop X to flop Y, both on leaves of the branch, found
-# from Y's SCD back through buffers and hold cells to X's Q
+# Scan neighbours: a chain link from flop X to flop Y, both on leaves of the branch (at any
+# depth of delay cells on the free tree), found from Y's SCD back through buffers and hold
+# cells to X's Q
 proc chain_source {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -324,7 +334,7 @@ proc chain_link {leaf_nets place} {
 # neighbours of its own branch.
 set clock_pins {}
 set report {}
-foreach {register cluster name sibling reset} $registers {
+foreach {register cluster name sibling reset scan_delay} $registers {
   set prefix [format spare_%02d $cluster]
   set flop [take ${prefix}_flop_11 $name]
   set place [centre $flop]
@@ -336,12 +346,15 @@ foreach {register cluster name sibling reset} $registers {
 
   set root [branch_root [pin_net $model CLK]]
   set leaf_nets [leaves $root [delay_depth [pin_net $model CLK]]]
+  set branch_nets {}
+  foreach depth {0 1 2 3} { lappend branch_nets {*}[leaves $root $depth] }
   set leaf ""
-  set best 1e9
+  set score 1e9
   foreach net $leaf_nets {
     if {[loads $net] > 7} continue
-    set far [expr {[distance [centre [$net getFirstOutput]] $place] + [high_cost $net]}]
-    if {$far < $best} {
+    set far [distance [centre [$net getFirstOutput]] $place]
+    if {$far + [high_cost $net] < $score} {
+      set score [expr {$far + [high_cost $net]}]
       set best $far
       set leaf $net
     }
@@ -365,9 +378,17 @@ foreach {register cluster name sibling reset} $registers {
     attach $flop RESET_B [tap [pin_net $model RESET_B] $place]
   }
   attach $flop SCE [tap [pin_net $model SCE] $place]
-  lassign [chain_link $leaf_nets $place] previous next
+  lassign [chain_link $branch_nets $place] previous next
   attach $flop SCD [pin_net $next SCD]
-  attach $next SCD $q
+  set scan_out $q
+  for {set index 0} {$index < $scan_delay} {incr index} {
+    set buffer [take ${prefix}_buf_2_[expr {3 - $index}] eco1_${register}_scan_$index]
+    set scan_net [new_net eco1_${register}_scan_${index}_net]
+    attach $buffer A $scan_out
+    attach $buffer X $scan_net
+    set scan_out $scan_net
+  }
+  attach $next SCD $scan_out
   puts [format "eco1: %-24s on %s (%.0f %.0f) clock %s %sfrom %s, leaf %.0f um away, chain %s -> %s" \
     $register [$flop getName] [um [lindex $place 0]] [um [lindex $place 1]] [$leaf getName] $via [$root getName] \
     $best [$previous getName] [$next getName]]
@@ -483,17 +504,95 @@ dict for {name pins} $after {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "eco1: [llength $touched] nets touched: [lsort $touched]"
+set lowered {}
+foreach name $touched {
+  if {[dict exists $high $name]} { lappend lowered $name }
+}
+puts "eco1: [llength $lowered] touched nets of release 1.1 had Metal5 or Via4: [lsort $lowered]"
 global_route -end_incremental
 
-# Antennas on the long new nets are mended by jumpers to a higher layer, since a diode
-# would be a new cell. The global routes are checked with a margin, as in the flow's route
-# stage, and the detailed routes again after the router.
-repair_antennas sg13g2_antennanp -jumper_only -ratio_margin 30
+# Antennas on the long new nets
+# A diode would be a new cell, and the jumpers of repair_antennas changed nothing here. A pin
+# over the rule first gets more gate area on its piece: the four inputs of the unused a22oi
+# of the nearest cluster (0.97 um2 against the 0.23 to 0.48 um2 of one input), which lowers
+# its ratio by that factor. The a22oi's output stays open, as a spare's does. A net still
+# over the rule is routed again with Metal4 and Metal5 made scarce and Metal2 free, so that
+# its verticals go down on Metal2 and its driver joins it below Metal3; its wires go first,
+# because the router keeps the wires of a net whose pins did not change. The detailed router
+# keeps instance names from its first run, so the loads are renamed after the last one.
 detailed_route -output_drc $eco_build/eco1_drc.rpt -verbose 1
-for {set round 0} {$round < 2} {incr round} {
-  if {![check_antennas]} break
-  repair_antennas sg13g2_antennanp -jumper_only
+
+proc antenna_pins {report} {
+  set found {}
+  set handle [open $report]
+  set net ""
+  set pin ""
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> net]} continue
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} continue
+    if {[string match *VIOLATED* $line]} { dict set found "$net $pin" 1 }
+  }
+  close $handle
+  return [dict keys $found]
+}
+
+set loads_to_rename {}
+if {[check_antennas -report_file $eco_build/antenna.rpt]} {
+  global_route -start_incremental
+  foreach entry [antenna_pins $eco_build/antenna.rpt] {
+    lassign $entry name pin
+    set net [$block findNet $name]
+    set place [centre [find_inst [file dirname $pin]]]
+    set chosen ""
+    set best 1e9
+    foreach inst [$block getInsts] {
+      if {![string match spare_*_a22oi_9 [$inst getName]] || [lsearch -exact $loads_to_rename $inst] >= 0} continue
+      set far [distance [centre $inst] $place]
+      if {$far < $best} {
+        set best $far
+        set chosen $inst
+      }
+    }
+    if {$chosen eq "" || $best > 100} {
+      puts "eco1: no unused a22oi within 100 um of $pin"
+      continue
+    }
+    $chosen setDoNotTouch 0
+    foreach input {A1 A2 B1 B2} {
+      set tie [[$chosen findITerm $input] getNet]
+      attach $chosen $input $net
+      if {$tie ne "NULL" && [$tie getWire] ne "NULL"} { odb::dbWire_destroy [$tie getWire] }
+    }
+    puts [format "eco1: antenna load %s on %s beside %s, %.0f um away" [$chosen getName] $name $pin $best]
+    lappend loads_to_rename $chosen
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
   detailed_route -output_drc $eco_build/eco1_drc.rpt -verbose 1
+}
+
+if {[check_antennas -report_file $eco_build/antenna.rpt]} {
+  set violators {}
+  foreach entry [antenna_pins $eco_build/antenna.rpt] { lappend violators [lindex $entry 0] }
+  puts "eco1: antenna reroute of [lsort -unique $violators]"
+  set_global_routing_layer_adjustment Metal2 0.2
+  set_global_routing_layer_adjustment Metal4 0.9
+  set_global_routing_layer_adjustment Metal5 0.9
+  global_route -start_incremental
+  foreach name [lsort -unique $violators] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $eco_build/eco1_drc.rpt -verbose 1
+}
+
+set index 0
+foreach inst $loads_to_rename {
+  lappend renamed [list [$inst getName] eco1_antenna_load_$index [[$inst getMaster] getName]]
+  $inst rename eco1_antenna_load_$index
+  incr index
 }
 if {[llength [$block getInsts]] != [dict size $placed]} { fail "antenna repair added cells" }
 set handle [open $eco_build/eco1_drc.rpt]

@@ -308,8 +308,13 @@ def driver_of(net):
     return None
 
 
+TRANSPARENT = ("sg13g2_buf_", "sg13g2_dlygate")
+
+
 def through_buffers(iterm):
-    """Follow a pin's net back through buffers to the port or cell that drives it."""
+    """Follow a pin's net back through buffers and delay cells to the port or cell that drives it.
+
+    The delay cells are the hold cells that the routed layout adds on the scan paths."""
     for _ in range(64):
         net = iterm.getNet()
         if net is None:
@@ -319,7 +324,7 @@ def through_buffers(iterm):
             inputs = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
             return inputs[0].getName() if inputs else None
         master = driver.getInst().getMaster().getName()
-        if not master.startswith("sg13g2_buf_"):
+        if not master.startswith(TRANSPARENT):
             return driver
         iterm = driver.getInst().findITerm("A")
     return None
@@ -477,7 +482,7 @@ def check_scan(block, report, require):
         port = block.findBTerm("scan_out[%d]" % index)
         net = port.getNet() if port else None
         driver = driver_of(net) if net else None
-        source = through_buffers(driver.getInst().findITerm("A")) if driver and driver.getInst().getMaster().getName().startswith("sg13g2_buf_") else driver
+        source = through_buffers(driver.getInst().findITerm("A")) if driver and driver.getInst().getMaster().getName().startswith(TRANSPARENT) else driver
         if last is not None and source is not None and not isinstance(source, str) and source.getInst().getName() == last.getName():
             ends += 1
     report.item(ends == 8, "scan outputs", "%d of 8 chains end on their scan_out" % ends)

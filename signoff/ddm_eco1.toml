@@ -9,6 +9,21 @@ synth = "build/eco1/flow/1_synth.v"
 odb = "build/eco1/flow/6_final.odb"
 gds = "build/eco1/flow/6_final.gds"
 
+# The change is in the metal layers only. Metal5 and Via4 are not held: two nets of release
+# 1.1 that the change must touch (the shadow load enable and a free clock leaf) carried
+# Metal5, and the router cannot be kept off it (see the ECO script).
+[frozen]
+start = "build/flow/6_final.odb"
+keep = ["ports", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopMetal1", "TopVia1"]
+except = [
+  "spare_15_flop_11", "spare_21_flop_11", "spare_25_flop_11", "spare_26_flop_11", "spare_27_flop_11", "spare_29_flop_11",
+  "u_sequencer.settings_written$_DFF_PN0_", "u_sequencer.block_mixed$_DFF_PN0_", "u_sequencer.finished_mixed$_DFFE_PN0P_",
+  "u_sequencer.pass_header_settings[3]$_DFF_PN0_", "u_map.pending_settings[3]$_DFF_P_", "u_map.active_settings[3]$_DFF_P_",
+  "eco1_pending_mixed_clock",
+]
+reason = "the six spare flops that the change uses leave the clock tree under their spare names and join it under the names of their registers, and the spare buffer eco1_pending_mixed_clock clocks the far one from its leaf"
+
 # modes
 [[mode]]
 name = "func"
