@@ -102,7 +102,8 @@ as in the verification plan (section Runs).
      - The 64- and 32-word delays are circular buffers gated word by word,
        and clocked flop-cycles are counted per unit.
      - Power estimate in the specification. Power runs of ``workload``,
-       ``open_service`` and ``idle`` on the final netlist (not yet run).
+       ``open_service`` and ``idle`` on the final netlist (runs 10 and
+       18).
    * - R11
      - The SRAM read margin was overstated, and SRAM hold fails with the
        macros clocked on time. At the slow corner the address hold is
@@ -113,7 +114,7 @@ as in the verification plan (section Runs).
        derived from the Liberty files of both corners (specification, SRAM
        interface timing).
      - Sign-off timing at the slow and fast corners. The flow's macro clock
-       arrival report (not yet run).
+       arrival report (runs 10 and 18).
    * - C1
      - A replica missing in the first window of a block merges two coherent
        blocks. That code neither dumps nor overwrites, so the following

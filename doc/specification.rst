@@ -1205,53 +1205,88 @@ and is kept for a later change.
 Spare cells used
 ~~~~~~~~~~~~~~~~
 
-The spare cells used are listed in the run record of the release 1.2 build.
-Each used spare flop takes the name of its RTL register and each used logic
-spare an ``eco1_*`` name, so the scan, gated-flop and floorplan checks judge
-them as working cells. The sign-off comparison with the start layout
-(``[frozen]``) compares base-layer cells by master and place, so a renamed
-spare is no base-layer change. Its clock-tree item, however, sees a renamed
-flop as removed and added, so the used spares are named as its exception.
+The ECO (``eco/eco1.tcl``) takes six spare flops and 18 logic spares of six
+clusters. Each used spare flop takes the name of its RTL register and each
+used logic spare an ``eco1_*`` name, so the scan, gated-flop and floorplan
+checks judge them as working cells, and ``spares_used.csv`` beside the ECO's
+database lists every one with its old name. The sign-off comparison with the
+start layout (``[frozen]``) compares base-layer cells by master and place, so
+a renamed spare is no base-layer change. Its clock-tree item, however, sees a
+renamed flop as removed and added, so the used spares are named as its
+exception.
 
 A spare flop far from the leaf of its gate takes its clock through a spare
 ``sg13g2_buf_2`` of its own cluster, because a new buffer would be a
 base-layer cell. The ECO stops on a touched clock pin above 0.145 ns of
-estimated slew, the bound of the tree stage, or on a leaf net with more than
-8 loads. Each used spare flop goes into the scan chain between two adjacent
-flops of its own gate branch, so that no new shift path crosses between
-gates.
+estimated slew at the slow corner, the bound of the tree stage, or on a leaf
+net with more than 8 loads. Each used spare flop goes into the scan chain
+between two adjacent flops of its own clock branch, so that no new shift path
+crosses between gates.
 
 .. list-table::
    :header-rows: 1
 
    * - Register
      - Spare flop
-     - Cluster
      - Clock source
+     - Scan chain link
    * - ``settings_written``
-     -
-     -
-     -
+     - ``spare_27_flop_11`` (737, 1162)
+     - the early free leaf ``clock_split_net11372``, 99 µm
+     - ``u_sample_in.ring_write`` to ``u_sample_in.ring_enable``, through
+       the cluster's two ``sg13g2_buf_2``
    * - ``block_mixed``
-     -
-     -
-     -
+     - ``spare_21_flop_11`` (1238, 898)
+     - ``clknet_leaf_42_u_sequencer.record_clk``, 81 µm
+     - ``u_sequencer.next_center[7]`` to ``u_sequencer.next_spacing[3]``
    * - ``finished_mixed``
-     -
-     -
-     -
+     - ``spare_26_flop_11`` (1345, 1166)
+     - ``clknet_leaf_4_u_sequencer.record_clk``, 48 µm
+     - ``u_sequencer.next_block[6]`` to ``u_sequencer.next_block[5]``
    * - ``pass_header_settings[3]``
-     -
-     -
-     -
+     - ``spare_15_flop_11`` (1266, 781)
+     - ``clknet_5_0__leaf_u_sequencer.pass_clk``, 61 µm
+     - ``u_sequencer.pass_spacing[14]`` to ``u_sequencer.pass_spacing[13]``
    * - ``pending_settings[3]``
-     -
-     -
-     -
+     - ``spare_25_flop_11`` (1915, 1125)
+     - ``clknet_4_12__leaf_u_map.frame_clk``, 129 µm, through the cluster's
+       ``sg13g2_buf_2``
+     - ``u_map.pending_counts[26]`` to ``u_map.pending_number[5]``
    * - ``active_settings[3]``
-     -
-     -
-     -
+     - ``spare_29_flop_11`` (1641, 1227)
+     - ``clknet_4_6__leaf_u_map.active_clk``, 11 µm
+     - ``u_map.active_counts[1]`` to ``u_map.active_counts[0]``
+
+Places are the cells' lower left corners in µm, and distances are from the
+leaf's driver to the flop. Five clusters with a leaf of the right branch
+within 130 µm lie in the north band and the middle channel (15, 21, 25, 26
+and 29), one fewer than the registers. ``settings_written`` is clocked in
+every cycle, so it can take the early free clock of the SRAM strobes, and
+that branch has a leaf beside cluster 27. Its nearest chain link on the free
+tree joins two flops of the sample input, whose leaf lies one delay cell
+later, so two spare buffers between its output and the next flop hold the
+shift path.
+
+The logic of the cones is written in the spare kinds as follows, one cluster
+each: ``settings_written`` in cluster 15 (``nand2`` of ``window_update`` and
+``coherent_end``, ``a21oi`` with ``shadow_load``, ``inv``),
+``block_mixed`` in cluster 21 (``a21oi``, ``nor2``), ``finished_mixed`` in
+cluster 26 (``inv``, ``nor2`` with ``next_block == 0``, ``mux2``),
+``pass_header_settings[3]`` in cluster 15 (``inv``, ``nor2`` with
+``previous_block_first``), and the word of the map output in cluster 29 (an
+``inv`` and a ``nor2`` decode header 2 from ``word_kind``, a ``mux2`` puts
+``active_settings[3]`` on bit 3, a ``nor2`` and an ``inv`` OR the revision
+into bit 0). The existing nets are found from named registers and clock
+gates (the select of the muxes before ``next_center[0]`` and
+``next_coherent[0]``, the D input of ``current_block_first``, the enable of
+``u_shadow_gate``), and each tap takes the net of a buffer tree that has a
+free load nearest the cell.
+
+Three new nets that cross between the north band and the middle channel
+broke the antenna rule after the first detailed route. Each pin over the rule
+takes the four inputs of the unused ``a22oi`` of its cluster, which adds
+0.97 µm² of gate area to its piece, and the nets are routed again. The
+``a22oi`` outputs stay open, as a spare's do.
 
 Floorplan
 ---------

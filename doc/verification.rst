@@ -172,6 +172,12 @@ with a test.
        goes with ``out_valid`` low, and the correlator and the lag buffers
        both qualify the kind with ``out_valid``.
 
+On the patched copy of release 1.2 the draw changes with the text of the
+changed files, and the same three mutations survive, as 28 (``ddm_map.sv``
+line 393), 91 (``ddm_sequencer.sv`` line 139) and 93 (``ddm_fft_stage.sv``
+line 119), with the same arguments (run 20, and the sign-off of ``ddm_eco1``
+in run 21).
+
 A third survivor of an earlier draw, 97 (``ddm_replica_in.sv``, the
 condition of ``config_last`` stuck at 1), let a replica cut after its fourth
 payload word apply the words that a short configuration packet had left
