@@ -5,7 +5,7 @@ ECO_DIR ?= build/eco1
 ECO_PATCH = eco/release_1_2.patch
 ECO_SOURCES = rtl model tb design.json
 
-.PHONY: eco1-src eco1-bench eco1-synth eco1-flow eco1-checks
+.PHONY: eco1-src eco1-bench eco1-synth eco1-flow eco1-checks eco1-paths
 
 # Patched copy
 # The cases are generated again by the patched model, into the copy, because every frame's
@@ -77,3 +77,14 @@ eco1-checks: $(ECO_FLOW)/views/ddm_fast.lib
 	$(PYTHON) scripts/power_figures.py $(ECO_NETLIST) --build $(ECO_CHECKS)/power --views $(ECO_FLOW)/views \
 	  --bench $(ECO_DIR)/tb/ddm_tb.sv || status=1; \
 	exit $$status
+
+# Slack of the paths through the ECO's logic, at the slow corner (setup) and the fast corner
+# (hold), a report with no verdict; sign-off judges every path
+eco1-paths: $(ECO_FLOW)/views/ddm_fast.lib
+	@rm -f $(ECO_DIR)/new_paths.txt
+	for corner in slow fast; do \
+	  PATH_CORNER=$$corner PATH_VIEWS=$(ECO_FLOW)/views PATH_DB=$(ECO_FLOW)/6_final.odb $(FLOW_ENV) \
+	    $(OPENROAD) -no_init -exit flow/new_paths.tcl > $(ECO_DIR)/new_paths_$$corner.log 2>&1 || exit 1; \
+	  grep "^new path" $(ECO_DIR)/new_paths_$$corner.log >> $(ECO_DIR)/new_paths.txt || exit 1; \
+	done
+	@cat $(ECO_DIR)/new_paths.txt

@@ -1205,8 +1205,9 @@ and is kept for a later change.
 Spare cells used
 ~~~~~~~~~~~~~~~~
 
-The ECO (``eco/eco1.tcl``) takes six spare flops and 18 logic spares of six
-clusters. Each used spare flop takes the name of its RTL register and each
+The ECO (``eco/eco1.tcl``) takes 27 spare cells of six clusters: six flops,
+three ``sg13g2_buf_2``, 15 logic cells and three ``sg13g2_a22oi_1`` as antenna
+loads (run 21). Each used spare flop takes the name of its RTL register and each
 used logic spare an ``eco1_*`` name, so the scan, gated-flop and floorplan
 checks judge them as working cells, and ``spares_used.csv`` beside the ECO's
 database lists every one with its old name. The sign-off comparison with the
@@ -1257,7 +1258,7 @@ crosses between gates.
      - ``clknet_4_6__leaf_u_map.active_clk``, 11 µm
      - ``u_map.active_counts[1]`` to ``u_map.active_counts[0]``
 
-Places are the cells' lower left corners in µm, and distances are from the
+Places are the cells' centres in µm, and distances are from the
 leaf's driver to the flop. Five clusters with a leaf of the right branch
 within 130 µm lie in the north band and the middle channel (15, 21, 25, 26
 and 29), one fewer than the registers. ``settings_written`` is clocked in

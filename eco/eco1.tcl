@@ -289,7 +289,9 @@ proc leaves {root depth} {
 
 # Scan neighbours: a chain link from flop X to flop Y, both on leaves of the branch (at any
 # depth of delay cells on the free tree), found from Y's SCD back through buffers and hold
-# cells to X's Q
+# cells to X's Q. A link whose net also drives an SRAM pin is passed over: the spare's scan
+# input would hang its wire on that pin (u_sample_in.ring_write to the ring's A_WEN reached
+# 0.676 ns of slew at the slow corner, against 0.595 ns).
 proc chain_source {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -317,6 +319,11 @@ proc chain_link {leaf_nets place} {
     if {$scan_net eq "NULL"} continue
     set source [chain_source $scan_net]
     if {$source eq "" || ![dict exists $on_branch [$source getName]]} continue
+    set macro_pin 0
+    foreach iterm [$scan_net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} { set macro_pin 1 }
+    }
+    if {$macro_pin} continue
     set far [expr {[distance [centre $flop] $place] + [distance [centre $source] $place] + [high_cost $scan_net]}]
     if {$far < $best} {
       set best $far
