@@ -429,7 +429,9 @@ through it. Five findings came back, and every fix is in the plan.
        own cluster, and the used spare cells are the clock-tree exception.
        The ECO stops on a touched clock pin above 0.145 ns estimated or on a
        leaf net with more than 8 loads.
-     - The ECO run, with its log of touched clock pins (not yet run).
+     - The ECO of run 21: 7 clock nets touched, each with at most 8 loads,
+       and at most 0.127 ns of estimated slew at a touched clock pin. One
+       far flop is clocked through its cluster's ``sg13g2_buf_2``.
    * - K3
      - The project's checks fail every used spare, and a used spare stays
        out of full scan. The gated-flop check fails a spare flop that is not
@@ -467,8 +469,12 @@ through it. Five findings came back, and every fix is in the plan.
      - medium
      - Each used spare goes between two adjacent chain flops of its own
        gate branch.
-     - The ECO run, with shift hold and the crossing count of the repair
-       report (not yet run).
+     - The ECO of run 21: five used flops sit between two chain flops on
+       leaves of their own gate, and ``settings_written``, on the ungated
+       tree, between two flops of the sample input one delay cell later,
+       with two spare buffers on its shift path. Shift hold is +0.063 ns at
+       the fast corner, as in release 1.1, and the scan flush passes with
+       chains of 688 to 691 flops.
 
 Checked and found to hold by that review:
 
