@@ -206,3 +206,21 @@ reached, timing is at the slow corner in mode func (setup) and the fast corner
      - 0
      - 0 deck markers
      - 0.790
+   * - 20 ECO of release 1.2 worked out on run 18's database
+     - 312b94d to bb52a84
+     - ECO sessions, partial sign-off of ``ddm_eco1``
+     - +0.24 (timing only)
+     - 0.0
+     - -0.077 (scan link, then mended)
+     - n/a
+     - 0 router
+     - 0.790
+   * - 21 release 1.2, make signoff from an empty build
+     - 661bd6a (flow), 03c3faa (ECO and sign-off)
+     - GDS of 1.1 and 1.2, ``ddm`` SIGNOFF PASS, ``ddm_eco1`` SIGNOFF PASS, own checks pass
+     - +0.241 (1.1: +0.271)
+     - 0.0
+     - +0.063
+     - 0
+     - 0 router, 0 deck markers
+     - 0.790

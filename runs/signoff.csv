@@ -14,3 +14,18 @@ ddm,setup_slack_ns,0.271074
 ddm,synth_cells,84585
 ddm,timed_endpoints,24547
 ddm,wire_length_um,2.52446e+06
+ddm_eco1,bench_window_cycles,672
+ddm_eco1,bench_window_latency_cycles,1071
+ddm_eco1,cell_area_um2,789816
+ddm_eco1,core_area_um2,3.26197e+06
+ddm_eco1,die_area_um2,3.34609e+06
+ddm_eco1,excepted_endpoints,1912
+ddm_eco1,exceptions,8
+ddm_eco1,hold_slack_ns,0.062991
+ddm_eco1,max_delays_ns,58.145
+ddm_eco1,period_ns,8.145
+ddm_eco1,power_mw,40.4227
+ddm_eco1,setup_slack_ns,0.240956
+ddm_eco1,synth_cells,83967
+ddm_eco1,timed_endpoints,24580
+ddm_eco1,wire_length_um,2.53304e+06
