@@ -44,9 +44,9 @@ signoff: flow eco1-flow
 -include flow/Makefile
 -include flow/backend.mk
 -include checks.mk
+include eco.mk
 include handoff.mk
 include reports.mk
-include eco.mk
 
 clean:
 	rm -rf build/flow build/signoff
