@@ -224,3 +224,12 @@ reached, timing is at the slow corner in mode func (setup) and the fast corner
      - 0
      - 0 router, 0 deck markers
      - 0.790
+   * - 22 release run of 1.2 (``--release`` on ``ddm_eco1``)
+     - b6ff666 (release 1.2)
+     - SIGNOFF PASS, release bars, nothing open
+     - +0.241
+     - 0.0
+     - +0.063
+     - 0
+     - 0 deck markers
+     - 0.790
