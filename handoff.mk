@@ -3,21 +3,24 @@
 HANDOFF_DIR ?= build/handoff
 HANDOFF_POWER_REPORT = $(CHECKS_BUILD)/power/power.rpt
 
-HANDOFF_FILES = \
-  ddm.gds=$(FLOW_BUILD)/6_final.gds \
-  ddm.lef=$(VIEW_DIR)/ddm.lef \
-  ddm.v=$(VIEW_DIR)/ddm.v \
-  ddm_slow.lib=$(VIEW_DIR)/ddm_slow.lib \
-  ddm_fast.lib=$(VIEW_DIR)/ddm_fast.lib \
-  ddm_slow.spef=$(VIEW_DIR)/ddm_slow.spef \
-  ddm_fast.spef=$(VIEW_DIR)/ddm_fast.spef \
-  ddm_func.sdc=$(VIEW_DIR)/ddm_func.sdc \
-  ddm_shift.sdc=$(VIEW_DIR)/ddm_shift.sdc \
-  power/workload.saif=$(CHECKS_BUILD)/power/workload.saif \
-  power/open_service.saif=$(CHECKS_BUILD)/power/open_service.saif \
-  power/idle.saif=$(CHECKS_BUILD)/power/idle.saif \
-  power/power.rpt=$(HANDOFF_POWER_REPORT) \
-  ddm_spares.csv=$(FLOW_BUILD)/spares.csv
+# The files of one layout's hand-off: its flow folder, views folder and power folder
+handoff_files = \
+  ddm.gds=$(1)/6_final.gds \
+  ddm.lef=$(2)/ddm.lef \
+  ddm.v=$(2)/ddm.v \
+  ddm_slow.lib=$(2)/ddm_slow.lib \
+  ddm_fast.lib=$(2)/ddm_fast.lib \
+  ddm_slow.spef=$(2)/ddm_slow.spef \
+  ddm_fast.spef=$(2)/ddm_fast.spef \
+  ddm_func.sdc=$(2)/ddm_func.sdc \
+  ddm_shift.sdc=$(2)/ddm_shift.sdc \
+  power/workload.saif=$(3)/workload.saif \
+  power/open_service.saif=$(3)/open_service.saif \
+  power/idle.saif=$(3)/idle.saif \
+  power/power.rpt=$(3)/power.rpt \
+  ddm_spares.csv=$(1)/spares.csv
+
+HANDOFF_FILES = $(call handoff_files,$(FLOW_BUILD),$(VIEW_DIR),$(CHECKS_BUILD)/power)
 
 .PHONY: handoff handoff-collect
 
@@ -51,21 +54,7 @@ ECO_HANDOFF_DIR ?= build/handoff_eco1
 ECO_VIEWS = $(ECO_FLOW)/views
 ECO_POWER = $(ECO_DIR)/checks/power
 
-ECO_HANDOFF_FILES = \
-  ddm.gds=$(ECO_FLOW)/6_final.gds \
-  ddm.lef=$(ECO_VIEWS)/ddm.lef \
-  ddm.v=$(ECO_VIEWS)/ddm.v \
-  ddm_slow.lib=$(ECO_VIEWS)/ddm_slow.lib \
-  ddm_fast.lib=$(ECO_VIEWS)/ddm_fast.lib \
-  ddm_slow.spef=$(ECO_VIEWS)/ddm_slow.spef \
-  ddm_fast.spef=$(ECO_VIEWS)/ddm_fast.spef \
-  ddm_func.sdc=$(ECO_VIEWS)/ddm_func.sdc \
-  ddm_shift.sdc=$(ECO_VIEWS)/ddm_shift.sdc \
-  power/workload.saif=$(ECO_POWER)/workload.saif \
-  power/open_service.saif=$(ECO_POWER)/open_service.saif \
-  power/idle.saif=$(ECO_POWER)/idle.saif \
-  power/power.rpt=$(ECO_POWER)/power.rpt \
-  ddm_spares.csv=$(ECO_FLOW)/spares.csv \
+ECO_HANDOFF_FILES = $(call handoff_files,$(ECO_FLOW),$(ECO_VIEWS),$(ECO_POWER)) \
   ddm_spares_used.csv=$(ECO_FLOW)/spares_used.csv
 
 .PHONY: handoff-eco1
