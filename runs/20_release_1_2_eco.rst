@@ -18,6 +18,14 @@ Equivalence held from the first layout: on the layout of the first session,
 ``--only equiv,rtl,structure,crossings`` passed (equiv 31 s, rtl 168 s), so the
 cones were mapped onto the spare kinds correctly at once.
 
+.. image:: 20_eco_trial.png
+   :width: 800
+   :alt: routed block after the last ECO session of run 20, on run 18's database
+
+The picture is the layout of the last session (commit bb52a84's script),
+whose spares and antenna loads are those of run 21 but for the scan link of
+``settings_written``.
+
 What each session showed
 ------------------------
 
