@@ -20,11 +20,11 @@ cones were mapped onto the spare kinds correctly at once.
 
 .. image:: 20_eco_trial.png
    :width: 800
-   :alt: routed block after the last ECO session of run 20, on run 18's database
+   :alt: routed block after ECO session 6 of run 20, on run 18's database
 
-The picture is the layout of the last session (commit bb52a84's script),
-whose spares and antenna loads are those of run 21 but for the scan link of
-``settings_written``.
+The picture is the layout of session 6, the last that wrote a GDS: the same
+spares as run 21, the scan link of ``settings_written`` still between the
+early SRAM strobes, and two nets still over the antenna rule.
 
 What each session showed
 ------------------------
