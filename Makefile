@@ -45,6 +45,7 @@ signoff: flow eco1-flow
 -include flow/backend.mk
 -include checks.mk
 include eco.mk
+include ddm256.mk
 include handoff.mk
 include reports.mk
 

@@ -3,6 +3,7 @@
 FLOW_BUILD ?= build/flow
 DESIGN_JSON ?= design.json
 FLOW_SDC ?= constraints/ddm_func.sdc
+FLOW_LEVEL ?= ddm
 THREADS ?= 8
 FFT_POINTS ?= 128
 ABC_MODE ?= speed
@@ -16,10 +17,11 @@ OPENROAD ?= openroad
 YOSYS ?= yosys
 
 FLOW_LOGS = $(FLOW_BUILD)/logs
-FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_DIR=flow DESIGN_JSON=$(DESIGN_JSON) FLOW_SDC=$(FLOW_SDC) \
+FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_DIR=flow DESIGN_JSON=$(DESIGN_JSON) FLOW_SDC=$(FLOW_SDC) FLOW_LEVEL=$(FLOW_LEVEL) \
   THREADS=$(THREADS) FFT_POINTS=$(FFT_POINTS) ABC_MODE=$(ABC_MODE) TIMING_DRIVEN=$(TIMING_DRIVEN) STITCH_SCAN=$(STITCH_SCAN) \
   TWIDDLE_PATTERN='$(TWIDDLE_PATTERN)' CONJ_PATTERN='$(CONJ_PATTERN)' TMPDIR=/tmp
-FLOW_COMMON = flow/common.tcl flow/settings.tcl
+# A derivative's own settings file follows ddm's
+FLOW_COMMON = flow/common.tcl flow/settings.tcl $(if $(filter-out ddm,$(FLOW_LEVEL)),flow/$(FLOW_LEVEL).tcl)
 RTL_FILES = $(shell $(PYTHON) flow/design_files.py $(DESIGN_JSON))
 KIT_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 

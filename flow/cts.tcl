@@ -570,17 +570,8 @@ proc load_count {net} {
 # mean of its interface flops at the slow corner. A head buffer beside that net's driver and a
 # tail past the pin halo keep the long wire off the tree and the macro pins. The guess of
 # 0.3 ns for the buffers and 0.3 ps/um is corrected each round by the error just measured.
-# The advances are those of the specification (SRAM interface timing, Chosen advance).
-set advances {
-  u_sample_in.u_ring.u_macro 1.06
-  u_fft.u_delay128.u_macro 1.01
-  u_correlate.u_spectrum.u_macro 0.88
-  u_replica_in.u_bank_a.u_macro 0.87
-  u_replica_in.u_bank_b.u_macro 0.87
-  u_map.u_store.u_macro 1.01
-  u_zoom.u_acc_a.u_macro 0.97
-  u_zoom.u_acc_b.u_macro 0.94
-}
+# The advances are the level's settings.
+set advances $sram_advances
 set tree {}
 foreach entry [ungated_nets $clock_net] {
   lassign $entry net driver

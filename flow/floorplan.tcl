@@ -84,17 +84,26 @@ proc snap {value pitch} { return [expr {$pitch * floor($value / $pitch + 1e-9)}]
 
 set spare [expr {$core_height - [tier_height [dict get $tiers north]] \
   - [tier_height [dict get $tiers middle]] - [tier_height [dict get $tiers south]]}]
-set band [expr {$spare / 3.0}]
-puts [format "macros: %.2f um of height left for the north band and two channels, %.2f um each" $spare $band]
-if {$band < $min_channel + $macro_halo} {
-  error "floorplan: channels of $band um leave no room for the $macro_halo um pin halo and $min_channel um of logic"
+# Equal thirds, unless the level gives each band its share of the height
+if {[info exists band_shares]} {
+  foreach name {north middle south} share $band_shares { set band($name) [expr {$spare * $share}] }
+  puts [format "macros: %.2f um of height left, north band %.2f, middle channel %.2f, south channel %.2f um" \
+    $spare $band(north) $band(middle) $band(south)]
+} else {
+  foreach name {north middle south} { set band($name) [expr {$spare / 3.0}] }
+  puts [format "macros: %.2f um of height left for the north band and two channels, %.2f um each" $spare $band(north)]
+}
+foreach name {north middle south} {
+  if {$band($name) < $min_channel + $macro_halo} {
+    error "floorplan: the $name band of $band($name) um leaves no room for the $macro_halo um pin halo and $min_channel um of logic"
+  }
 }
 
 # Upper tiers hang from their pin edges, centered, with fixed gaps for vertical routes
 set site_width 0.48
 set row_height 3.78
-set pin_edge(north) [expr {$core_top - $band}]
-set pin_edge(middle) [expr {$pin_edge(north) - [tier_height [dict get $tiers north]] - $band}]
+set pin_edge(north) [expr {$core_top - $band(north)}]
+set pin_edge(middle) [expr {$pin_edge(north) - [tier_height [dict get $tiers north]] - $band(middle)}]
 set placed {}
 foreach tier {north middle} {
   set insts [dict get $tiers $tier]

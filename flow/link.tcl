@@ -7,5 +7,5 @@ foreach master $macro_masters {
   read_lef $pdk_ref/sg13g2_sram/lef/$master.lef
 }
 read_verilog $flow_build/synth.v
-link_design ddm
+link_design $top_cell
 write_db $flow_build/1_synth.odb

@@ -1,5 +1,8 @@
 # Lourmarin-DDM flow settings, read by every OpenROAD stage and by the floorplan check
 
+# Level: ddm, or a derivative whose own settings file follows this one and overrides it
+set top_cell ddm
+
 # Kit
 set pdk_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tech_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -38,6 +41,23 @@ set max_signal_layer Metal5
 # Placement
 set place_density 0.60
 
+# Spare cells for metal-only changes, clusters of twelve, about 1% of the logic cells
+set spare_clusters 30
+
+# Clock tree
+# Advance of each SRAM clock pin ahead of the mean clock of its interface flops at the slow
+# corner, in ns, from the specification (SRAM interface timing, Chosen advance)
+set sram_advances {
+  u_sample_in.u_ring.u_macro 1.06
+  u_fft.u_delay128.u_macro 1.01
+  u_correlate.u_spectrum.u_macro 0.88
+  u_replica_in.u_bank_a.u_macro 0.87
+  u_replica_in.u_bank_b.u_macro 0.87
+  u_map.u_store.u_macro 1.01
+  u_zoom.u_acc_a.u_macro 0.97
+  u_zoom.u_acc_b.u_macro 0.94
+}
+
 # Wire estimates, the kit's fitted layer values (kohm and pF per um)
 set layer_rc {
   Metal1 8.54576E-03 1e-10
@@ -45,4 +65,8 @@ set layer_rc {
   Metal3 1.54329E-03 1.82832E-04
   Metal4 6.31424E-04 1.66454E-04
   Metal5 6.84051E-04 8.57431E-05
+}
+
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) ne "ddm"} {
+  source [file join [file dirname [info script]] $::env(FLOW_LEVEL).tcl]
 }

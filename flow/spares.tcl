@@ -2,7 +2,6 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set spare_clusters 30
 set spare_kinds {
   inv_2 sg13g2_inv_2
   inv_2 sg13g2_inv_2

@@ -24,7 +24,7 @@ close $handle
 # The SRAM libraries hold empty placeholder cells of their bit array
 set ::env(GDS_ALLOW_EMPTY) {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
 set start [clock seconds]
-exec klayout -zz -rd design_name=ddm -rd in_def=[file normalize $stream_def] \
+exec klayout -zz -rd design_name=$top_cell -rd in_def=[file normalize $stream_def] \
   -rd in_files=[join $gds_files] -rd seal_file= -rd layer_map= \
   -rd out_file=[file normalize $stream_gds] -rd tech_file=[file normalize $flow_build/klayout.lyt] \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr

@@ -28,6 +28,7 @@ foreach master $macro_masters {
 }
 
 # RTL
+set top [string trim [exec python3 $::env(FLOW_DIR)/design_files.py $::env(DESIGN_JSON) --top]]
 set files [split [string trim [exec python3 $::env(FLOW_DIR)/design_files.py $::env(DESIGN_JSON)]] "\n"]
 set includes {}
 foreach dir [split [string trim [exec python3 $::env(FLOW_DIR)/design_files.py $::env(DESIGN_JSON) --inc]] "\n"] {
@@ -35,9 +36,9 @@ foreach dir [split [string trim [exec python3 $::env(FLOW_DIR)/design_files.py $
 }
 set blackboxes {}
 foreach master [concat $macro_masters sg13g2_slgcp_1] { lappend blackboxes --blackboxed-module $master }
-read_slang -D SYNTHESIS --top ddm -G FFT_POINTS=$fft_points {*}$includes {*}$blackboxes {*}$files
+read_slang -D SYNTHESIS --top $top -G FFT_POINTS=$fft_points {*}$includes {*}$blackboxes {*}$files
 setattr -unset init
-hierarchy -check -top ddm
+hierarchy -check -top $top
 
 # Instantiated macros and clock gates stay as they are
 select -set kept t:RM_IHPSG13_* t:sg13g2_slgcp_1
@@ -45,8 +46,8 @@ setattr -set keep 1 @kept
 select -clear
 
 # Generic synthesis, flat
-synth -top ddm -flatten -booth -run :fine -extra-map +/choices/kogge-stone.v
-synth -top ddm -run fine:check -extra-map +/choices/kogge-stone.v
+synth -top $top -flatten -booth -run :fine -extra-map +/choices/kogge-stone.v
+synth -top $top -run fine:check -extra-map +/choices/kogge-stone.v
 chformal -remove
 delete t:\$print
 
@@ -67,7 +68,7 @@ puts $scan_map {module sg13g2_dfrbpq_1 (input D, input CLK, input RESET_B, outpu
 endmodule}
 close $scan_map
 techmap -map $out/scan_map.v t:sg13g2_dfrbpq_1
-set flops [split [string trim [tee -q -s result.string select -list ddm/t:sg13g2_sdfrbpq_1]] "\n"]
+set flops [split [string trim [tee -q -s result.string select -list $top/t:sg13g2_sdfrbpq_1]] "\n"]
 foreach flop $flops {
   connect -port [string range $flop [expr {[string first / $flop] + 1}] end] SCE scan_en
 }
@@ -101,21 +102,21 @@ file copy -force $out/synth.v $out/1_synth.v
 
 # Cell report; buffers are ABC's and go at the floorplan, ties on SCD go at stitching
 proc cells_in {selection} {
-  global cell_lib
+  global cell_lib top
   set text [tee -q -s result.string stat -liberty $cell_lib {*}$selection]
   set count 0
   set area 0.0
   regexp {(\d+)\s+(?:[-0-9.E+]+\s+)?cells\n} $text -> count
-  regexp {Chip area for module '\\ddm': ([0-9.]+)} $text -> area
+  regexp "Chip area for module '\\\\$top': (\[0-9.\]+)" $text -> area
   return [list $count $area]
 }
-select -set all_cells ddm/t:*
-select -set macros ddm/t:RM_IHPSG13_*
-select -set buffers ddm/t:sg13g2_buf_*
-select -set scan_ties ddm/t:sg13g2_tielo {%x:+[L_LO]} ddm/t:sg13g2_sdfrbpq_1 {%x:+[SCD]} %i {%x:+[L_LO]} ddm/t:sg13g2_tielo %i
-select -set ties ddm/t:sg13g2_tie*
-select -set flops ddm/t:sg13g2_sdfrbpq_*
-select -set gates ddm/t:sg13g2_slgcp_1
+select -set all_cells $top/t:*
+select -set macros $top/t:RM_IHPSG13_*
+select -set buffers $top/t:sg13g2_buf_*
+select -set scan_ties $top/t:sg13g2_tielo {%x:+[L_LO]} $top/t:sg13g2_sdfrbpq_1 {%x:+[SCD]} %i {%x:+[L_LO]} $top/t:sg13g2_tielo %i
+select -set ties $top/t:sg13g2_tie*
+select -set flops $top/t:sg13g2_sdfrbpq_*
+select -set gates $top/t:sg13g2_slgcp_1
 select -set logic @all_cells @macros %d @buffers %d @ties %d
 set report [open $out/synth_cells.rpt w]
 puts $report [format "%-36s %8s %14s" group cells "area um2"]

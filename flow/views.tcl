@@ -11,15 +11,15 @@ set ::clock_tree_built 1
 if {$session eq "layout"} {
   read_libraries
   read_db $flow_build/6_final.odb
-  write_abstract_lef -bloat_occupied_layers $views/ddm.lef
-  write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $views/ddm.v
+  write_abstract_lef -bloat_occupied_layers $views/$top_cell.lef
+  write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $views/$top_cell.v
 
-  dict for {corner file} [write_corner_spefs $views/ddm] {
+  dict for {corner file} [write_corner_spefs $views/$top_cell] {
     read_spef -corner $corner $file
   }
 
   read_sdc constraints/ddm_func.sdc
-  write_sdc -no_timestamp $views/ddm_func.sdc
+  write_sdc -no_timestamp $views/${top_cell}_func.sdc
   exit
 }
 
@@ -28,7 +28,7 @@ if {$session eq "shift"} {
   read_libraries
   read_db $flow_build/6_final.odb
   read_sdc constraints/ddm_shift.sdc
-  write_sdc -no_timestamp $views/ddm_shift.sdc
+  write_sdc -no_timestamp $views/${top_cell}_shift.sdc
   exit
 }
 
@@ -41,7 +41,7 @@ foreach master $macro_masters {
   read_liberty -corner $corner $pdk_ref/sg13g2_sram/lib/${master}_$macro_suffix($corner).lib
 }
 read_db $flow_build/6_final.odb
-read_spef -corner $corner $views/ddm_$corner.spef
+read_spef -corner $corner $views/${top_cell}_$corner.spef
 
 # Timing model
 # The model is written from a copy of the constraints without set_driving_cell, which it
@@ -54,7 +54,7 @@ set handle [open $views/model_func.sdc w]
 puts -nonewline $handle [regsub -all -line {^set_driving_cell.*$} $constraints ""]
 close $handle
 read_sdc $views/model_func.sdc
-write_timing_model -library_name ddm_$corner -cell_name ddm $views/ddm_$corner.lib
+write_timing_model -library_name ${top_cell}_$corner -cell_name $top_cell $views/${top_cell}_$corner.lib
 
 # Final timing of this corner
 read_sdc constraints/ddm_func.sdc

@@ -20,9 +20,9 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLOW = os.path.join(ROOT, "flow")
 
 
-def read_settings(path):
-    """The 'set name value' and 'set name {list}' lines of settings.tcl."""
-    text = open(path).read()
+def read_settings(*paths):
+    """The 'set name value' and 'set name {list}' lines of settings.tcl, a later file overriding."""
+    text = "\n".join(open(path).read() for path in paths)
     settings = {"macro_masters": []}
     for name, value in re.findall(r"^set (\w+) ([^\s{]+)\s*$", text, re.M):
         settings[name] = value
@@ -506,13 +506,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("database", help="placed .odb, or a .def read with the kit's LEFs")
     parser.add_argument("--require-scan", action="store_true", help="fail, rather than report, unstitched chains")
+    parser.add_argument("--level", default="ddm", help="a derivative whose settings file follows ddm's")
     args = parser.parse_args()
 
     if odb is None:
         command = ["openroad", "-python", "-exit", os.path.abspath(__file__)] + sys.argv[1:]
         sys.exit(subprocess.run(command).returncode)
 
-    settings = read_settings(os.path.join(FLOW, "settings.tcl"))
+    files = [os.path.join(FLOW, "settings.tcl")]
+    if args.level != "ddm":
+        files.append(os.path.join(FLOW, args.level + ".tcl"))
+    settings = read_settings(*files)
     block = load(args.database, settings)
     dbu = block.getDbUnitsPerMicron()
     report = Report()

@@ -1,0 +1,68 @@
+#!/usr/bin/env python3
+"""Turn a copy of the sources with the release 1.2 patch applied into the 256-point derivative ddm256.
+
+The copy is edited in place. Every edit must match exactly the number of times given, so that
+a change of the released sources stops here instead of giving a derivative that differs silently.
+"""
+import json
+import os
+import sys
+
+REVISION = 2
+
+# file, old text, new text, expected count
+EDITS = [
+    ("rtl/ddm_map.sv",
+     "localparam logic [1:0] LAYOUT_REVISION = 2'd1;",
+     f"localparam logic [1:0] LAYOUT_REVISION = 2'd{REVISION};", 1),
+    ("model/ddm_model.py",
+     "\nLAYOUT_REVISION = 1\n",
+     f"\nLAYOUT_REVISION = {REVISION}\n", 1),
+    ("tb/ddm_tb.sv", "  ddm dut (", "  ddm256 dut (", 1),
+    ("tb/ddm_tb.sv", '"build/eco1/tests/cases/"', '"build/ddm256/tests/cases/"', 1),
+    ("tb/checks/scan_shift_tb.sv", "  ddm dut (", "  ddm256 dut (", 1),
+    ("tb/checks/xstate_tb.sv", "  ddm dut (", "  ddm256 dut (", 1),
+]
+
+TOP_OLD = "module ddm #(\n  parameter int FFT_POINTS = 128\n)"
+TOP_NEW = "module ddm256 #(\n  parameter int FFT_POINTS = 256\n)"
+
+
+def replace(folder, name, old, new, count):
+    path = os.path.join(folder, name)
+    with open(path) as handle:
+        text = handle.read()
+    found = text.count(old)
+    if found != count:
+        sys.exit(f"derive_ddm256: {name}: {old!r} found {found} times, expected {count}")
+    with open(path, "w") as handle:
+        handle.write(text.replace(old, new))
+
+
+def main():
+    folder = sys.argv[1]
+    for name, old, new, count in EDITS:
+        replace(folder, name, old, new, count)
+
+    # top: the same module under its own name, at 256 points by default
+    replace(folder, "rtl/ddm.sv", TOP_OLD, TOP_NEW, 1)
+    os.rename(os.path.join(folder, "rtl/ddm.sv"), os.path.join(folder, "rtl/ddm256.sv"))
+
+    # design file: the patched copy's, moved to this folder
+    path = os.path.join(folder, "design.json")
+    with open(path) as handle:
+        text = handle.read()
+    if text.count("build/eco1/") < 26:
+        sys.exit("derive_ddm256: design.json does not name the patched copy's files")
+    design = json.loads(text.replace("build/eco1/", f"{folder}/"))
+    design["top"] = "ddm256"
+    design["files"] = [name.replace("/rtl/ddm.sv", "/rtl/ddm256.sv") for name in design["files"]]
+    if f"{folder}/rtl/ddm256.sv" not in design["files"]:
+        sys.exit("derive_ddm256: design.json lists no rtl/ddm.sv")
+    with open(path, "w") as handle:
+        json.dump(design, handle, indent=2)
+        handle.write("\n")
+
+
+if __name__ == "__main__":
+    main()
