@@ -4,7 +4,7 @@ PYTHON ?= python3
 THREADS ?= 8
 FFT_POINTS ?= 128
 
-.PHONY: all test ci cases bench signoff clean
+.PHONY: all test ci cases bench signoff signoff-ddm signoff-ddm256 clean
 
 all: place
 
@@ -16,29 +16,62 @@ cases:
 bench:
 	signoff run signoff/ddm.toml --only lock,design,bench
 
-# the test command of the README: function checks, the same on the patched copy of release
-# 1.2, the flow through placement, the early sign-off run on the placed database, and the
-# floorplan rules
+# the test command of the README: function checks, the bench on the patched copy of release
+# 1.2 and on the derivative ddm256, the flow of ddm and of ddm256 through placement, the early
+# sign-off run on each placed database, and the floorplan rules
 test: ci
 
 ci:
 	signoff run signoff/ddm.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 	$(MAKE) eco1-src
 	signoff run signoff/ddm_eco1.toml --only lock,design,bench --out build/signoff/ci-eco1
+	$(MAKE) ddm256-src
+	signoff run signoff/ddm256.toml --only lock,design,bench --out build/signoff/ci-ddm256
 	$(MAKE) ci-flow THREADS=$(THREADS)
 	signoff run signoff/ddm.toml --early build/flow/3_place.odb --out build/signoff/ci-early
+	$(MAKE) ddm256-ci-flow
+	signoff run signoff/ddm256.toml --early $(DDM256_FLOW)/3_place.odb --out build/signoff/ci-early-ddm256
 	$(MAKE) check-floorplan-selftest
 
-# every result from a clean checkout to GDS and the views, release 1.1's layout and
-# then the ECO of release 1.2 on it, the project's own checks on each layout, then the
-# whole sign-off run of each; a failed own check does not stop the sign-off runs, and any
-# failure fails the target. SIGNOFF_ARGS=--record renews runs/signoff.csv from this run.
-signoff: flow eco1-flow
+# every result from a clean checkout to GDS and the views, as two branches side by side: ddm
+# (release 1.1's layout, then the ECO of release 1.2 on it) at THREADS, and ddm256 at
+# DDM256_THREADS; each branch runs the project's own checks on its layouts and then the whole
+# sign-off run of each. A failed own check does not stop the sign-off runs, and any failure
+# fails the target. SIGNOFF_ARGS=--record renews runs/signoff.csv from this run, so the
+# sign-off runs take turns. Each branch logs to build/logs; the peak memory used on the
+# machine is sampled every 10 s.
+SIGNOFF_LOGS = build/logs
+SIGNOFF_TURN = flock build/logs/signoff.lock
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/peak_memory_mb
+	@status=0; start=$$(date +%s); \
+	( peak=0; while sleep 10; do used=$$(free -m | awk '/^Mem:/ {print $$3}'); \
+	  if [ $$used -gt $$peak ]; then peak=$$used; echo $$peak > $(SIGNOFF_LOGS)/peak_memory_mb; fi; done ) & sampler=$$!; \
+	$(MAKE) signoff-ddm > $(SIGNOFF_LOGS)/signoff-ddm.log 2>&1 & ddm=$$!; \
+	$(MAKE) signoff-ddm256 > $(SIGNOFF_LOGS)/signoff-ddm256.log 2>&1 & derivative=$$!; \
+	wait $$ddm || status=1; \
+	echo "signoff: branch ddm ended after $$(( ($$(date +%s) - start) / 60 )) min"; \
+	wait $$derivative || status=1; \
+	echo "signoff: branch ddm256 ended after $$(( ($$(date +%s) - start) / 60 )) min"; \
+	kill $$sampler; \
+	grep -h "SIGNOFF \|FAIL\|PASS$$" $(SIGNOFF_LOGS)/signoff-ddm.log $(SIGNOFF_LOGS)/signoff-ddm256.log; \
+	echo "signoff: $$(( ($$(date +%s) - start) / 60 )) min, peak memory $$(cat $(SIGNOFF_LOGS)/peak_memory_mb) MB on the machine"; \
+	exit $$status
+
+signoff-ddm: flow eco1-flow
 	@status=0; \
 	$(MAKE) -k check-floorplan check-scan check-xstate check-gating power checks-selftest check-floorplan-selftest || status=1; \
 	$(MAKE) -k eco1-checks || status=1; \
-	signoff run signoff/ddm.toml --out build/signoff/ddm $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/ddm_eco1.toml --out build/signoff/ddm_eco1 $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF_TURN) signoff run signoff/ddm.toml --out build/signoff/ddm $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF_TURN) signoff run signoff/ddm_eco1.toml --out build/signoff/ddm_eco1 $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
+
+signoff-ddm256: ddm256-flow
+	@status=0; \
+	$(MAKE) -k ddm256-checks || status=1; \
+	$(SIGNOFF_TURN) signoff run signoff/ddm256.toml --out build/signoff/ddm256 $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 -include flow/Makefile
@@ -46,6 +79,7 @@ signoff: flow eco1-flow
 -include checks.mk
 include eco.mk
 include ddm256.mk
+include flow/ddm256.mk
 include handoff.mk
 include reports.mk
 

@@ -3,22 +3,24 @@
 HANDOFF_DIR ?= build/handoff
 HANDOFF_POWER_REPORT = $(CHECKS_BUILD)/power/power.rpt
 
-# The files of one layout's hand-off: its flow folder, views folder and power folder
+# The files of one layout's hand-off: its flow folder, views folder and power folder, and the
+# cell name, ddm unless a fourth argument gives another
+handoff_cell = $(or $(4),ddm)
 handoff_files = \
-  ddm.gds=$(1)/6_final.gds \
-  ddm.lef=$(2)/ddm.lef \
-  ddm.v=$(2)/ddm.v \
-  ddm_slow.lib=$(2)/ddm_slow.lib \
-  ddm_fast.lib=$(2)/ddm_fast.lib \
-  ddm_slow.spef=$(2)/ddm_slow.spef \
-  ddm_fast.spef=$(2)/ddm_fast.spef \
-  ddm_func.sdc=$(2)/ddm_func.sdc \
-  ddm_shift.sdc=$(2)/ddm_shift.sdc \
+  $(handoff_cell).gds=$(1)/6_final.gds \
+  $(handoff_cell).lef=$(2)/$(handoff_cell).lef \
+  $(handoff_cell).v=$(2)/$(handoff_cell).v \
+  $(handoff_cell)_slow.lib=$(2)/$(handoff_cell)_slow.lib \
+  $(handoff_cell)_fast.lib=$(2)/$(handoff_cell)_fast.lib \
+  $(handoff_cell)_slow.spef=$(2)/$(handoff_cell)_slow.spef \
+  $(handoff_cell)_fast.spef=$(2)/$(handoff_cell)_fast.spef \
+  $(handoff_cell)_func.sdc=$(2)/$(handoff_cell)_func.sdc \
+  $(handoff_cell)_shift.sdc=$(2)/$(handoff_cell)_shift.sdc \
   power/workload.saif=$(3)/workload.saif \
   power/open_service.saif=$(3)/open_service.saif \
   power/idle.saif=$(3)/idle.saif \
   power/power.rpt=$(3)/power.rpt \
-  ddm_spares.csv=$(1)/spares.csv
+  $(handoff_cell)_spares.csv=$(1)/spares.csv
 
 HANDOFF_FILES = $(call handoff_files,$(FLOW_BUILD),$(VIEW_DIR),$(CHECKS_BUILD)/power)
 
@@ -65,3 +67,18 @@ $(ECO_FLOW)/spares.csv: $(ECO_FLOW)/6_final.gds
 handoff-eco1: $(ECO_VIEWS)/ddm_fast.lib $(ECO_FLOW)/spares.csv
 	@test -s $(ECO_POWER)/power.rpt || { echo "HANDOFF FAIL no $(ECO_POWER)/power.rpt: run make eco1-checks first"; exit 1; }
 	$(PYTHON) scripts/handoff.py collect --to $(ECO_HANDOFF_DIR) --power-report power/power.rpt $(ECO_HANDOFF_FILES)
+
+# Hand-off set of release 2.0: the derivative ddm256, its views, power figures and spares
+DDM256_HANDOFF_DIR ?= build/handoff_ddm256
+DDM256_VIEWS = $(DDM256_FLOW)/views
+DDM256_POWER_DIR = $(DDM256_DIR)/checks/power
+
+DDM256_HANDOFF_FILES = $(call handoff_files,$(DDM256_FLOW),$(DDM256_VIEWS),$(DDM256_POWER_DIR),ddm256)
+
+.PHONY: handoff-ddm256
+
+# The flow's own make builds the layout and views; the spare list follows its final DEF
+handoff-ddm256: ddm256-flow
+	$(PYTHON) scripts/handoff.py spares $(DDM256_FLOW)/6_final.def $(DDM256_FLOW)/spares.csv
+	@test -s $(DDM256_POWER_DIR)/power.rpt || { echo "HANDOFF FAIL no $(DDM256_POWER_DIR)/power.rpt: run make ddm256-checks first"; exit 1; }
+	$(PYTHON) scripts/handoff.py collect --cell ddm256 --to $(DDM256_HANDOFF_DIR) --power-report power/power.rpt $(DDM256_HANDOFF_FILES)

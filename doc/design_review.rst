@@ -488,3 +488,145 @@ Checked and found to hold by that review:
   service stays near 68.3% of full load (run 18).
 * The scan chains stay within 10% of each other with up to ten more flops,
   and the change adds six.
+
+Review of the release 2.0 job
+-----------------------------
+
+Release 2.0 adds ``ddm256``, a second hard macro built from the same RTL at
+256 points, with the ports, clock and budgets of ``ddm`` and the function of
+release 1.2 (specification, Release 2.0: the 256-point derivative ddm256).
+The plan of that job, from the sources of the derivative to its sign-off
+beside the two released layouts, was reviewed by working cases through it.
+Five findings came back, and every fix is in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - What failed
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A derivative built from the released RTL drops the function of
+       release 1.2. With ``N = 1`` and ``M = 2``, a configuration packet
+       that completes 10 cycles after T0 of the second window of a block
+       sets header 2 bit 3 in the next frame of ``ddm_eco1``, while such a
+       ``ddm256`` sends 0 there, and its bits 1:0 read 0, the revision of
+       the base layout.
+     - high
+     - The sources of the derivative take the change of release 1.2, with
+       layout revision 2 in the RTL and in the model. The released RTL and
+       the patch of release 1.2 stay as they were released.
+     - The K1 and K4 cases at 256 points, bit-exact to the patched model on
+       the RTL (bench of ``ddm256``'s sign-off configuration) and on the
+       final netlist (gatesim of ``ddm256``'s sign-off run), with header 2
+       bits 1:0 reading 2 in every frame. Run of the release build.
+   * - L2
+     - Sign-off cannot see a 256-point block under the existing top,
+       benches and cases. The top ``ddm`` defaults to 128 points and
+       sign-off reads the RTL at its defaults, the locked bench and the
+       scan and four-state benches instantiate ``ddm dut``, and the case
+       generator writes 128-point cases into the case folder of ``ddm``. With
+       top ``ddm`` the bench and the proofs run the 128-point RTL against a
+       256-point netlist (515-word frames where 1,027 are expected). With
+       top ``ddm256`` the bench has no instance of that module.
+     - high
+     - The build writes a top ``ddm256`` that defaults to 256 points, bench
+       copies that differ only in the module name and the case folder, and
+       256-point cases in a folder of their own. Tables keyed by instance
+       follow the derivative's names.
+     - ``signoff run signoff/ddm256.toml --only lock,design,bench`` with top
+       ``ddm256``, and the bench and cases of ``ddm`` unchanged. Run of the
+       release build.
+   * - L3
+     - The power window is that of the 128-point schedule. The power check
+       measures 16 windows of 672 cycles from cycle 4,032. At 256 points the
+       first dump starts near cycle 7,237 and the first frame word near
+       cycle 8,271, so about 30% of the window is start-up. Full load then
+       reads about 10% low and idle about one point high.
+     - high
+     - The window follows the point count and opens after the first frame.
+       The window of ``ddm`` stays as it is.
+     - The power log at 256 points, with the window opening after the first
+       frame and two consecutive spans of the full-load run agreeing within
+       1%. Run of the release build.
+   * - L4
+     - ``make signoff`` outgrows a working session. ``ddm`` and
+       ``ddm_eco1`` take 89 to 153 minutes. The derivative's flow (about
+       54,000 placed cells, 44% more flops) takes an estimated 80 to 100
+       minutes and its checks 40 to 100, so the whole target would take
+       210 to 350 minutes in series, and two flows at 8 threads would ask
+       for 16 threads of the machine's 15 cores.
+     - medium
+     - The two branches run side by side, ``ddm`` at 8 threads and
+       ``ddm256`` at 6, within about five hours and 48 GB. CI takes the
+       derivative's bench and early sign-off run, and stays near its aim of
+       20 minutes.
+     - The run time and peak memory of ``make signoff`` with both branches
+       side by side. Run of the release build.
+   * - L5
+     - The hash of the final database alone does not show that the released
+       layouts are unchanged. Naming the derivative's views changes the
+       stream, views and hand-off scripts, which run after the final
+       database is written. A slip in a default name could rename the GDS
+       top cell, the LEF macro or the Liberty cell of ``ddm`` or
+       ``ddm_eco1`` while the final database still matches
+       ``72e7b68f...``.
+     - medium
+     - The release run compares the final database and the GDS of both
+       released layouts, and their hand-off files, with a build of
+       b6ff666.
+     - The SHA-256 of both released layouts' final databases, GDS and
+       hand-off files against the build of the release 1.2 inputs. Run of
+       the release build.
+
+Checked and found to hold by that review: T0 comes every 1,344 cycles, so
+the throughput sits at its limit. The last zoom update comes at T0 + 2,089,
+within 2,688. The lag buffers are released with 312 cycles to spare. Every
+macro word is used. The counters and fields hold their 256-point values.
+The timing argument of release 1.2 for six registers holds at 256 points.
+About 0.94 mm² of cells with the macros at 53% give a core near 2,700 by
+1,350 µm. The cell ceiling of 64,000 would not hold, because sign-off
+counted 84,585 synthesized cells for ``ddm`` (run 18), so about 98,000 are
+expected at 256 points, and the derivative's sign-off limits set 106,000.
+
+We checked these against the RTL, the specification and the sign-off
+records as follows:
+
+* T0 spacing. The window spacing of the RTL is six cycles for each sample
+  of the advance, 6 · 224 = 1,344, and the sequencer asserts that no T0
+  comes sooner. The requirements allow at most 1,344.
+* Last zoom update. The engine latency of the RTL at 256 points is 270
+  cycles, so the zoom pass starts at T0 + 1,061 (``Z = 2L + 2·256 + 9``), as
+  the specification's schedule gives. The figure of 2,089 itself and the
+  release margin of 312 cycles are the specification's (Window schedule,
+  Lag-buffer release) and were not measured again.
+* Macro words. The map and both accumulators address 512 entries (32 lags
+  by 16 bins) with 9 bits, each replica bank of 256 words holds a whole
+  256-point replica, and the spectrum holds 256 bins. The window ring and
+  the FFT delay run through all 256 addresses at either point count.
+* Counters and fields. The window cycle counter (11 bits) resets to and
+  stops at 1,344. The sample reload (10 bits) reaches at most 447, that is
+  224 + 223 without a skip and ``448 - D`` with one, and the sample
+  counter (9 bits) loads it, or 256 at reset. The lag offset (8 bits) is
+  accepted up to 223. The trailer count (11 bits) holds twice the fetched
+  entries, up to 1,024. The zoom's lag position is 5 bits.
+* Six registers. Counted from the T0 of the window whose pass dumps a
+  block, the pass descriptor loads at the end of T0 + 1,060 at 256 points
+  (one cycle before the pass starts), the next block can end at T0 + 1,345
+  (with ``N = 1``) and overwrite ``finished_mixed``, and the frame queue
+  takes the header at about T0 + 2,094, just before the first frame word at
+  T0 + 2,095. ``block_mixed`` can be set again by the next block's copy at
+  T0 + 1. The events come in the same order as at 128 points (T0 + 546,
+  T0 + 673 and about T0 + 1,070), so each of the six registers is needed
+  for the same reason.
+* Core. With 0.94 mm² of cells the rule of the specification (Core size)
+  gives 3.648 mm² of core, 2,701 by 1,351 µm. Run 23 put 0.9636 mm² of
+  cells into the same rule and fixed the core at 2,717.76 by 1,357.02 µm.
+* Cell count. The sign-off record of run 18 gives 84,585 synthesized cells
+  for ``ddm``, against the ceiling of 64,000 in ``ddm``'s limits. Scaled by
+  the logic cells of the two syntheses (41,670 in run 23 against the
+  35,740 of ``ddm`` in the specification's Spare cells) it gives about
+  98,600. The sign-off limits of ``ddm256`` set 106,000.

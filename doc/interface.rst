@@ -6,6 +6,12 @@ configuration in on ``rep_*``, and map frames out on ``map_*``. All are
 synchronous to ``clk`` (122.76 MHz). A transfer on a valid/ready stream takes
 place in a cycle in which both valid and ready are high at the rising edge.
 
+The block comes as two hard macros built from the same RTL. ``ddm`` runs
+128-point transforms and is the block of releases 1.0 to 1.2. ``ddm256``
+runs 256-point transforms and is release 2.0. Both have the ports below and
+follow the same rules. This document describes the 256-point design and
+gives the figures of ``ddm`` wherever they differ.
+
 Ports
 -----
 
@@ -100,6 +106,60 @@ high. The hub delivers 20.46 Msps, one sample every six cycles. Sample
 numbers count from 0, the first sample accepted after reset. A faster
 sample rate is outside the specification, since T0 spacing relies on it.
 
+Windows
+~~~~~~~
+
+The samples are cut into overlapping windows of one transform length each.
+Windows are counted in slots, and slot ``w`` starts at sample
+``224·w + offset`` (``112·w + offset`` in ``ddm``), where ``offset`` is
+the lag offset in force. T0 of a
+window is the cycle in which its last sample has just been registered. The
+hub uses T0 to time replicas (see Replica timing), and header 0 of a frame
+names the slot of its last window. The figures of the two macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``ddm256``
+     - ``ddm``
+   * - transform length (``FFT_POINTS``)
+     - 256
+     - 128
+   * - window advance, samples a slot
+     - 224
+     - 112
+   * - T0 spacing at one sample every six cycles
+     - 1,344 cycles
+     - 672 cycles
+   * - lags
+     - 32
+     - 16
+   * - map entries (lags by 16 Doppler bins)
+     - 512
+     - 256
+   * - replica payload
+     - 256 words
+     - 128 words
+   * - largest lag offset
+     - 223
+     - 111
+   * - T0 to the last zoom update of the window
+     - 2,089 cycles
+     - 1,063 cycles
+   * - T0 to the first word of a frame, when the window ends one
+     - 2,095 cycles
+     - 1,071 cycles
+   * - whole frame, header and data
+     - 1,027 words
+     - 515 words
+
+The requirements allow at most 1,344 cycles a window and at most 2,688
+cycles from a window's last sample to its last zoom update. ``ddm256``
+processes one window every 1,344 cycles, so it runs exactly at the
+throughput limit, and ``ddm`` at half of it. The internal steps of a window
+are given in the specification (Window schedule).
+
 Packets on ``rep_*``
 --------------------
 
@@ -128,7 +188,7 @@ the last word. The header carries a tag in bits 19:16.
 
 A replica payload word ``k`` (0 to 255) holds bin ``k`` of the conjugate-free
 replica spectrum, I in bits 19:10 and Q in bits 9:0, 10-bit two's complement
-each. Bins are in natural order. With 128 points the payload is 128 words.
+each. Bins are in natural order. In ``ddm`` the payload is 128 words.
 
 A configuration payload has four words:
 
@@ -207,7 +267,9 @@ Map frames on ``map_*``
 -----------------------
 
 A frame is sent after the last dump of each incoherent block. It has three
-header words, then 1,024 data words, with ``map_last`` on the last data word.
+header words, then 1,024 data words (512 in ``ddm``), with ``map_last`` on
+the last data word. A whole frame is therefore 1,027 words long (515 in
+``ddm``).
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +321,7 @@ header words, then 1,024 data words, with ``map_last`` on the last data word.
      - 0
    * -
      - 1:0
-     - layout revision: 0 in releases 1.0 and 1.1, 1 from release 1.2
+     - layout revision (see Layout revision)
 
 The four counters in header 1 count from reset. They are read at T0 of the
 window whose zoom pass makes the frame's last dump, before the skips decided
@@ -269,9 +331,9 @@ block, so a block with both codes disabled produces no frame.
 
 Releases 1.0 and 1.1 send 0 in bits 3:0 of header 2. Release 1.2 is a
 metal-only change of the release 1.1 layout that fills bits 3 and 1:0, and
-the hub tells the two apart by bits 1:0, the layout revision, which is 1 in
-every frame of release 1.2. In a frame of revision 0, bit 3 is 0 and says
-nothing about the settings. Bit 2 is 0 in every release so far.
+``ddm256`` carries the same function from its first layout. In a frame of
+revision 0, bit 3 is 0 and says nothing about the settings. Bit 2 is 0 in
+every release so far.
 
 Bit 3 is set when the windows of the frame did not all take their Doppler
 grid and lag offset from the same configuration. Header 2 gives no grid and
@@ -300,7 +362,9 @@ to 7 has bit 3 set.
 The bit stays with its frame in the block's frame queue, so a truncated
 frame, a frame that waits behind another and a frame that takes the place
 of a dropped one each carry their own. Reset clears the mark of the block in
-progress.
+progress. Bit 3 works in the same way in ``ddm256``. The windows are twice
+as far apart there, but the examples above hold as they stand, since they
+count in slots and cycles after T0.
 
 Data word ``d`` (0 to 1,023) holds entry ``e = d >> 1``, code A for even ``d``
 and code B for odd ``d``. Entry ``e`` is lag position ``m = e >> 4`` and bin
@@ -309,8 +373,70 @@ bit-reversed order: 0, 16, 8, 24, 4 and so on. Bin 8 is the centre of the
 Doppler grid and bin ``b`` lies ``(b - 8)·s`` from it. In a frame whose header
 2 has bit 4 low (code B not enabled), every code B word is 0.
 
-With 128 points there are 16 lags, 256 entries and 512 data words, and lag
-position ``m`` is lag ``bitrev4(m)``.
+For example, data word 101 of a ``ddm256`` frame is code B of entry 50,
+which is lag position 3 and bin 2. Lag position 3 is lag ``bitrev5(3) = 24``,
+so the word holds code B's power at lag 24 in the bin that lies ``-6·s``
+from the centre of the grid.
+
+In ``ddm`` there are 16 lags, 256 entries and 512 data words (0 to 511), and
+lag position ``m`` is lag ``bitrev4(m)``, so the lags leave as 0, 8, 4, 12, 2
+and so on.
+
+Layout revision
+~~~~~~~~~~~~~~~
+
+Bits 1:0 of header 2 name the layout that sends the frame. The value is a
+constant of the layout and is the same in every frame, the first one after
+reset included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits 1:0
+     - Macro
+     - Layout
+     - Release
+     - Header 2 bit 3
+     - Data words
+   * - 0
+     - ``ddm``
+     - base layout
+     - 1.0 and 1.1
+     - always 0
+     - 512
+   * - 1
+     - ``ddm``
+     - ``ddm_eco1``, metal-only change of the base layout
+     - 1.2
+     - mixed settings
+     - 512
+   * - 2
+     - ``ddm256``
+     - its own layout, 256 points
+     - 2.0
+     - mixed settings
+     - 1,024
+   * - 3
+     - none
+     - kept for a later layout
+     -
+     -
+     -
+
+The hub tells the three layouts apart on the port by these two bits. A
+frame of revision 0 or 1 has 16 lags and ends after 515 words, and a frame
+of revision 2 has 32 lags and ends after 1,027 words. The length of a
+truncated frame is given by its trailer in all three.
+
+The revision only arrives with the first frame, and a frame is only sent
+once a code is enabled. The hub must therefore know from the chip which
+macro sits on a port before it sends replicas and configuration, and use
+the revision to confirm it. A replica of the wrong length is dropped and
+counted in header 1. For example, a 256-word replica sent to ``ddm`` reaches
+word 127 without ``rep_last`` and is dropped there, and a 128-word replica
+sent to ``ddm256`` ends with ``rep_last`` on word 127, before its last word.
+A configuration with a lag offset from 112 to 223 is dropped by ``ddm`` and
+accepted by ``ddm256``.
 
 Truncated frames
 ~~~~~~~~~~~~~~~~
@@ -332,7 +458,8 @@ frame:
    * - 15:11
      - 0
    * - 10:0
-     - number of data words sent in the frame
+     - number of data words sent in the frame, an even number below 1,024
+       (below 512 in ``ddm``)
 
 A frame has a trailer only when it is truncated. The next frame starts with
 its header, intact.

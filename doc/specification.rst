@@ -1961,3 +1961,305 @@ flop-cycles to every workload. The open-service ratio reaches 70% at about
 228 such flops and the idle ratio reaches 15% at about 260, so at most about
 230 flops may run ungated. That is a much tighter bound than the 10% of
 ungated flops (550) that the clock-gating rule allows.
+
+Release 2.0: the 256-point derivative ddm256
+--------------------------------------------
+
+The requirements plan the block at 256 points. The first synthesis chose
+128 points because that build came nearer the planned cell count (Build
+size), and ``ddm`` has been built at 128 points in every release since.
+Release 2.0 adds the 256-point design as a second hard macro, ``ddm256``.
+It is the same RTL with ``FFT_POINTS = 256``, so the sections above apply to
+it with their 256-point figures, and this section gives what belongs to the
+derivative alone. Its ports, pin order and edges, clock, modes, port
+budgets, eight macros, scan, clock gating, supply grid and routing layers
+are those of ``ddm``. It carries the function of release 1.2 from its first
+layout: header 2 bit 3 as Release 1.2: mixed-settings status defines it, and
+bits 1:0 reading 2 in every frame (interface document, Layout revision).
+``ddm`` and ``ddm_eco1`` stay exactly as released.
+
+Sources
+~~~~~~~
+
+The derivative has no source files of its own. The build makes them in
+``build/ddm256`` from the released files, in four steps:
+
+1. It copies the RTL, the model, the testbenches and the design file.
+2. It applies the patch of release 1.2 (``eco/release_1_2.patch``) to the
+   copy, as it does for the copy that release 1.2 is checked with.
+3. ``scripts/derive_ddm256.py`` renames the top module to ``ddm256``, with
+   ``FFT_POINTS`` defaulting to 256, and sets ``LAYOUT_REVISION`` to 2 in
+   the map and in the model. It points the design file at the copy, with
+   top ``ddm256``, and makes the testbench and the scan-shift and
+   four-state benches instantiate ``ddm256 dut``, the testbench reading the
+   copy's own case folder.
+4. The patched model writes the 256-point cases into that folder
+   (``generate_cases.py --points 256``).
+
+Every edit of step 3 must match its text exactly as often as expected, so a
+change in the released sources stops the build instead of giving a
+derivative that differs silently. The default of the top matters because
+sign-off reads the RTL at its defaults. The released RTL, the patch, and the
+bench and cases of ``ddm`` are left as they are.
+
+In ``ddm256`` the change of release 1.2 is synthesized from the patched RTL
+rather than wired from spare cells. Its six registers (Why six registers)
+are ordinary flops that the flow places, scans and gates like any other,
+and the layout revision is the constant of the header-2 word, 2 instead of
+1.
+
+The flow of ``ddm256`` is that of ``ddm`` run at the level ``ddm256``, in a
+build folder of its own. The flow reads the settings of ``ddm`` and then
+those of the derivative, which replace the top cell, the outline, the band
+shares, the number of spare clusters and the SRAM clock advances with the
+values below. The sign-off configuration of ``ddm256`` reads the copy's
+design file and has limits of its own, among them a cell ceiling of
+106,000 (twice the planned placed cells of about 53,000).
+
+Size
+~~~~
+
+The first synthesis of the derivative (run 23) gave 41,670 logic cells
+without buffers and ties, 7,943 scan flops and 243 clock gates, with
+0.899 mm² of logic area, flops included. The flops are 44% more than at 128
+points. The engine has eight stages instead of seven, its 64-word delay is
+a circular buffer in flops where ``ddm`` keeps that delay in the macro, and
+the lag buffers hold 32 lags instead of 16. Placed, with the spare cells and
+the shared ties, the block holds 49,409 cells, and setup at the slow corner
+keeps +0.223 ns on an ideal clock (run 23).
+
+Outline
+~~~~~~~
+
+The outline follows the rule of Core size. The floorplan stage of run 23
+counted 963,613 µm² of cells, without the synthesis buffers and the ties on
+the scan inputs, and 993,629 µm² of macros::
+
+    core area = (0.9636 + 0.9936 mm²) / 0.53 = 3.6929 mm²
+    width     = sqrt(2 · 3.6929 mm²)         = 2,717.7 µm
+    height    = width / 2                    = 1,358.8 µm
+
+On the site and row grid this gives the outline below (run 23), which is a
+setting of the derivative's flow and does not grow. The floorplan check
+holds the layout to it, with the bounds of Core size on the starting
+utilization and the aspect ratio.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - core
+     - 2,717.76 x 1,357.02 µm (5,662 sites by 359 rows), 3.6881 mm², lower
+       left corner at (10.08, 11.34) µm
+   * - die, with 10.08 and 11.34 µm margins
+     - 2,737.92 x 1,379.70 µm, 3,777,508 µm²
+   * - starting utilization, cells and macros
+     - 53.07%
+
+The middle tier, the widest at 2,193.81 µm, fits the core with 524 µm to
+spare. The tiers take 191.34 + 219.77 + 191.34 = 602.45 µm of the core's
+height and leave 754.57 µm to the three bands and their halos.
+
+Bands
+~~~~~
+
+The band heights come from the share of cell area of the units that each
+band holds, taken from a hierarchical synthesis of the derivative's
+sources (run 23):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Units and share of cell area
+     - Share
+   * - north band
+     - FFT engine 50.6%, map 5.8%, sequencer 3.5%, replica parser 2.0%,
+       sample input 0.9%
+     - 62.9%
+   * - middle channel
+     - correlator 4.9%, replica writes 0.6%
+     - 5.5%
+   * - south channel
+     - multiply-accumulates and phasor generator 18.6%, lag buffers 13.1%
+     - 31.6%
+
+At 65% density over the core's width the middle channel needs about 30 µm
+and so takes its minimum of 80 µm. The rest of the free height goes to the
+north band and the south channel in proportion to their cells. With the
+40 µm pin halos the bands are 409.0, 120.7 and 224.9 µm of the 754.57 µm
+(run 23), the middle one rounded up, which the settings give as shares of
+0.5420, 0.1600 and 0.2980.
+
+SRAM clock advances
+~~~~~~~~~~~~~~~~~~~
+
+The advances follow the rule of Chosen advance, with the derivative's own
+tree. A first tree aimed at 1.0 ns for every macro, and the need of each
+macro came from the slacks of its paths on that tree before repair (run 24,
+the tree stage). The table gives the advance ``t0`` that the tree gave each
+macro at the slow corner, the ratio ``r`` of its advance at the fast corner
+to ``t0``, and the worst slacks of its paths:
+
+.. list-table:: Advance of ddm256 at the slow corner (ns), run 24
+   :header-rows: 1
+
+   * - Macro
+     - ``t0``
+     - ``r``
+     - Hold in, fast
+     - Hold in, slow
+     - Read setup
+     - Least advance
+     - Need
+     - Target ``t``
+   * - ``u_sample_in.u_ring``
+     - 1.036
+     - 0.41
+     - 0.164
+     - 0.437
+     - 2.944
+     - 0.598
+     - 0.759
+     - 0.91
+   * - ``u_fft.u_delay128``
+     - 1.106
+     - 0.43
+     - 0.155
+     - 0.361
+     - 2.477
+     - 0.726
+     - 0.862
+     - 1.01
+   * - ``u_correlate.u_spectrum``
+     - 1.155
+     - 0.44
+     - 0.339
+     - 0.742
+     - 2.380
+     - 0.726
+     - 0.726
+     - 0.88
+   * - ``u_replica_in.u_bank_a``
+     - 1.070
+     - 0.43
+     - 0.385
+     - 0.786
+     - 1.546
+     - 0.724
+     - 0.724
+     - 0.87
+   * - ``u_replica_in.u_bank_b``
+     - 1.142
+     - 0.44
+     - 0.402
+     - 0.774
+     - 1.272
+     - 0.724
+     - 0.724
+     - 0.87
+   * - ``u_map.u_store``
+     - 0.903
+     - 0.46
+     - 0.045
+     - 0.019
+     - 1.353
+     - 0.738
+     - 0.933
+     - 1.08
+   * - ``u_zoom.u_acc_a``
+     - 0.928
+     - 0.41
+     - 0.025
+     - 0.115
+     - 1.481
+     - 0.738
+     - 0.989
+     - 1.14
+   * - ``u_zoom.u_acc_b``
+     - 0.943
+     - 0.45
+     - 0.059
+     - 0.098
+     - 1.402
+     - 0.738
+     - 0.923
+     - 1.07
+
+The hold at the macro inputs at the fast corner sets the need of the
+window ring, the FFT delay and both accumulators, and the hold at the slow
+corner that of the map. The spectrum and the two replica banks take the
+least advance of their type. As in ``ddm``, the read setup asks for no
+advance (its bound lies below zero for every macro). Every target lies
+between 0.87 and 1.14 ns, inside the window of 0.60 to 1.757 ns that the
+kit's Liberty allows and below the bound of 1.6 ns after clock tree
+synthesis.
+
+Spare cells
+~~~~~~~~~~~
+
+``ddm256`` carries 35 clusters of 12 spare cells, 420 cells or about 1% of
+the 41,670 logic cells of run 23, and each cluster has its five ties as in
+Spare cells. The cells, their names (``spare_NN_...`` with ``NN`` from 00 to
+34), the spread in proportion to the logic and the rules of the checks are
+those of release 1.1. No spare is used in release 2.0.
+
+Schedule at 256 points
+~~~~~~~~~~~~~~~~~~~~~~
+
+The schedule is the 256-point one of Window schedule, and the bench and
+the RTL hold the derivative to it. The figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``ddm256``
+     - Limit or check
+   * - engine latency ``L``
+     - 270 cycles
+     - RTL constant
+   * - start of the zoom pass ``Z``
+     - T0 + 1,061
+     - RTL constant
+   * - T0 spacing
+     - 1,344 cycles
+     - at most 1,344, the bench's ``window_cycles``. The RTL asserts that
+       no T0 comes sooner.
+   * - last zoom update
+     - T0 + 2,089
+     - at most 2,688
+   * - first frame word
+     - T0 + 2,095
+     - at most 2,688, the bench's ``window_latency_cycles``
+   * - lag-buffer release margin, smallest at ``m = 31``
+     - 312 cycles
+     - the RTL asserts that no lag is rewritten before its last zoom read
+   * - frame
+     - 3 header words and 1,024 data words
+     - every frame compared with the patched model, bits 1:0 of header 2
+       reading 2
+
+The bench measures the latency to the frame header, which follows the last
+zoom update by a few cycles, so its figure bounds that latency from above.
+At sustained full load the schedule puts both bench figures at 1,344 and
+2,095 cycles, against 672 and 1,071 for ``ddm`` (run 18). Since T0 comes
+every 1,344 cycles, ``ddm256`` runs at the throughput limit of the
+requirements, with no margin.
+
+The counters and fields of the RTL hold the 256-point values: the window
+cycle counter (11 bits) counts to 1,344, the sample reload (10 bits)
+reaches at most 447, the lag offset (8 bits) goes up to 223, the trailer
+count (11 bits) holds the 1,024 data words of a frame, and the map store
+and the accumulators address 512 entries, every word of their macros.
+
+The power check takes its window from the same schedule. At 256 points the
+window is made of whole windows of 1,344 cycles and opens only after the
+first frame of the full-load run is out, and the two halves of the
+full-load window must agree within 1%. The window of ``ddm`` is left as it was. The
+flop-cycle count of Power estimate is that of ``ddm``, and ``ddm256`` is
+judged by its power runs alone.
+
+The figures of the routed layout of ``ddm256``, its timing, power and
+sign-off, are given by the run record of its sign-off build.

@@ -11,7 +11,7 @@ cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
 eco: $(FLOW_BUILD)/5_eco.odb
 finish: $(FLOW_BUILD)/6_final.gds
-views: $(VIEW_DIR)/ddm_fast.lib
+views: $(VIEW_DIR)/$(FLOW_LEVEL)_fast.lib
 flow: finish views
 
 # Like flow_run, with the peak memory that the log's last line gives added to the .time file
@@ -61,6 +61,6 @@ define run_views
 	$(call backend_run,views_fast,$(OPENROAD) -exit -no_init flow/views.tcl,VIEW_SESSION=fast)
 endef
 
-$(VIEW_DIR)/ddm_fast.lib: $(FLOW_BUILD)/views.stamp
+$(VIEW_DIR)/$(FLOW_LEVEL)_fast.lib: $(FLOW_BUILD)/views.stamp
 	$(run_views)
 

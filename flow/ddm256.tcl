@@ -22,15 +22,17 @@ set band_shares {0.5420 0.1600 0.2980}
 set spare_clusters 35
 
 # Clock tree
-# SRAM clock advances, ns at the slow corner. First tree: 1.0 ns for every macro, inside the
-# window that the kit's Liberty allows, to measure the need of each macro's paths.
+# SRAM clock advances, ns at the slow corner. A first tree at 1.0 ns for every macro gave each
+# macro's need from its slacks before repair (flow/sram_advance.tcl, run 24); each takes its
+# need plus the 0.15 ns that the tap search accepts, inside the 0.60 to 1.76 ns window of the
+# kit's Liberty.
 set sram_advances {
-  u_sample_in.u_ring.u_macro 1.0
-  u_fft.u_delay128.u_macro 1.0
-  u_correlate.u_spectrum.u_macro 1.0
-  u_replica_in.u_bank_a.u_macro 1.0
-  u_replica_in.u_bank_b.u_macro 1.0
-  u_map.u_store.u_macro 1.0
-  u_zoom.u_acc_a.u_macro 1.0
-  u_zoom.u_acc_b.u_macro 1.0
+  u_sample_in.u_ring.u_macro 0.91
+  u_fft.u_delay128.u_macro 1.01
+  u_correlate.u_spectrum.u_macro 0.88
+  u_replica_in.u_bank_a.u_macro 0.87
+  u_replica_in.u_bank_b.u_macro 0.87
+  u_map.u_store.u_macro 1.08
+  u_zoom.u_acc_a.u_macro 1.14
+  u_zoom.u_acc_b.u_macro 1.07
 }

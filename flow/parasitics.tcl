@@ -12,6 +12,8 @@ proc write_corner_spefs {prefix} {
   set handle [open $raw]
   set text [read $handle]
   close $handle
+  # one fixed date, as in the GDS, so that the files repeat from an empty build
+  regsub {\*DATE "[^"]*"} $text {*DATE "00:00:00 Saturday January 1, 2000"} text
   set files [dict create]
   foreach {corner scale} {slow 1.12 fast 0.88} {
     set file ${prefix}_$corner.spef

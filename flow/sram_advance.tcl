@@ -9,6 +9,9 @@ read_db $flow_build/4_1_tree.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_wire_estimates
+# the tree stage's scaled estimates
+set_wire_rc -signal -resistance 3.8e-3 -capacitance 1.85e-4
+set_wire_rc -clock -resistance 0.92e-3 -capacitance 1.56e-4
 estimate_parasitics -placement
 
 # Least advance of each macro type, set by the data hold at its pins at the slow corner, and the
@@ -26,7 +29,8 @@ set tap_error 0.15
 
 proc worst_slack_of {paths} {
   set worst 1e9
-  foreach path $paths { set worst [expr {min($worst, 1e9 * [get_property $path slack])}] }
+  foreach path $paths { set worst [expr {min($worst, [get_property $path slack])}] }
+  if {$worst == 1e9} { error "sram_advance: no path" }
   return $worst
 }
 
@@ -53,15 +57,20 @@ foreach inst [$block getInsts] {
   set ratio [expr {$advance(fast) / $advance(slow)}]
 
   set inputs {}
+  set outputs {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm isClocked] || [$iterm isOutputSignal]} continue
+    if {$net eq "NULL" || [$iterm isClocked]} continue
     if {[$net getSigType] in {POWER GROUND}} continue
-    lappend inputs [get_pins $name/[[$iterm getMTerm] getName]]
+    if {[$iterm isOutputSignal]} {
+      lappend outputs [get_pins $name/[[$iterm getMTerm] getName]]
+    } else {
+      lappend inputs [get_pins $name/[[$iterm getMTerm] getName]]
+    }
   }
   set hold_fast [worst_slack_of [find_timing_paths -to $inputs -path_delay min -scenes fast -group_path_count 1]]
   set hold_slow [worst_slack_of [find_timing_paths -to $inputs -path_delay min -scenes slow -group_path_count 1]]
-  set read_setup [worst_slack_of [find_timing_paths -from [get_cells $name] -path_delay max -scenes slow -group_path_count 1]]
+  set read_setup [worst_slack_of [find_timing_paths -through $outputs -path_delay max -scenes slow -group_path_count 1]]
 
   set floor [dict get $least [$master getName]]
   set need [expr {max($floor, $advance(slow) - ($hold_fast - $margin) / $ratio, \

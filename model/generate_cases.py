@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Write every bench case into tests/cases/NAME/ from the reference model."""
+"""Write the bench cases from the reference model, each into a folder of its own."""
 
+import argparse
 import math
 import os
 import sys
@@ -10,11 +11,23 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import ddm_model as ddm  # noqa: E402
 
-POINTS = 128
+
+def options():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("names", nargs="*", metavar="CASE", help="the cases to write, all of them by default")
+    parser.add_argument("--points", type=int, choices=(128, 256), default=128,
+                        help="FFT points of the design that the cases are written for")
+    parser.add_argument("--folder", help="where the case folders go, by default tests/cases beside the model's folder")
+    return parser.parse_args()
+
+
+# The point count sizes every constant below, so the options are read first.
+OPTIONS = options()
+POINTS = OPTIONS.points
 ADVANCE = POINTS - POINTS // 8
 LAGS = POINTS // 8
 LARGEST_OFFSET = ADVANCE - 1
-CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+CASES_DIR = OPTIONS.folder or os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
 # lengths run, in windows per coherent block and blocks per frame
 LENGTHS_COHERENT = 256
@@ -157,6 +170,14 @@ class Life:
 
 # Cases
 
+# The stalls of mixed_truncated and mixed_waiting (release 1.2) must end between two readout
+# events, such as the next frame completing and the dump that overwrites a waiting frame. Scaled
+# with the window they miss at 256 points, where the first frame word follows T0 by 2,095 cycles
+# rather than twice 1,071, so 256 points take the lengths below, from bench runs of the RTL: frame
+# 4 waits for stalls of 2,580 to 2,880 cycles, and frame 3 is overwritten for 2,920 to 5,200.
+STALL_CYCLES_256 = {"mixed_truncated": (1290, 2700), "mixed_waiting": (2000, 4000)}
+
+
 class Case:
     def __init__(self, name, life, signal, ready=READY_ALWAYS, ready_args=(0, 0, 0),
                  flags=0, figure_offset=0):
@@ -165,6 +186,12 @@ class Case:
         self.signal = signal
         self.ready = ready
         self.ready_args = ready_args
+        if POINTS == 256 and name in STALL_CYCLES_256:
+            written, length = STALL_CYCLES_256[name]
+            if ready_args[1] != written:
+                raise ValueError("%s stalls map_ready for %d cycles, written for %d"
+                                 % (name, ready_args[1], written))
+            self.ready_args = (ready_args[0], length, ready_args[2])
         self.flags = flags
         self.figure_offset = figure_offset
         self.before = None
@@ -622,7 +649,10 @@ CASES = {
 
 
 def main():
-    names = sys.argv[1:] or list(CASES)
+    names = OPTIONS.names or list(CASES)
+    unknown = [name for name in names if name not in CASES]
+    if unknown:
+        sys.exit(f"generate_cases: no case named {', '.join(unknown)}")
     for name in names:
         CASES[name]().write()
 

@@ -150,6 +150,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", nargs="?", default=netlist.FINAL_NETLIST)
     parser.add_argument("--build", default="build/checks/scan")
+    parser.add_argument("--benches", default="tb/checks",
+                        help="folder of the check benches, or of copies that instantiate another top")
     parser.add_argument("--first-stage", default=SYNCHRONIZER_FIRST_STAGE)
     args = parser.parse_args()
     started = time.time()
@@ -217,7 +219,7 @@ def main():
             for cycle in range(cycles):
                 handle.write(f"{sum(streams[index][cycle] << index for index in range(CHAINS)):02x}\n")
         sources = gate_sim.kit_models(os.path.join(args.build, "models")) + gate_sim.sram_files()
-        sources += [args.netlist, "tb/checks/scan_shift_tb.sv"]
+        sources += [args.netlist, os.path.join(args.benches, "scan_shift_tb.sv")]
         plusargs = [f"+stimulus={stimulus_path}", f"+cycles={cycles}", f"+period_ns={SHIFT_PERIOD_NS}"]
         passed, output = gate_sim.run_icarus(sources, "scan_shift_tb", args.build, "scan_shift", plusargs)
         seen = {}

@@ -38,6 +38,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", nargs="?", default=netlist.FINAL_NETLIST)
     parser.add_argument("--build", default="build/checks/xstate")
+    parser.add_argument("--benches", default="tb/checks",
+                        help="folder of the check benches, or of copies that instantiate another top")
     args = parser.parse_args()
     started = time.time()
 
@@ -47,7 +49,7 @@ def main():
 
     os.makedirs(args.build, exist_ok=True)
     sources = gate_sim.kit_models(os.path.join(args.build, "models")) + gate_sim.sram_files()
-    sources += [args.netlist, "tb/checks/xstate_tb.sv"]
+    sources += [args.netlist, os.path.join(args.benches, "xstate_tb.sv")]
     plusargs = [f"+reset_cycles={RESET_CYCLES}", f"+after_cycles={AFTER_CYCLES}"]
     passed, output = gate_sim.run_icarus(sources, "xstate_tb", args.build, "xstate", plusargs)
     samples = [line.split()[1:] for line in output.splitlines() if line.startswith("OUTPUTS ")]

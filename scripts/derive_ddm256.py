@@ -4,11 +4,13 @@
 The copy is edited in place. Every edit must match exactly the number of times given, so that
 a change of the released sources stops here instead of giving a derivative that differs silently.
 """
+import argparse
 import json
 import os
 import sys
 
 REVISION = 2
+POINTS = 256
 
 # file, old text, new text, expected count
 EDITS = [
@@ -39,8 +41,39 @@ def replace(folder, name, old, new, count):
         handle.write(text.replace(old, new))
 
 
+def check_cases(folder):
+    """Each case of the copy is written for 256 points, and every frame has the revision in header 2."""
+    cases = os.path.join(folder, "tests", "cases")
+    names = sorted(name for name in os.listdir(cases) if os.path.exists(os.path.join(cases, name, "frames.hex")))
+    if not names:
+        return f"no cases in {cases}"
+    frames = 0
+    length = 3 + 4 * POINTS
+    for name in names:
+        params = [int(line, 16) for line in open(os.path.join(cases, name, "params.hex"))]
+        if params[10] != POINTS:
+            return f"{name} is written for {params[10]} points"
+        words = [int(line, 16) for line in open(os.path.join(cases, name, "frames.hex"))]
+        for start in range(0, len(words), length):
+            if words[start + 2] & 0x7 != REVISION:
+                return (f"{name} frame {start // length} has {words[start + 2] & 0x7} in header 2 bits 2:0, "
+                        f"not the revision {REVISION}")
+            frames += 1
+    print(f"CASES PASS {len(names)} cases at {POINTS} points, revision {REVISION} in all {frames} frames")
+    return None
+
+
 def main():
-    folder = sys.argv[1]
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folder", help="the patched copy of the sources")
+    parser.add_argument("--cases", action="store_true", help="check the copy's cases instead of deriving")
+    args = parser.parse_args()
+    folder = args.folder
+    if args.cases:
+        failure = check_cases(folder)
+        if failure:
+            sys.exit(f"CASES FAIL {failure}")
+        return
     for name, old, new, count in EDITS:
         replace(folder, name, old, new, count)
 

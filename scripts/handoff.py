@@ -17,6 +17,7 @@ GROUPS = (
     ("test and scan", ("scan_in", "scan_en", "test_mode", "scan_out")),
 )
 DIRECTIONS = {"INPUT": "in", "OUTPUT": "out", "INOUT": "inout"}
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
 def read_lef(path):
@@ -177,13 +178,13 @@ def collect(arguments):
             print(f"HANDOFF FAIL {arguments.to} holds files and no MANIFEST, so it is left as it is")
             return 1
         shutil.rmtree(arguments.to)
-    lines = [f"Hand-off set of ddm from repository commit {commit()}", "",
+    lines = [f"Hand-off set of {arguments.cell} from repository commit {commit()}", "",
              f"{'file':28s} {'bytes':>12s}  sha256{' ' * 60}source"]
     for target, source in pairs:
         path = os.path.join(arguments.to, target)
         os.makedirs(os.path.dirname(path), exist_ok=True)
         shutil.copyfile(source, path)
-        lines.append(f"{target:28s} {os.path.getsize(path):12d}  {digest(path)}  {os.path.realpath(source)}")
+        lines.append(f"{target:28s} {os.path.getsize(path):12d}  {digest(path)}  {os.path.relpath(os.path.abspath(source), ROOT)}")
         print(f"handoff: {target} from {source}")
 
     # The power check judges its own report again, without simulating, for the figures in mW and the ratios.
@@ -275,6 +276,7 @@ def main():
     files = commands.add_parser("collect", help="copy NAME=PATH files into one folder with a manifest")
     files.add_argument("--to", required=True)
     files.add_argument("--power-report", help="NAME of the collected report_power output of the power check")
+    files.add_argument("--cell", default="ddm", help="the hard macro's cell name, for the manifest")
     files.add_argument("files", nargs="+")
     files.set_defaults(run=collect)
 
