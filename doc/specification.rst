@@ -2244,7 +2244,10 @@ the RTL hold the derivative to it. The figures:
 The bench measures the latency to the frame header, which follows the last
 zoom update by a few cycles, so its figure bounds that latency from above.
 At sustained full load the schedule puts both bench figures at 1,344 and
-2,095 cycles, against 672 and 1,071 for ``ddm`` (run 18). Since T0 comes
+2,095 cycles, against 672 and 1,071 for ``ddm`` (run 18). The bench read
+1,344 and 2,097 at 256 points (run 25). The two cycles above the schedule
+are not explained here. The figure is the largest over the workload run,
+well inside the limit. Since T0 comes
 every 1,344 cycles, ``ddm256`` runs at the throughput limit of the
 requirements, with no margin.
 

@@ -8,12 +8,13 @@ compares every frame with the frames that the Python reference model expects.
 The model (``model/``) writes the cases with ``model/generate_cases.py`` into
 ``tests/cases/``.
 
-The cases are written for the FFT length of the design, 128 points, which is
-one constant at the top of the generator (``POINTS``, 128 or 256). Each case
-records its length in ``params.hex``, and the bench takes the frame length,
-the window advance and the T0 of every window from there. The bench never
-sets a design parameter, so a case written for the other length fails at its
-first frame.
+The cases are written for the FFT length of the design. The generator takes
+it as ``--points``, 128 (the default, for ``ddm``) or 256, and ``--folder``
+names the folder that the case folders go into, by default ``tests/cases/``
+beside the folder of the model. Each case records its length in ``params.hex``,
+and the bench takes the frame length, the window advance and the T0 of every
+window from there. The bench never sets a design parameter, so a case
+written for the other length fails at its first frame.
 
 A bench run is chosen by ``+test=``, which names one case or a comma list of
 cases (``+test=ready,ready_stall,ready_half``). The cases of a list run one
@@ -130,9 +131,9 @@ Checks inside the RTL
 The bench sees only the ports, so the checks that need internal state are
 immediate assertions in the RTL, next to the logic they watch. A failed
 assertion fails the bench run. They check that consecutive T0 are at least
-six times the window advance apart (672 cycles at 128 points), that no lag is
-rewritten before its last zoom read, and that no two-port macro is read and
-written at one address in one cycle.
+six times the window advance apart (672 cycles at 128 points and 1,344 at
+256), that no lag is rewritten before its last zoom read, and that no
+two-port macro is read and written at one address in one cycle.
 
 Mutants
 -------
@@ -533,3 +534,242 @@ words from cycles ``C0 + 6·i``, and T0 falls on ``C0 + 6·j + 1``, so
 ``mixed_meetings`` and ``mixed_single_block`` send a dropped packet with an
 unknown tag and 18 to 23 payload words from a sample marker, which puts the
 configuration packet's last word on the cycle needed.
+
+The derivative ddm256 (release 2.0)
+-----------------------------------
+
+``ddm256`` is the block at 256 points with the function of release 1.2, and
+header 2 bits 1:0 read 2, its layout revision (specification, Release 2.0:
+the 256-point derivative ddm256). It is checked with the bench, the runs and
+the cases of release 1.2, with the cases written again for 256 points. The
+bench and the cases of ``ddm`` and ``ddm_eco1`` are left as they are.
+
+Cases and bench
+~~~~~~~~~~~~~~~
+
+The build makes the sources of the derivative in ``build/ddm256/`` from a
+copy of the released sources with the patch of release 1.2. The patched
+model of that copy writes the 256-point cases into
+``build/ddm256/tests/cases/`` (``generate_cases.py --points 256``), and
+``scripts/derive_ddm256.py --cases`` then checks them. Each case must be
+written for 256 points (index 10 of ``params.hex``), and each frame of
+``frames.hex`` must carry 2 in header 2 bits 1:0 and 0 in bit 2. For the
+cases of run 25 the check reports ``CASES PASS 21 cases at 256 points,
+revision 2 in all 247 frames``.
+
+The bench of the derivative is a copy of the locked bench. It differs from
+it only in the module that it instantiates (``ddm256 dut``) and in the
+folder that it reads the cases from. The scan-shift and four-state benches
+are copied with the same change of module. The twelve runs are those of
+release 1.2, with the seven cases of Header 2 status (release 1.2):
+``mixed_single``, ``mixed_pairs``, ``mixed_single_block``,
+``mixed_meetings``, ``mixed_truncated``, ``mixed_waiting`` and
+``mixed_reset``. They cover K1 and K4 of the design review (Review of the
+release 1.2 change) at 256 points.
+
+Results at 256 points
+~~~~~~~~~~~~~~~~~~~~~
+
+The function checks of run 25 ran on the sources of commit ea2ddf6. The
+bench was run by ``signoff run signoff/ddm256.toml --only
+lock,design,bench`` (``make ddm256-bench``), and the mutants and coverage by
+``make ddm256-function``.
+
+.. list-table:: Function checks of ddm256, run 25
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Limit
+   * - lock, design and bench
+     - pass, 12 runs, and each case log gives 256 points
+     -
+   * - ``bench_window_cycles``
+     - 1,344
+     - at most 1,344
+   * - ``bench_window_latency_cycles``
+     - 2,097
+     - at most 2,688
+   * - simulation time of the twelve runs
+     - 26.7 s
+     -
+   * - mutants caught, whole design
+     - 29 of 30 (96.7%)
+     - at least 85%
+   * - mutants caught, control logic
+     - 17 of 20 (85%)
+     - at least 70%
+   * - lines covered
+     - 1,079 of 1,079 (100%)
+     - at least 90%
+   * - branches covered
+     - 553 of 554 (99.82%)
+     - at least 90%
+
+The latency figure comes eight cycles after the last zoom update at
+T0 + 2,089, as the figure of 1,071 does at 128 points after T0 + 1,063.
+One mutant of each draw was proved equivalent (27 and 93) and is not
+counted. The branch that no run takes is the ``else`` of ``if (word_valid)``
+at line 156 of ``ddm_replica_in.sv``, the same branch as at 128 points.
+
+Stalls set for 256 points
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stalls of ``mixed_truncated`` and ``mixed_waiting`` must each end
+between two readout events, such as the next frame completing and the dump
+that overwrites a waiting frame. These events move with the window, which is
+twice as long at 256 points, and with the latency to the first frame word,
+which is 2,097 cycles in run 25 rather than twice 1,071. The ranges were
+therefore found again in bench runs of the RTL of ``ddm256``. Frame 4 waits
+behind a truncated frame 3 for stalls of 2,580 to 2,880 cycles, and frame 3
+is overwritten for stalls of 2,920 to 5,200 cycles. The generator keeps the
+lengths of 128 points and sets these at 256 points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``map_ready`` low at 128 points
+     - At 256 points
+   * - ``mixed_truncated``
+     - 1,290 cycles from word 100 of frame 3
+     - 2,700 cycles
+   * - ``mixed_waiting``
+     - 2,000 cycles from word 100 of frame 2
+     - 4,000 cycles
+
+It stops if either case is no longer written with the 128-point length
+that the new one replaces. The length matters. With the stall of 2,000
+cycles kept in ``mixed_waiting``, the change that reads header 2 bit 3 from
+the sequencer when the frame is sent, instead of queuing it with the frame
+(the last change in the table of Header 2 status), passed all twelve runs
+at 256 points. With 4,000 cycles it fails.
+
+``mixed_reset`` works as written at 256 points. In run 25 its reset comes
+70 words into a replica and 1 word into a frame (49 and 76 at 128 points).
+At that moment the block of frame 1 is still marked, and the shadow has
+been written since its last copy, as the case intends.
+
+Mutants at 256 points
+~~~~~~~~~~~~~~~~~~~~~
+
+The draw at 256 points differs from that at 128 points, since the text of
+its RTL differs. Four mutants survive all runs in run 25. Two
+of them are the survivors 28 and 91 of ``ddm_eco1``, and the other two are
+in the engine, whose last stages change with the point count. None of them
+changes what the ports show for inputs that keep to the interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - Why no port shows it
+   * - 28, ``ddm_map.sv`` line 393
+     - The write select of readout slot 2 ignores bit 0 of ``write_slot``,
+       and the slot would also load with ``write_slot`` at 3.
+     - ``write_slot`` counts 0, 1 and 2 and then wraps to 0. It does not
+       reach 3.
+   * - 91, ``ddm_sequencer.sv`` line 139
+     - ``forward_start`` ignores the code enables, and windows with both
+       codes disabled are also transformed.
+     - Such a window runs no inverse burst, and its spectrum is not read.
+       The next enabled window writes all 256 bins before its own inverse
+       reads, and the lag buffers take only inverse outputs. Only power
+       changes.
+   * - 96, ``ddm_fft_stage.sv`` line 119
+     - Stage 7 loads ``tail_kind`` in every cycle instead of on the last
+       point of a burst. This is the change of survivor 93 at 128 points,
+       in the same stage, which has a span of 2 at 256 points.
+     - Stage 7 puts out the last two points of a burst in the two cycles
+       after the last input point, with the kind in ``tail_kind``. With
+       the mutant the second of them takes the kind that the input of the
+       stage had one cycle earlier. Where the next burst follows with no
+       gap, that is the kind of the next burst. Only the inverse bursts of
+       codes A and B run back to back (specification, Window schedule),
+       and there the engine puts out the outputs of code A at positions 254
+       and 255 as code B. The lag buffers capture only positions that are multiples
+       of 8, and the spectrum takes only forward outputs, so these two
+       outputs reach no buffer. After the other bursts the input of stage 7
+       still carries the old kind while the stage empties.
+   * - 97, ``ddm_fft_stage.sv`` line 56
+     - Stage 8, the last stage, has a span of 1. The mutant drops ``tail``
+       from its ``active``, which opens the stage clock.
+     - In a stage of span 1, ``tail`` rises in the cycle after the last
+       point of a burst and falls one cycle later. ``out_valid`` is high in
+       that cycle too, as it carries the sum of the last pair. ``active``
+       is high whenever ``tail`` is, with or without it.
+
+Survivor 97 here is not the mutant 97 of the earlier draw on
+``ddm_replica_in.sv`` (see Mutants). Numbers belong to one draw.
+
+Power runs at 256 points
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power check (``scripts/power_figures.py``) takes its window from the
+point count of the cases that the bench reads, index 10 of ``params.hex``
+of the three power runs, and fails if they are not written for one known
+count. The window is made of whole windows of six cycles for each sample of
+the advance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Points
+     - Window
+     - Why there
+   * - 128 (``ddm``)
+     - 16 windows of 672 cycles from cycle 4,032, as before
+     - every run is steady by then, and the idle case has samples until
+       cycle 15,300
+   * - 256 (``ddm256``)
+     - 14 windows of 1,344 cycles from cycle 9,408 to cycle 28,224
+     - frame 0 of the workload run is out at cycle 9,299, and the idle
+       case has its last sample at cycle 30,175
+
+At 256 points a run of the workload that stops when the window opens must
+have checked frame 0, or the power check fails. With ``--halves`` the check
+also measures the full-load run over each half of the window, seven windows
+each, and fails if the two differ by more than 1% (design review, Review of
+the release 2.0 job, L3). The power figures of ``ddm256`` on its final
+netlist are given by the run record of its sign-off build.
+
+Checks of the layout of ddm256
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make ddm256-checks`` runs the project's layout checks on ``ddm256``, with
+the bench copies that instantiate ``ddm256`` and read its cases:
+
+* the scan flush (``check_scan.py``), with the scan-shift bench copy
+* the four-state reset (``check_xstate.py``), with the four-state bench copy
+* the clock gating (``check_gating.py``)
+* the floorplan at the level ``ddm256`` (``check_floorplan.py --level
+  ddm256``)
+* the power runs with ``--halves``
+
+As for ``ddm``, these checks judge a layout and do not build one, and a
+missing netlist or database fails its check. The target fails if any of the
+five fails.
+
+``make ddm256-checks-selftest`` gives three of these checks a bad input
+each, and passes only if each of them fails with the expected report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Check
+     - Report expected
+   * - ``mixed_meetings`` with revision 1 in header 2 of frame 0
+     - ``derive_ddm256.py --cases``
+     - ``mixed_meetings frame 0 has 1 in header 2 bits 2:0``
+   * - the bad power report of ``make checks-selftest``, with its
+       workload run as the first half of full load and its open-service
+       run as the second
+     - ``power_figures.py --reports``
+     - ``the two halves of the full-load window are 23.76% apart``
+   * - the window opened at cycle 8,064 (``--first-window 6``), before the
+       first frame of the workload is out
+     - ``power_figures.py`` on the final netlist
+     - ``the window opens at cycle 8064, before frame 0 of the workload is
+       out``
