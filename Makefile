@@ -37,11 +37,10 @@ ci:
 # (release 1.1's layout, then the ECO of release 1.2 on it) at THREADS, and ddm256 at
 # DDM256_THREADS; each branch runs the project's own checks on its layouts and then the whole
 # sign-off run of each. A failed own check does not stop the sign-off runs, and any failure
-# fails the target. SIGNOFF_ARGS=--record renews runs/signoff.csv from this run, so the
-# sign-off runs take turns. Each branch logs to build/logs; the peak memory used on the
-# machine is sampled every 10 s.
+# fails the target. SIGNOFF_ARGS=--record renews runs/signoff.csv from this run (signoff
+# locks the file while it writes its rows). Each branch logs to build/logs, and the peak
+# memory used on the machine is sampled every 10 s.
 SIGNOFF_LOGS = build/logs
-SIGNOFF_TURN = flock build/logs/signoff.lock
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -64,14 +63,14 @@ signoff-ddm: flow eco1-flow
 	@status=0; \
 	$(MAKE) -k check-floorplan check-scan check-xstate check-gating power checks-selftest check-floorplan-selftest || status=1; \
 	$(MAKE) -k eco1-checks || status=1; \
-	$(SIGNOFF_TURN) signoff run signoff/ddm.toml --out build/signoff/ddm $(SIGNOFF_ARGS) || status=1; \
-	$(SIGNOFF_TURN) signoff run signoff/ddm_eco1.toml --out build/signoff/ddm_eco1 $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/ddm.toml --out build/signoff/ddm $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/ddm_eco1.toml --out build/signoff/ddm_eco1 $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 signoff-ddm256: ddm256-flow
 	@status=0; \
 	$(MAKE) -k ddm256-checks || status=1; \
-	$(SIGNOFF_TURN) signoff run signoff/ddm256.toml --out build/signoff/ddm256 $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/ddm256.toml --out build/signoff/ddm256 $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 -include flow/Makefile
