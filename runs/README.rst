@@ -233,3 +233,30 @@ reached, timing is at the slow corner in mode func (setup) and the fast corner
      - 0
      - 0 deck markers
      - 0.790
+   * - 23 ddm256: first synthesis, outline, placement
+     - b4aae05
+     - placement
+     - +0.223 (ideal clock)
+     - 0.0
+     - -0.261 (no tree)
+     -
+     -
+     - 0.964 at the floorplan
+   * - 24 ddm256: first pass to GDS and sign-off
+     - ea2ddf6
+     - GDS, ``ddm256`` 29 checks passed, record row missing
+     - +0.282
+     - 0.0
+     - +0.066
+     - 0
+     - 0 router, 0 deck markers
+     - 1.045
+   * - 25 ddm256: bench, mutants and coverage at 256 points
+     - ea2ddf6
+     - function checks pass
+     -
+     -
+     -
+     -
+     -
+     -
