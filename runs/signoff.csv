@@ -14,6 +14,21 @@ ddm,setup_slack_ns,0.271074
 ddm,synth_cells,84585
 ddm,timed_endpoints,24547
 ddm,wire_length_um,2.52446e+06
+ddm256,bench_window_cycles,1344
+ddm256,bench_window_latency_cycles,2097
+ddm256,cell_area_um2,1.04519e+06
+ddm256,core_area_um2,3.68805e+06
+ddm256,die_area_um2,3.77751e+06
+ddm256,excepted_endpoints,2050
+ddm256,exceptions,8
+ddm256,hold_slack_ns,0.065899
+ddm256,max_delays_ns,58.145
+ddm256,period_ns,8.145
+ddm256,power_mw,51.6853
+ddm256,setup_slack_ns,0.281916
+ddm256,synth_cells,101193
+ddm256,timed_endpoints,34643
+ddm256,wire_length_um,3.21548e+06
 ddm_eco1,bench_window_cycles,672
 ddm_eco1,bench_window_latency_cycles,1071
 ddm_eco1,cell_area_um2,789816

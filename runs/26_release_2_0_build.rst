@@ -1,0 +1,107 @@
+Run 26: release 2.0 build, make signoff from an empty build
+===========================================================
+
+Run 26 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone
+of commit 0120c66 beside the project's folder, with an empty ``build/`` and
+an empty ``HOME``, from 19:23:51 UTC. The two branches ran side by side: ddm
+(release 1.1's layout, the ECO of release 1.2, their own checks and sign-off
+runs) at 8 threads, and ddm256 at 6. For its first 16 minutes a CI run of
+the same commit shared the machine at the lowest priority.
+
+.. image:: 24_routed.png
+   :width: 800
+   :alt: routed ddm256 of runs 24 and 26, the same layout
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Own checks
+   * - ``ddm``
+     - **SIGNOFF PASS**, 29 passed, record written
+     - scan flush 8 chains of 688 to 691 flops, four-state reset, gated
+       flops 99.3%, floorplan, power 68.3% and 8.3%, self-tests
+   * - ``ddm256``
+     - **SIGNOFF PASS**, 29 passed, record written (15 figures)
+     - scan flush 8 chains of 992 to 993 flops, four-state reset, gated
+       flops 99.5%, floorplan at level ddm256, power 68.1% and 7.2%, the two
+       spans of full load 0.73% apart
+
+Layouts
+-------
+
+Every stage repeated the layouts that runs 21 and 24 built, byte for byte:
+
+.. list-table:: SHA-256 of the final databases and GDS, first eight digits
+   :header-rows: 1
+
+   * - Layout
+     - Final database
+     - GDS
+     - Earlier build
+   * - ``ddm`` (release 1.1's layout)
+     - ``72e7b68f``
+     - ``fa1cebc6``
+     - the same in the build of release 1.2's inputs (commit f3e0fdb)
+   * - ``ddm_eco1`` (release 1.2)
+     - ``adb8012c``
+     - ``e82538e5``
+     - the same in that build
+   * - ``ddm256``
+     - ``c64a2d4b``
+     - ``c7add8b1``
+     - the same in run 24
+
+So the scripts that the three layouts share, which now take a level (top
+cell, settings, view names), leave ddm's and ddm_eco1's layouts exactly as
+released.
+
+Stage times
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ddm, 8 threads
+     - ddm256, 6 threads
+   * - synthesis
+     - 46 s
+     - 56 s
+   * - placement
+     - 134 s
+     - 169 s
+   * - clock tree
+     - 409 s
+     - 419 s
+   * - routing
+     - 970 s
+     - 1,646 s
+   * - timing ECO
+     - 260 s
+     - 397 s
+   * - finish and views
+     - 103 s
+     - 138 s
+   * - ECO of release 1.2 and its views
+     - 641 s
+     -
+   * - sign-off run, DRC of it
+     - ddm 2,001 s of DRC
+     - 2,444 s of DRC
+
+The largest stage was routing at 4.5 GB. The peak memory used on the
+machine, sampled every 10 s over the whole run, was 26,101 MB of 48 GB, the
+CI run included.
+
+Figures of ddm256
+-----------------
+
+The sign-off figures equal run 24's: setup +0.282 ns (func, slow), hold
++0.066 ns (func and shift, fast), 54,126 placed cells, static IR drop 0.101%,
+0 DRC markers and LVS clean. ``runs/signoff.csv`` now holds its 15 recorded
+figures; ddm's rows were written again with the same values.
