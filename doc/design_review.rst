@@ -522,7 +522,9 @@ Five findings came back, and every fix is in the plan.
      - The K1 and K4 cases at 256 points, bit-exact to the patched model on
        the RTL (bench of ``ddm256``'s sign-off configuration) and on the
        final netlist (gatesim of ``ddm256``'s sign-off run), with header 2
-       bits 1:0 reading 2 in every frame. Run of the release build.
+       bits 1:0 reading 2 in every frame. Passed in run 25 (bench) and run
+       26 (gatesim, 24 items, on the final netlist). The case check found
+       revision 2 in all 247 frames.
    * - L2
      - Sign-off cannot see a 256-point block under the existing top,
        benches and cases. The top ``ddm`` defaults to 128 points and
@@ -538,8 +540,9 @@ Five findings came back, and every fix is in the plan.
        256-point cases in a folder of their own. Tables keyed by instance
        follow the derivative's names.
      - ``signoff run signoff/ddm256.toml --only lock,design,bench`` with top
-       ``ddm256``, and the bench and cases of ``ddm`` unchanged. Run of the
-       release build.
+       ``ddm256``, and the bench and cases of ``ddm`` unchanged. Passed in
+       run 25 and in CI (commit 139d07c), where ddm's bench passes on its
+       own cases as well.
    * - L3
      - The power window is that of the 128-point schedule. The power check
        measures 16 windows of 672 cycles from cycle 4,032. At 256 points the
@@ -551,7 +554,8 @@ Five findings came back, and every fix is in the plan.
        The window of ``ddm`` stays as it is.
      - The power log at 256 points, with the window opening after the first
        frame and two consecutive spans of the full-load run agreeing within
-       1%. Run of the release build.
+       1%. Run 26: the window opens at cycle 9,408 with frame 0 checked,
+       and the halves read 36.548 and 36.814 mW, 0.73% apart.
    * - L4
      - ``make signoff`` outgrows a working session. ``ddm`` and
        ``ddm_eco1`` take 89 to 153 minutes. The derivative's flow (about
@@ -565,7 +569,8 @@ Five findings came back, and every fix is in the plan.
        derivative's bench and early sign-off run, and stays near its aim of
        20 minutes.
      - The run time and peak memory of ``make signoff`` with both branches
-       side by side. Run of the release build.
+       side by side. Run 26: both branches side by side in a clean clone,
+       118 minutes and 26.1 GB peak on the machine.
    * - L5
      - The hash of the final database alone does not show that the released
        layouts are unchanged. Naming the derivative's views changes the
@@ -579,8 +584,10 @@ Five findings came back, and every fix is in the plan.
        released layouts, and their hand-off files, with a build of
        b6ff666.
      - The SHA-256 of both released layouts' final databases, GDS and
-       hand-off files against the build of the release 1.2 inputs. Run of
-       the release build.
+       hand-off files against the build of the release 1.2 inputs. Run 26:
+       the final databases, GDS and every hand-off file equal, but for the
+       two SPEF files of each, which differ in their ``*DATE`` line and now
+       carry a fixed date.
 
 Checked and found to hold by that review: T0 comes every 1,344 cycles, so
 the throughput sits at its limit. The last zoom update comes at T0 + 2,089,

@@ -124,14 +124,16 @@ moved them a little:
      - 0.929
      - 0.452
 
-Every routed advance lies inside the kit's window (0.60 to 1.76 ns). Two
-macros ended below their need: the tap search found no tree net for
-``u_zoom.u_acc_b`` within 0.15 ns of its target in five rounds and kept the
-closest (0.900 ns), and ``u_map.u_store`` lost 0.11 ns in routing. Hold
-repair then covered their data inputs, and the worst hold slack into a macro
-at the slow corner is ``u_zoom.u_mac_b.write_data[40]`` into
-``u_zoom.u_acc_b`` at +0.094 ns. This is the same macro as ddm's known miss
-(release 1.1, the open list of the README).
+Every routed advance lies inside the kit's window (0.60 to 1.76 ns) and at
+or above its need. Two macros ended well below their target: the tap search
+found no tree net for ``u_zoom.u_acc_b`` within 0.15 ns of its target in five
+rounds and kept the closest (0.900 ns, under its need of 0.923 ns at the tree
+stage, 0.929 ns once routed), and ``u_map.u_store`` lost 0.11 ns in routing
+(0.951 ns against a need of 0.933 ns). Hold repair covered their data
+inputs, and the worst hold slack into a macro at the slow corner is
+``u_zoom.u_mac_b.write_data[40]`` into ``u_zoom.u_acc_b`` at +0.094 ns. This
+is the same macro as ddm's known miss (release 1.1, the open list of the
+README).
 
 Congestion and routing
 ----------------------

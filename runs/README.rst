@@ -260,3 +260,21 @@ reached, timing is at the slow corner in mode func (setup) and the fast corner
      -
      -
      -
+   * - 26 release 2.0 build, make signoff from an empty build, both branches
+     - 0120c66
+     - GDS of ddm, ddm_eco1 and ddm256, all three SIGNOFF PASS, own checks pass, 118 min
+     - +0.282 (ddm256); +0.271 (ddm)
+     - 0.0
+     - +0.066 (ddm256)
+     - 0
+     - 0 router, 0 deck markers
+     - 1.045 (ddm256)
+   * - 27 release run of 2.0 (``--release`` on ``ddm256``)
+     - 07e8665 (release 2.0)
+     - SIGNOFF PASS, release bars, nothing open
+     - +0.282
+     - 0.0
+     - +0.066
+     - 0
+     - 0 deck markers
+     - 1.045
