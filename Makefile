@@ -69,7 +69,7 @@ signoff-ddm: flow eco1-flow
 
 signoff-ddm256: ddm256-flow
 	@status=0; \
-	$(MAKE) -k ddm256-checks || status=1; \
+	$(MAKE) -k ddm256-checks ddm256-checks-selftest || status=1; \
 	signoff run signoff/ddm256.toml --out build/signoff/ddm256 $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 

@@ -4,6 +4,7 @@
 DDM256_DIR ?= build/ddm256
 DDM256_FLOW ?= $(DDM256_DIR)/flow
 DDM256_THREADS ?= 6
+DDM256_POINTS = 256
 DDM256_SOURCES = rtl model tb design.json
 
 .PHONY: ddm256-src ddm256-bench ddm256-function ddm256-checks ddm256-checks-selftest
@@ -18,9 +19,9 @@ $(DDM256_DIR)/design.json: $(DDM256_DIR)/src.stamp
 	mkdir -p $(DDM256_DIR)/tests
 	cp -r $(DDM256_SOURCES) $(DDM256_DIR)/
 	patch -p1 -s -d $(DDM256_DIR) --no-backup-if-mismatch < $(ECO_PATCH)
-	$(PYTHON) scripts/derive_ddm256.py $(DDM256_DIR)
-	$(PYTHON) $(DDM256_DIR)/model/generate_cases.py --points 256 > $(DDM256_DIR)/cases.log
-	$(PYTHON) scripts/derive_ddm256.py $(DDM256_DIR) --cases
+	$(PYTHON) scripts/derive_ddm256.py $(DDM256_DIR) --points $(DDM256_POINTS)
+	$(PYTHON) $(DDM256_DIR)/model/generate_cases.py --points $(DDM256_POINTS) > $(DDM256_DIR)/cases.log
+	$(PYTHON) scripts/derive_ddm256.py $(DDM256_DIR) --points $(DDM256_POINTS) --cases
 	@touch $@
 
 ddm256-src: $(DDM256_DIR)/design.json
@@ -61,7 +62,7 @@ ddm256-checks-selftest: $(DDM256_DIR)/design.json
 	@mkdir -p $(DDM256_CASES_BAD)/tests/cases
 	cp -r $(DDM256_DIR)/tests/cases/mixed_meetings $(DDM256_CASES_BAD)/tests/cases/
 	sed -i '3s/2$$/1/' $(DDM256_CASES_BAD)/tests/cases/mixed_meetings/frames.hex
-	$(call checks_fails,cases,$(PYTHON) scripts/derive_ddm256.py $(DDM256_CASES_BAD) --cases)
+	$(call checks_fails,cases,$(PYTHON) scripts/derive_ddm256.py $(DDM256_CASES_BAD) --points $(DDM256_POINTS) --cases)
 	$(call checks_reports,cases,mixed_meetings frame 0 has 1 in header 2 bits 2:0)
 	{ cat $(CHECKS_CASES)/power_bad.rpt; \
 	  sed -n '/^RUN workload$$/,/^Total/{s/^RUN workload$$/RUN workload_first/;p}' $(CHECKS_CASES)/power_bad.rpt; \

@@ -551,7 +551,7 @@ The build makes the sources of the derivative in ``build/ddm256/`` from a
 copy of the released sources with the patch of release 1.2. The patched
 model of that copy writes the 256-point cases into
 ``build/ddm256/tests/cases/`` (``generate_cases.py --points 256``), and
-``scripts/derive_ddm256.py --cases`` then checks them. Each case must be
+``scripts/derive_ddm256.py --points 256 --cases`` then checks them. Each case must be
 written for 256 points (index 10 of ``params.hex``), and each frame of
 ``frames.hex`` must carry 2 in header 2 bits 1:0 and 0 in bit 2. For the
 cases of run 25 the check reports ``CASES PASS 21 cases at 256 points,
@@ -773,3 +773,7 @@ each, and passes only if each of them fails with the expected report:
      - ``power_figures.py`` on the final netlist
      - ``the window opens at cycle 8064, before frame 0 of the workload is
        out``
+
+On the final netlist of run 24 (the layout that run 26 rebuilt) the self-test
+passed: each check failed on its bad input with the report above. ``make
+signoff`` runs it after ``make ddm256-checks``, as it runs ddm's self-tests.

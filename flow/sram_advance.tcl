@@ -15,15 +15,17 @@ set_wire_rc -clock -resistance 0.92e-3 -capacitance 1.56e-4
 estimate_parasitics -placement
 
 # Least advance of each macro type, set by the data hold at its pins at the slow corner, and the
-# upper end of the window, the read-data hold of the window ring at the fast corner; both from
-# the kit's Liberty (scripts/sram_timing.py)
-set least {
-  RM_IHPSG13_1P_256x32_c2_bm_bist 0.598
-  RM_IHPSG13_2P_256x32_c2_bm_bist 0.726
-  RM_IHPSG13_2P_512x32_c2_bm_bist 0.724
-  RM_IHPSG13_1P_512x64_c2_bm_bist 0.738
+# upper end of the window, the read-data hold of the window ring at the fast corner, as the
+# report of the kit's Liberty gives them
+set kit_report [exec python3 [file join [file dirname $flow_dir] scripts sram_timing.py]]
+set least {}
+foreach {line type value} [regexp -all -inline -line {^(\w+_\d+x\d+)\s+slow\s+.*\s([0-9.]+) \w+$} $kit_report] {
+  dict set least RM_IHPSG13_${type}_c2_bm_bist $value
 }
-set window_top 1.757
+if {[dict size $least] != [llength $macro_masters] \
+    || ![regexp {advance window [0-9.]+ to ([0-9.]+) ns} $kit_report -> window_top]} {
+  error "sram_advance: the Liberty report gives no least advance for every macro type, or no window"
+}
 set margin 0.05
 set tap_error 0.15
 

@@ -10,7 +10,6 @@ import os
 import sys
 
 REVISION = 2
-POINTS = 256
 
 # file, old text, new text, expected count
 EDITS = [
@@ -27,7 +26,7 @@ EDITS = [
 ]
 
 TOP_OLD = "module ddm #(\n  parameter int FFT_POINTS = 128\n)"
-TOP_NEW = "module ddm256 #(\n  parameter int FFT_POINTS = 256\n)"
+TOP_NEW = "module ddm256 #(\n  parameter int FFT_POINTS = {}\n)"
 
 
 def replace(folder, name, old, new, count):
@@ -41,17 +40,17 @@ def replace(folder, name, old, new, count):
         handle.write(text.replace(old, new))
 
 
-def check_cases(folder):
-    """Each case of the copy is written for 256 points, and every frame has the revision in header 2."""
+def check_cases(folder, points):
+    """Each case of the copy is written for the design's points, and every frame has the revision in header 2."""
     cases = os.path.join(folder, "tests", "cases")
     names = sorted(name for name in os.listdir(cases) if os.path.exists(os.path.join(cases, name, "frames.hex")))
     if not names:
         return f"no cases in {cases}"
     frames = 0
-    length = 3 + 4 * POINTS
+    length = 3 + 4 * points
     for name in names:
         params = [int(line, 16) for line in open(os.path.join(cases, name, "params.hex"))]
-        if params[10] != POINTS:
+        if params[10] != points:
             return f"{name} is written for {params[10]} points"
         words = [int(line, 16) for line in open(os.path.join(cases, name, "frames.hex"))]
         for start in range(0, len(words), length):
@@ -59,18 +58,19 @@ def check_cases(folder):
                 return (f"{name} frame {start // length} has {words[start + 2] & 0x7} in header 2 bits 2:0, "
                         f"not the revision {REVISION}")
             frames += 1
-    print(f"CASES PASS {len(names)} cases at {POINTS} points, revision {REVISION} in all {frames} frames")
+    print(f"CASES PASS {len(names)} cases at {points} points, revision {REVISION} in all {frames} frames")
     return None
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", help="the patched copy of the sources")
+    parser.add_argument("--points", type=int, required=True, help="FFT points of the derivative's top")
     parser.add_argument("--cases", action="store_true", help="check the copy's cases instead of deriving")
     args = parser.parse_args()
     folder = args.folder
     if args.cases:
-        failure = check_cases(folder)
+        failure = check_cases(folder, args.points)
         if failure:
             sys.exit(f"CASES FAIL {failure}")
         return
@@ -78,7 +78,7 @@ def main():
         replace(folder, name, old, new, count)
 
     # top: the same module under its own name, at 256 points by default
-    replace(folder, "rtl/ddm.sv", TOP_OLD, TOP_NEW, 1)
+    replace(folder, "rtl/ddm.sv", TOP_OLD, TOP_NEW.format(args.points), 1)
     os.rename(os.path.join(folder, "rtl/ddm.sv"), os.path.join(folder, "rtl/ddm256.sv"))
 
     # design file: the patched copy's, moved to this folder
