@@ -16,15 +16,13 @@ cases:
 bench:
 	signoff run signoff/ddm.toml --only lock,design,bench
 
-# the test command of the README: function checks, the bench on the patched copy of release
-# 1.2 and on the derivative ddm256, the flow of ddm and of ddm256 through placement, the early
-# sign-off run on each placed database, and the floorplan rules
+# the test command of the README: function checks, the bench on the derivative ddm256, the
+# flow of ddm and of ddm256 through placement, the early sign-off run on each placed database,
+# and the floorplan rules
 test: ci
 
 ci:
 	signoff run signoff/ddm.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
-	$(MAKE) eco1-src
-	signoff run signoff/ddm_eco1.toml --only lock,design,bench --out build/signoff/ci-eco1
 	$(MAKE) ddm256-src
 	signoff run signoff/ddm256.toml --only lock,design,bench --out build/signoff/ci-ddm256
 	$(MAKE) ci-flow THREADS=$(THREADS)
@@ -34,8 +32,7 @@ ci:
 	$(MAKE) check-floorplan-selftest
 
 # every result from a clean checkout to GDS and the views, as two branches side by side: ddm
-# (release 1.1's layout, then the ECO of release 1.2 on it) at THREADS, and ddm256 at
-# DDM256_THREADS; each branch runs the project's own checks on its layouts and then the whole
+# at THREADS and ddm256 at DDM256_THREADS; each branch runs the project's own checks on its layouts and then the whole
 # sign-off run of each. A failed own check does not stop the sign-off runs, and any failure
 # fails the target. SIGNOFF_ARGS=--record renews runs/signoff.csv from this run (signoff
 # locks the file while it writes its rows). Each branch logs to build/logs, and the peak
@@ -59,12 +56,10 @@ signoff:
 	echo "signoff: $$(( ($$(date +%s) - start) / 60 )) min, peak memory $$(cat $(SIGNOFF_LOGS)/peak_memory_mb) MB on the machine"; \
 	exit $$status
 
-signoff-ddm: flow eco1-flow
+signoff-ddm: flow
 	@status=0; \
 	$(MAKE) -k check-floorplan check-scan check-xstate check-gating power checks-selftest check-floorplan-selftest || status=1; \
-	$(MAKE) -k eco1-checks || status=1; \
 	signoff run signoff/ddm.toml --out build/signoff/ddm $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/ddm_eco1.toml --out build/signoff/ddm_eco1 $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 signoff-ddm256: ddm256-flow
@@ -76,7 +71,6 @@ signoff-ddm256: ddm256-flow
 -include flow/Makefile
 -include flow/backend.mk
 -include checks.mk
-include eco.mk
 include ddm256.mk
 include flow/ddm256.mk
 include handoff.mk

@@ -1,5 +1,5 @@
-# Release 2.0: the 256-point derivative ddm256, built from the released sources, the change
-# of release 1.2 and layout revision 2, with its own flow folder beside ddm's
+# The 256-point derivative ddm256, built from ddm's sources with layout revision 2, with its
+# own flow folder beside ddm's
 
 DDM256_DIR ?= build/ddm256
 DDM256_FLOW ?= $(DDM256_DIR)/flow
@@ -9,16 +9,15 @@ DDM256_SOURCES = rtl model tb design.json
 
 .PHONY: ddm256-src ddm256-bench ddm256-function ddm256-checks ddm256-checks-selftest
 
-# Sources: a copy with the release 1.2 patch, turned into ddm256 by its generator; the patched
-# model writes the 256-point cases into the copy's own case folder
+# Sources: a copy turned into ddm256 by its generator; the copy's model writes the 256-point
+# cases into the copy's own case folder
 $(DDM256_DIR)/src.stamp: FORCE
-	$(call flow_stamp,$(ECO_PATCH) scripts/derive_ddm256.py $(shell find $(DDM256_SOURCES) -type f -not -name '*.pyc' | sort),)
+	$(call flow_stamp,scripts/derive_ddm256.py $(shell find $(DDM256_SOURCES) -type f -not -name '*.pyc' | sort),)
 
 $(DDM256_DIR)/design.json: $(DDM256_DIR)/src.stamp
 	rm -rf $(DDM256_DIR)/rtl $(DDM256_DIR)/model $(DDM256_DIR)/tb $(DDM256_DIR)/tests
 	mkdir -p $(DDM256_DIR)/tests
 	cp -r $(DDM256_SOURCES) $(DDM256_DIR)/
-	patch -p1 -s -d $(DDM256_DIR) --no-backup-if-mismatch < $(ECO_PATCH)
 	$(PYTHON) scripts/derive_ddm256.py $(DDM256_DIR) --points $(DDM256_POINTS)
 	$(PYTHON) $(DDM256_DIR)/model/generate_cases.py --points $(DDM256_POINTS) > $(DDM256_DIR)/cases.log
 	$(PYTHON) scripts/derive_ddm256.py $(DDM256_DIR) --points $(DDM256_POINTS) --cases

@@ -54,10 +54,10 @@
       "+test=open_service",
       "+test=idle",
       "+test=reenable",
-      "+test=reset",
-      "+test=ready,ready_stall,ready_half",
-      "+test=replicas",
-      "+test=settings",
+      "+test=reset,mixed_reset",
+      "+test=ready,ready_stall,ready_half,mixed_truncated,mixed_waiting",
+      "+test=replicas,mixed_meetings",
+      "+test=settings,mixed_single,mixed_pairs,mixed_single_block",
       "+test=offsets",
       "+test=lengths",
       "+test=scaling",

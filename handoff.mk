@@ -50,24 +50,6 @@ $(HANDOFF_POWER_REPORT): $(VIEW_DIR)/ddm_fast.lib
 	$(MAKE) power || echo "handoff: make power failed, its report goes on with the verdict if it was written"
 	@test -s $@ || { echo "HANDOFF FAIL make power wrote no $@"; exit 1; }
 
-# Hand-off set of release 1.2: the changed layout's views, its power figures and the spares
-# left after the change; the power report comes from make eco1-checks
-ECO_HANDOFF_DIR ?= build/handoff_eco1
-ECO_VIEWS = $(ECO_FLOW)/views
-ECO_POWER = $(ECO_DIR)/checks/power
-
-ECO_HANDOFF_FILES = $(call handoff_files,$(ECO_FLOW),$(ECO_VIEWS),$(ECO_POWER)) \
-  ddm_spares_used.csv=$(ECO_FLOW)/spares_used.csv
-
-.PHONY: handoff-eco1
-
-$(ECO_FLOW)/spares.csv: $(ECO_FLOW)/6_final.gds
-	$(PYTHON) scripts/handoff.py spares $(ECO_FLOW)/6_final.def $@
-
-handoff-eco1: $(ECO_VIEWS)/ddm_fast.lib $(ECO_FLOW)/spares.csv
-	@test -s $(ECO_POWER)/power.rpt || { echo "HANDOFF FAIL no $(ECO_POWER)/power.rpt: run make eco1-checks first"; exit 1; }
-	$(PYTHON) scripts/handoff.py collect --to $(ECO_HANDOFF_DIR) --power-report power/power.rpt $(ECO_HANDOFF_FILES)
-
 # Hand-off set of release 2.0: the derivative ddm256, its views, power figures and spares
 DDM256_HANDOFF_DIR ?= build/handoff_ddm256
 DDM256_VIEWS = $(DDM256_FLOW)/views

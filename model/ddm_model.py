@@ -300,16 +300,30 @@ MARGIN_CYCLES = 16
 CYCLES_PER_SAMPLE = 6
 MARKER, WORD, BARRIER, END = 0x1, 0x2, 0x3, 0xF
 
+# Header 2, bits 1:0: the layout revision
+LAYOUT_REVISION = 1
+
+# A configuration packet whose last word is taken this many cycles before a T0
+# meets that T0's record copy: at 0 the copy takes the old values and the
+# packet counts for the next copy, at 1 the copy takes the new values.
+MEETING_CYCLES = (0, 1)
+
 
 class CaseRefused(Exception):
     """Raised for a case whose outcome would depend on cycle detail."""
 
 
 class Record:
-    """Window record: the settings that travel with one window."""
+    """Window record: the settings that travel with one window.
+
+    `mixed` is the incoherent block's mark up to this record. A record built
+    at a coherent boundary that is not the first of its incoherent block sets
+    it if the shadow was written since the copy before, and the mark then
+    travels with the block's records to its frame's header.
+    """
 
     FIELDS = ("slot", "offset", "centre", "spacing", "enable", "coherent",
-              "incoherent", "window", "block")
+              "incoherent", "window", "block", "mixed")
 
     def __init__(self, **fields):
         for name in self.FIELDS:
@@ -380,7 +394,11 @@ class Scheduler:
 
         # No T0 precedes slot 0, so its record keeps the reset values.
         self.shadow = dict(RESET_SHADOW)
-        self.record = Record(slot=0, window=0, block=0, **RESET_SHADOW)
+        self.record = Record(slot=0, window=0, block=0, mixed=False, **RESET_SHADOW)
+
+        # Set by every write of the shadow and cleared by every copy of the
+        # grid and offset into a record; reset leaves it clear.
+        self.written = False
         self.idle = [None, None]
         self.counters = [0, 0, 0, 0]
         self.next_slot = 0
@@ -435,17 +453,23 @@ class Scheduler:
         self.windows.append(window)
         self.t0_cycles.append(t0)
 
-        # record of the next window
+        # record of the next window. A copy at a boundary inside the
+        # incoherent block marks it if the shadow was written since the last
+        # copy. A word completing a packet in this cycle is applied after
+        # this step, so its write survives the copy's clear.
         following = record.replace(slot=slot + 1, window=record.window + 1)
         if record.last_of_block():
             following = following.replace(window=0, block=record.block + 1,
                                           offset=self.shadow["offset"],
                                           centre=self.shadow["centre"],
-                                          spacing=self.shadow["spacing"])
+                                          spacing=self.shadow["spacing"],
+                                          mixed=record.mixed or self.written)
+            self.written = False
         if record.last_of_frame():
             following = following.replace(block=0, enable=self.shadow["enable"],
                                           coherent=self.shadow["coherent"],
-                                          incoherent=self.shadow["incoherent"])
+                                          incoherent=self.shadow["incoherent"],
+                                          mixed=False)
         if following.offset < record.offset:
             following = following.replace(slot=slot + 2)
             self.counters[3] += 1
@@ -475,7 +499,8 @@ class Scheduler:
     # Packets
 
     def event(self, kind):
-        self.events.append((self.time, kind))
+        # events carry the number of their packet, counted from 1
+        self.events.append((self.time, kind, self.packets))
 
     def drop(self, discard):
         self.counters[2] += 1
@@ -554,6 +579,7 @@ class Scheduler:
                 self.drop(discard=False)
                 return
             self.event("config")
+            self.written = True
             self.shadow = dict(centre=words[0] & 0xFFFF, spacing=words[1] & 0xFFFF,
                                offset=offset,
                                enable=(bool(words[2] >> 8 & 1), bool(words[2] >> 9 & 1)),
@@ -572,7 +598,18 @@ class Scheduler:
         t0 = np.array(self.t0_cycles, dtype=np.int64)
         if t0.size == 0:
             return
-        for time, kind in self.events:
+
+        # A configuration packet completing at T0 or one cycle before it has
+        # a defined outcome (the interface document, Where requests meet), so
+        # it and its header may come that close. Nothing else may.
+        starts = set(int(cycle) for cycle in t0)
+        meetings = set()
+        for time, kind, number in self.events:
+            if kind == "config" and any(time + ahead in starts for ahead in MEETING_CYCLES):
+                meetings.add(number)
+        for time, kind, number in self.events:
+            if number in meetings and kind in ("header", "config"):
+                continue
             distance = np.abs(t0 - time).min()
             if distance <= MARGIN_CYCLES:
                 raise CaseRefused("%s at cycle %d is %d cycles from a T0" % (kind, time, distance))
@@ -581,13 +618,15 @@ class Scheduler:
 # Window arithmetic and frames
 
 def frame_header(number, record, counters):
+    """Header words of a frame from the record of its last window."""
     enable_a, enable_b = record.enable
     return [
         (0xA << 28) | (number & 0xFFF) << 16 | (record.slot & 0xFFFF),
         (counters[0] & 0xFF) << 24 | (counters[1] & 0xFF) << 16
         | (counters[2] & 0xFF) << 8 | (counters[3] & 0xFF),
         (record.offset & 0xFF) << 24 | (record.coherent - 1) << 16
-        | (record.incoherent - 1) << 6 | int(enable_a) << 5 | int(enable_b) << 4,
+        | (record.incoherent - 1) << 6 | int(enable_a) << 5 | int(enable_b) << 4
+        | int(record.mixed) << 3 | LAYOUT_REVISION,
     ]
 
 

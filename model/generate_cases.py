@@ -54,6 +54,10 @@ FRAME_WORDS = 3 + 2 * 16 * LAGS
 WINDOW_CYCLES = 6 * ADVANCE
 FLAG_TRUNCATION, FLAG_FIGURES = 1, 2
 
+# payload words of the dropped packet that sets the cycle of a configuration
+# packet meeting a T0, enough to keep that packet's header out of the margin
+FILLER_WORDS = 18
+
 
 # Signals
 
@@ -167,6 +171,27 @@ class Life:
         for code in codes:
             self.send(replica_packet(code, slot))
 
+    def meet(self, entries, ahead):
+        """Send a configuration packet whose last word is taken `ahead` cycles before the next T0.
+
+        A packet with an unknown tag goes first, from a sample marker, so that
+        the configuration header falls on the right cycle. It is dropped and
+        counted in header 1, and its header keeps out of the model's margin.
+        """
+        t0 = self.scheduler.next_t0()
+        last = t0 - ahead
+        header = last - (len(entries) - 1) - 1
+        sample = (header - 2 - FILLER_WORDS) // ddm.CYCLES_PER_SAMPLE
+        if self.scheduler.time > ddm.CYCLES_PER_SAMPLE * sample:
+            raise ValueError("packets still being sent when the meeting starts")
+        self.at(sample)
+        self.send(packet(0, 0, [0] * (header - 2 - ddm.CYCLES_PER_SAMPLE * sample)))
+        self.send(entries)
+        time, kind, _ = self.scheduler.events[-1]
+        if (time, kind) != (last, "config"):
+            raise AssertionError("%s at cycle %d, meant as configuration at %d"
+                                 % (kind, time, last))
+
 
 # Cases
 
@@ -197,6 +222,7 @@ class Case:
         self.before = None
         self.reset_index = 0
         self.reset_cycles = 0
+        self.mixed = None
 
     def write(self, tail=8):
         # samples end a little after the last window the case asked for
@@ -219,9 +245,13 @@ class Case:
         write_hex(os.path.join(folder, "samples.hex"), samples, 2)
         write_hex(os.path.join(folder, "packets.hex"), entries, 8)
         write_hex(os.path.join(folder, "frames.hex"), [w for f in result.frames for w in f], 8)
-        print("%-12s windows %5d  frames %4d  packets %5d  samples %7d"
+        mixed = "".join(str(frame[2] >> 3 & 1) for frame in result.frames)
+        print("%-18s windows %5d  frames %4d  packets %5d  samples %7d%s"
               % (self.name, len(result.windows), len(result.frames), result.packets,
-                 len(samples)))
+                 len(samples), "" if self.mixed is None else "  mixed " + mixed))
+        if self.mixed is not None and mixed != self.mixed:
+            raise AssertionError("%s: header 2 bit 3 of the frames is %s, written for %s"
+                                 % (self.name, mixed, self.mixed))
         return result
 
 
@@ -628,6 +658,208 @@ def case_transforms():
     return Case("transforms", life, signal)
 
 
+# Mixed settings: header 2 bit 3 marks a frame whose windows did not all take
+# their Doppler grid and lag offset from the same configuration.
+
+MIXED_OFFSET = 40
+GRIDS = [dict(centre=-1200, spacing=900), dict(centre=2500, spacing=-300),
+         dict(centre=CENTRE, spacing=SPACING), dict(centre=700, spacing=2000)]
+
+
+def begin_mixed(life, settings):
+    """Slots 0 and 1 on reset settings, the first configuration after T0 of slot 0."""
+    window = life.next_window()
+    life.after(window)
+    life.send(config_packet(**settings))
+    return life.next_window()
+
+
+def drive_frames(life, window, settings, frames, plan):
+    """Windows with replicas until frame `frames - 1` has ended, and the window after it.
+
+    plan maps (frame, position) to the changes sent after T0 of that window,
+    where position counts the windows of the frame from 0. Each change goes
+    out as a whole configuration packet, `settings` with the change, before
+    the replicas; a change with "meet" goes out after them, by `Life.meet`,
+    with its last word that many cycles before the next T0. A packet cut by
+    "last_at", or with a lag offset above the largest, is dropped and leaves
+    `settings` as they were.
+    """
+    frame = -1
+    while True:
+        record = window.record
+        position = None
+        if any(record.enable):
+            position = record.block * record.coherent + record.window
+            frame += position == 0
+        ends = any(record.enable) and record.last_of_frame() and frame == frames - 1
+        life.after(window)
+        meetings = []
+        for change in plan.get((frame, position), []):
+            change = dict(change)
+            ahead = change.pop("meet", None)
+            entries = config_packet(**dict(settings, **change))
+            if "last_at" not in change and change.get("offset", 0) <= LARGEST_OFFSET:
+                settings.update(change)
+            if ahead is None:
+                life.send(entries)
+            else:
+                meetings.append((entries, ahead))
+        life.replicas()
+        for entries, ahead in meetings:
+            life.meet(entries, ahead)
+        window = life.next_window()
+        if ends:
+            return window
+
+
+def mixed_case(name, life, seed, mixed, **options):
+    case = Case(name, life, signal_for(seed, life.seen + 2, MIXED_OFFSET), **options)
+    case.mixed = mixed
+    return case
+
+
+def case_mixed_single():
+    # N = 1, M = 2. A packet after T0 of a frame's last window, which built
+    # the record of the next frame's first window, leaves that frame clean
+    # and mixes the next one. A packet after T0 of a frame's first window
+    # comes after the only copy inside the frame and mixes nothing. From
+    # frame 9, M = 3: a mark made at the first copy inside a frame holds
+    # over a clean second copy.
+    life = Life()
+    settings = dict(offset=MIXED_OFFSET, coherent=1, incoherent=2)
+    window = begin_mixed(life, settings)
+    plan = {
+        (0, 1): [GRIDS[0]],                          # frame 1 mixed
+        (2, 0): [GRIDS[1]],                          # frames 2 and 3 clean
+        (3, 1): [{}],                                # the same values again: frame 4 mixed
+        (4, 1): [dict(offset=LARGEST_OFFSET + 1)],   # dropped: frame 5 clean
+        (5, 1): [dict(offset=70)],                   # offset up: frame 6 mixed
+        (6, 1): [dict(offset=20)],                   # offset down, a slot skipped: frame 7 mixed
+        (7, 1): [dict(GRIDS[2], last_at=2),          # cut short, and a lone header:
+                 dict(GRIDS[2], last_at=-1)],        # both dropped, frame 8 clean
+        (8, 0): [dict(incoherent=3)],                # M = 3 from frame 9
+        (9, 2): [GRIDS[2]],                          # frame 10 mixed at its first copy
+        (11, 0): [GRIDS[3]],                         # frame 11 mixed at its last copy
+        (12, 1): [GRIDS[0]],                         # frames 12 and 13 clean
+    }
+    drive_frames(life, window, settings, 14, plan)
+    return mixed_case("mixed_single", life, 120, "01001011001100")
+
+
+def case_mixed_pairs():
+    # N = 2, M = 2. A packet after the record of a frame's first window is
+    # built, but before that window's T0, mixes that frame.
+    life = Life()
+    settings = dict(offset=MIXED_OFFSET, coherent=2, incoherent=2)
+    window = begin_mixed(life, settings)
+    plan = {
+        (0, 3): [GRIDS[0]],     # before T0 of frame 1's first window: frame 1 mixed
+        (2, 0): [GRIDS[1]],     # in frame 2's first block: frame 2 mixed
+        (3, 1): [GRIDS[2]],     # after the copy for frame 3's second block: frames 3 and 4 clean
+        (4, 2): [GRIDS[3]],     # in frame 4's second block: frames 4 and 5 clean
+        (5, 0): [GRIDS[0]],     # frame 5 mixed,
+        (5, 2): [GRIDS[1]],     # and this one is cleared by frame 6's first copy
+    }
+    drive_frames(life, window, settings, 7, plan)
+    return mixed_case("mixed_pairs", life, 121, "0110010")
+
+
+def case_mixed_meetings():
+    # N = 1, M = 2, with configuration packets whose last word is taken in
+    # the cycle of a T0 that copies the grid, or one cycle before it. At T0
+    # the copy keeps the old values and the packet counts for the next copy;
+    # at T0 - 1 the copy takes the new values and the packet counts for it.
+    life = Life()
+    settings = dict(offset=MIXED_OFFSET, coherent=1, incoherent=2)
+    window = begin_mixed(life, settings)
+    plan = {
+        (0, 1): [dict(GRIDS[0], meet=1)],    # T0 - 1 of frame 1's first window: frame 1 mixed
+        (1, 1): [dict(GRIDS[1], meet=0)],    # T0 of frame 2's first window: frame 2 clean
+        (2, 0): [dict(GRIDS[2], meet=0)],    # T0 of frame 2's last window: frame 3 mixed
+        (3, 0): [dict(GRIDS[3], meet=1)],    # T0 - 1 of frame 3's last window: frame 4 clean
+    }
+    drive_frames(life, window, settings, 5, plan)
+    return mixed_case("mixed_meetings", life, 122, "01010")
+
+
+def case_mixed_single_block():
+    # M = 1 from frame 2 to frame 8, with a packet in every block: after T0
+    # of either window of a block, meeting a T0 and at T0 - 1. Frames 2 and
+    # 11 have a single window and follow a mixed frame, so their record ends
+    # its frame before the mixed frame's last dump. The M = 2 frames show
+    # that each mark stays with its own frame.
+    life = Life()
+    settings = dict(offset=MIXED_OFFSET, coherent=1, incoherent=2)
+    window = begin_mixed(life, settings)
+    plan = {
+        (0, 1): [GRIDS[0]],                                  # frame 1 mixed
+        (1, 0): [dict(GRIDS[1], incoherent=1)],              # N = M = 1 from frame 2
+        (2, 0): [GRIDS[2]],
+        (3, 0): [dict(GRIDS[3], coherent=2)],                # N = 2, M = 1 from frame 5
+        (4, 0): [GRIDS[0]],
+        (5, 1): [dict(GRIDS[1], offset=60)],
+        (6, 0): [{}],
+        (7, 0): [dict(GRIDS[2], meet=0)],
+        (8, 0): [dict(GRIDS[3], meet=1, incoherent=2)],      # N = M = 2 from frame 9
+        (9, 3): [GRIDS[0]],                                  # frame 10 mixed
+        (10, 0): [dict(GRIDS[1], coherent=1, incoherent=1)], # N = M = 1 from frame 11
+    }
+    drive_frames(life, window, settings, 12, plan)
+    return mixed_case("mixed_single_block", life, 123, "010000000010")
+
+
+def mixed_stall_case(name, stall):
+    # N = 1, M = 2 with every other frame mixed, and map_ready held low from
+    # word 100 of frame 2 or 3, so that a truncated frame and the frame that
+    # waits behind it each keep their own header 2.
+    life = Life()
+    settings = dict(offset=MIXED_OFFSET, coherent=1, incoherent=2)
+    window = begin_mixed(life, settings)
+    plan = {(frame, 1): [GRIDS[frame % len(GRIDS)]] for frame in (0, 2, 4)}
+    drive_frames(life, window, settings, 7, plan)
+    return mixed_case(name, life, 124, "0101010", ready=READY_STALL, ready_args=stall,
+                      flags=FLAG_TRUNCATION)
+
+
+def case_mixed_reset():
+    # Reset in the middle of a mixed block, with the shadow written since the
+    # block's last copy; after reset the first frame is clean.
+    settings = dict(offset=MIXED_OFFSET, coherent=1, incoherent=3)
+    before = Life()
+    window = begin_mixed(before, settings)
+    window = drive_frames(before, window, settings, 1, {(0, 2): [GRIDS[0]]})
+
+    # Frame 1 of that life is marked at T0 of its first window. The shadow
+    # is written again while frame 0 goes out, and reset comes a few words
+    # into the replica after it, before T0 of frame 1's last window.
+    before.after(window)
+    before.replicas()
+    window = before.next_window()
+    before.after(window, 70)
+    before.send(config_packet(**dict(settings, **GRIDS[1])))
+    before.replicas()
+    reset_index = window.start + POINTS - 1 + 80
+
+    # after reset, a configuration from the first cycle with reset released,
+    # which applies from slot 1
+    life = Life(reset_index + 1)
+    settings = dict(offset=MIXED_OFFSET, coherent=1, incoherent=2)
+    life.send(config_packet(**settings))
+    window = life.next_window()
+    drive_frames(life, window, settings, 4, {(0, 1): [GRIDS[2]], (2, 1): [GRIDS[3]]})
+
+    signal = signal_for(125, before.seen + 2, MIXED_OFFSET)
+    after = signal_for(225, life.seen + 2, MIXED_OFFSET)
+    signal.values = np.concatenate([signal.values[:reset_index + 1], after.values])
+    case = Case("mixed_reset", life, signal)
+    case.before = before.entries
+    case.reset_index = reset_index
+    case.reset_cycles = 20
+    case.mixed = "0101"
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "open_service": case_open_service,
@@ -645,6 +877,13 @@ CASES = {
     "lengths": case_lengths,
     "scaling": case_scaling,
     "transforms": case_transforms,
+    "mixed_single": case_mixed_single,
+    "mixed_pairs": case_mixed_pairs,
+    "mixed_meetings": case_mixed_meetings,
+    "mixed_single_block": case_mixed_single_block,
+    "mixed_truncated": lambda: mixed_stall_case("mixed_truncated", (100, 1290, 3)),
+    "mixed_waiting": lambda: mixed_stall_case("mixed_waiting", (100, 2000, 2)),
+    "mixed_reset": case_mixed_reset,
 }
 
 

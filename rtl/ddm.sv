@@ -68,6 +68,7 @@ module ddm #(
   logic [1:0]  shadow_enables;
   logic [7:0]  shadow_coherent;
   logic [9:0]  shadow_incoherent;
+  logic        shadow_load;
   logic        bank_read_a;
   logic        bank_read_b;
   logic [7:0]  bank_read_index;
@@ -95,6 +96,7 @@ module ddm #(
     .shadow_enables    (shadow_enables),
     .shadow_coherent   (shadow_coherent),
     .shadow_incoherent (shadow_incoherent),
+    .shadow_load       (shadow_load),
     .bank_read_a       (bank_read_a),
     .bank_read_b       (bank_read_b),
     .bank_read_index   (bank_read_index),
@@ -138,6 +140,7 @@ module ddm #(
     .shadow_enables       (shadow_enables),
     .shadow_coherent      (shadow_coherent),
     .shadow_incoherent    (shadow_incoherent),
+    .shadow_load          (shadow_load),
     .inverse_start        (inverse_start),
     .inverse_codes        (inverse_codes),
     .pass_start           (pass_start),

@@ -39,6 +39,9 @@ module ddm_map #(
   localparam logic [1:0] WORD_HEADER_2 = 2'd2;
   localparam logic [1:0] WORD_DATA     = 2'd3;
 
+  // Header 2, bits 1:0: the layout revision
+  localparam logic [1:0] LAYOUT_REVISION = 2'd1;
+
   // Dump schedule: a request in pass cycle 2e + 5 reads entry e in the next
   // cycle, and its write is decided three cycles after the request.
   logic                  dump_read;
@@ -435,7 +438,7 @@ module ddm_map #(
         word_valid = active & ((reserved != 2'd0) | truncated);
       end
       WORD_HEADER_1: word = active_counts;
-      WORD_HEADER_2: word = active_settings;
+      WORD_HEADER_2: word = {active_settings[31:2], LAYOUT_REVISION};
       default: begin
         if (data_ready) begin
           // The upper halves are stale in a frame without code B, whose

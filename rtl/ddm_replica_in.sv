@@ -34,6 +34,7 @@ module ddm_replica_in #(
   output logic [1:0]  shadow_enables,
   output logic [7:0]  shadow_coherent,
   output logic [9:0]  shadow_incoherent,
+  output logic        shadow_load,
 
   // bank reads for the correlator
   input  logic        bank_read_a,
@@ -237,9 +238,11 @@ module ddm_replica_in #(
     end
   end
 
+  assign shadow_load = (word_valid & config_last & word_last & offset_allowed) | !rst_n;
+
   ddm_clock_gate u_shadow_gate (
     .clk       (clk),
-    .enable    ((word_valid & config_last & word_last & offset_allowed) | !rst_n),
+    .enable    (shadow_load),
     .scan_en   (scan_en),
     .gated_clk (shadow_clk)
   );

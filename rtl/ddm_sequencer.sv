@@ -33,6 +33,7 @@ module ddm_sequencer
   input  logic [1:0]  shadow_enables,
   input  logic [7:0]  shadow_coherent,
   input  logic [9:0]  shadow_incoherent,
+  input  logic        shadow_load,
 
   // correlator
   output logic        inverse_start,
@@ -177,6 +178,36 @@ module ddm_sequencer
         next_coherent   <= shadow_coherent;
         next_incoherent <= shadow_incoherent;
         next_enables    <= shadow_enables;
+      end
+    end
+  end
+
+  // Mixed settings. settings_written is set by every load of the shadow and
+  // cleared by every copy of the grid and offset into a record, the load
+  // winning in a shared cycle. block_mixed collects it at the copies after the
+  // first of an incoherent block. A block that ends takes its mark to
+  // finished_mixed only if it had more than one coherent block, because the
+  // next block can end before this one's dump pass when it has a single window.
+  logic settings_written;
+  logic block_mixed;
+  logic finished_mixed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settings_written <= 1'b0;
+    end else begin
+      settings_written <= shadow_load | (settings_written & !(window_update & coherent_end));
+    end
+  end
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_mixed    <= 1'b0;
+      finished_mixed <= 1'b0;
+    end else begin
+      block_mixed <= !incoherent_end & (block_mixed | (coherent_end & settings_written));
+      if (incoherent_end && next_block != 10'd0) begin
+        finished_mixed <= block_mixed;
       end
     end
   end
@@ -361,7 +392,8 @@ module ddm_sequencer
       pass_header_slot     <= previous_slot;
       pass_header_counts   <= current_counts;
       pass_header_settings <= {previous_offset, previous_coherent, previous_incoherent,
-                               previous_enables[0], previous_enables[1], 4'd0};
+                               previous_enables[0], previous_enables[1],
+                               finished_mixed & !previous_block_first, 3'd0};
     end
   end
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Turn a copy of the sources with the release 1.2 patch applied into the 256-point derivative ddm256.
+"""Turn a copy of the sources into the 256-point derivative ddm256.
 
 The copy is edited in place. Every edit must match exactly the number of times given, so that
 a change of the released sources stops here instead of giving a derivative that differs silently.
@@ -20,7 +20,6 @@ EDITS = [
      "\nLAYOUT_REVISION = 1\n",
      f"\nLAYOUT_REVISION = {REVISION}\n", 1),
     ("tb/ddm_tb.sv", "  ddm dut (", "  ddm256 dut (", 1),
-    ("tb/ddm_tb.sv", '"build/eco1/tests/cases/"', '"build/ddm256/tests/cases/"', 1),
     ("tb/checks/scan_shift_tb.sv", "  ddm dut (", "  ddm256 dut (", 1),
     ("tb/checks/xstate_tb.sv", "  ddm dut (", "  ddm256 dut (", 1),
 ]
@@ -64,7 +63,7 @@ def check_cases(folder, points):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("folder", help="the patched copy of the sources")
+    parser.add_argument("folder", help="the copy of the sources")
     parser.add_argument("--points", type=int, required=True, help="FFT points of the derivative's top")
     parser.add_argument("--cases", action="store_true", help="check the copy's cases instead of deriving")
     args = parser.parse_args()
@@ -76,20 +75,25 @@ def main():
         return
     for name, old, new, count in EDITS:
         replace(folder, name, old, new, count)
+    replace(folder, "tb/ddm_tb.sv", '{"tests/cases/", ', f'{{"{folder}/tests/cases/", ', 1)
 
     # top: the same module under its own name, at 256 points by default
     replace(folder, "rtl/ddm.sv", TOP_OLD, TOP_NEW.format(args.points), 1)
     os.rename(os.path.join(folder, "rtl/ddm.sv"), os.path.join(folder, "rtl/ddm256.sv"))
 
-    # design file: the patched copy's, moved to this folder
+    # design file: the copy's sources, bench, cases and model
     path = os.path.join(folder, "design.json")
     with open(path) as handle:
-        text = handle.read()
-    if text.count("build/eco1/") < 26:
-        sys.exit("derive_ddm256: design.json does not name the patched copy's files")
-    design = json.loads(text.replace("build/eco1/", f"{folder}/"))
+        design = json.load(handle)
+    bench = design["bench"]
+    moved = design["files"] + bench["files"] + bench["data"] + [design["model"]]
+    if not all(name.startswith(("rtl/", "tb/", "tests/cases", "model/")) for name in moved):
+        sys.exit("derive_ddm256: design.json names a file outside rtl, tb, tests/cases and model")
     design["top"] = "ddm256"
-    design["files"] = [name.replace("/rtl/ddm.sv", "/rtl/ddm256.sv") for name in design["files"]]
+    design["files"] = [f"{folder}/{name}".replace("/rtl/ddm.sv", "/rtl/ddm256.sv") for name in design["files"]]
+    bench["files"] = [f"{folder}/{name}" for name in bench["files"]]
+    bench["data"] = [f"{folder}/{name}" for name in bench["data"]]
+    design["model"] = f"{folder}/{design['model']}"
     if f"{folder}/rtl/ddm256.sv" not in design["files"]:
         sys.exit("derive_ddm256: design.json lists no rtl/ddm.sv")
     with open(path, "w") as handle:

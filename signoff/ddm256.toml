@@ -1,5 +1,5 @@
-# Sign-off configuration of the level ddm256, the 256-point derivative of ddm with the change of
-# release 1.2; the limits come from the specification
+# Sign-off configuration of the level ddm256, the 256-point derivative of ddm; the limits come
+# from the specification
 include = "signoff/ddm256.limits.toml"
 design = "build/ddm256/design.json"
 patience = 4
