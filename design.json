@@ -56,7 +56,7 @@
       "+test=reenable",
       "+test=reset,mixed_reset",
       "+test=ready,ready_stall,ready_half,mixed_truncated,mixed_waiting",
-      "+test=replicas,mixed_meetings",
+      "+test=replicas,mixed_meetings,late_replica",
       "+test=settings,mixed_single,mixed_pairs,mixed_single_block",
       "+test=offsets",
       "+test=lengths",

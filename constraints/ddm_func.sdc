@@ -17,7 +17,8 @@ set_timing_derate -late 1.05 -net_delay
 # Test pins
 # Scan shift is off in functional mode, so scan_en is held low.
 set_case_analysis 0 [get_ports scan_en]
-# The reset synchronizer and clock gates run normally, so test_mode is held low.
+# test_mode only selects the bypass of the reset synchronizer, which is not taken in functional
+# mode, so test_mode is held low. The clock gates take their test enable from scan_en.
 set_case_analysis 0 [get_ports test_mode]
 
 # Drivers and loads

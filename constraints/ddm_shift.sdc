@@ -17,7 +17,8 @@ set_timing_derate -late 1.05 -net_delay
 # Test pins
 # Every flop takes its scan input while shifting, so scan_en is held high.
 set_case_analysis 1 [get_ports scan_en]
-# The tester owns the reset and the clock gates, so test_mode is held high.
+# test_mode only selects the bypass of the reset synchronizer, which the tester takes so that it
+# owns the reset, so test_mode is held high. The clock gates take their test enable from scan_en.
 set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads

@@ -303,9 +303,10 @@ MARKER, WORD, BARRIER, END = 0x1, 0x2, 0x3, 0xF
 # Header 2, bits 1:0: the layout revision
 LAYOUT_REVISION = 1
 
-# A configuration packet whose last word is taken this many cycles before a T0
-# meets that T0's record copy: at 0 the copy takes the old values and the
-# packet counts for the next copy, at 1 the copy takes the new values.
+# A packet whose last word is taken this many cycles before a T0 meets it. At
+# 0 a configuration packet misses that T0's record copy and counts for the
+# next copy, and a replica for that T0's window misses it and is discarded; at
+# 1 the copy takes the new values and the replica is in time.
 MEETING_CYCLES = (0, 1)
 
 
@@ -599,16 +600,17 @@ class Scheduler:
         if t0.size == 0:
             return
 
-        # A configuration packet completing at T0 or one cycle before it has
-        # a defined outcome (the interface document, Where requests meet), so
-        # it and its header may come that close. Nothing else may.
+        # A configuration packet or a replica completing at T0 or one cycle
+        # before it has a defined outcome (the interface document, Where
+        # requests meet), so it, its header and the header of the packet right
+        # after it may come that close. Nothing else may.
         starts = set(int(cycle) for cycle in t0)
         meetings = set()
         for time, kind, number in self.events:
-            if kind == "config" and any(time + ahead in starts for ahead in MEETING_CYCLES):
-                meetings.add(number)
+            if kind in ("config", "replica") and any(time + ahead in starts for ahead in MEETING_CYCLES):
+                meetings.update({(number, "header"), (number, kind), (number + 1, "header")})
         for time, kind, number in self.events:
-            if number in meetings and kind in ("header", "config"):
+            if (number, kind) in meetings:
                 continue
             distance = np.abs(t0 - time).min()
             if distance <= MARGIN_CYCLES:

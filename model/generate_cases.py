@@ -526,6 +526,70 @@ def case_offsets():
     return Case("offsets", life, signal)
 
 
+def case_late_replica():
+    # N = M = 1, both codes. Code A's replica has its last word taken in the
+    # cycle of the T0 it was meant for, so it misses that window and is
+    # discarded as it completes, and the next window's replicas follow at
+    # once without a stall. It happens once for a plain slot (A for that
+    # window) and once at a lowered lag offset (A for the slot that the record
+    # built at that T0 skips, with no A for the window itself).
+    high, low = 70, 20
+    life = Life()
+    window = life.next_window()
+    life.after(window)
+    life.send(config_packet(offset=high))
+    window = life.next_window()
+
+    def normal():
+        life.after(window)
+        life.replicas()
+
+    def late(code, slot):
+        """Send a replica whose last word is taken in the cycle of the next T0."""
+        entries = replica_packet(code, slot)
+        life.send(entries[:-2])
+        life.at(life.next_start + POINTS - 1)
+        life.send(entries[-2:])
+        time, kind, _ = life.scheduler.events[-1]
+        if (kind, time, life.scheduler.t0_cycles[-1]) != ("replica", time, time):
+            raise AssertionError("%s at cycle %d, meant as a replica at T0" % (kind, time))
+
+    for _ in range(3):
+        normal()
+        window = life.next_window()
+
+    # plain slot: B in time, A's last word at T0, then both codes for the next window
+    life.after(window)
+    slot = life.next_slot
+    life.replicas(codes=(1,))
+    late(0, slot)
+    life.replicas(slot=slot + 1)
+    window = life.next_window()
+    for _ in range(3):
+        window = life.next_window()
+        normal()
+    window = life.next_window()
+
+    # lowered offset: the record built at the next T0 skips a slot, and A
+    # for that skipped slot completes at this T0
+    life.after(window)
+    life.send(config_packet(offset=low))
+    slot = life.next_slot
+    life.replicas(codes=(1,))
+    late(0, slot + 1)
+    if life.next_slot != slot + 2:
+        raise AssertionError("no slot skipped after slot %d" % slot)
+    life.replicas(slot=slot + 2)
+    window = life.next_window()
+    for _ in range(4):
+        window = life.next_window()
+        normal()
+    life.next_window()
+
+    delay = ([high + DELAY[0], low + DELAY[0]], [high + DELAY[1], low + DELAY[1]])
+    return Case("late_replica", life, signal_for(111, 22, 0, delay=delay))
+
+
 def case_lengths():
     # code B stays enabled without replicas, so its skip counter wraps
     life = Life()
@@ -872,6 +936,7 @@ CASES = {
     "ready_half": lambda: case_ready("ready_half", READY_HALF, (0, 0, 0), coherent=2,
                                      windows=24),
     "replicas": case_replicas,
+    "late_replica": case_late_replica,
     "settings": case_settings,
     "offsets": case_offsets,
     "lengths": case_lengths,

@@ -285,7 +285,15 @@ module ddm_replica_in #(
     end
   end
 
-  assign completion_late = $signed(packet_number - window_slot) < 16'sd0;
+  // In the cycle of window_update the sequencer's slot still names the window
+  // whose T0 has just passed, so a replica completing then is judged against
+  // the slot that follows it, as the record being built will have it.
+  logic [15:0] following_slot;
+  logic [15:0] completion_slot;
+
+  assign following_slot  = window_slot + (slot_skip ? 16'd2 : 16'd1);
+  assign completion_slot = window_update ? following_slot : window_slot;
+  assign completion_late = $signed(packet_number - completion_slot) < 16'sd0;
 
   ddm_clock_gate u_bank_gate (
     .clk       (clk),
