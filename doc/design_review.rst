@@ -33,8 +33,13 @@ as in the verification plan (section Runs).
      - A registered ``map_ready`` halves the frame rate.
      - high
      - ``map_ready`` drives the load enables of the output and skid
-       registers directly.
-     - Run ``ready`` at full rate, and the bench check of one word a cycle.
+       registers directly. With ``map_ready`` held high the block sends one
+       word a cycle from the first header word to the last word of a frame,
+       except for at most one cycle without a word early in the first dump
+       of the next incoherent block, in a frame still being sent then.
+     - Run ``ready`` at full rate, and the bench check of one word a cycle
+       in a frame taken from the cycle in which its first header word is
+       offered.
    * - R3
      - Lowering the lag offset shortens one window spacing. With a decrease
        of 11 a lag is rewritten before the zoom reads it, with 49 the banks
@@ -546,8 +551,8 @@ Five findings came back, and every fix is in the plan.
    * - L3
      - The power window is that of the 128-point schedule. The power check
        measures 16 windows of 672 cycles from cycle 4,032. At 256 points the
-       first dump starts near cycle 7,237 and the first frame word near
-       cycle 8,271, so about 30% of the window is start-up. Full load then
+       first dump starts near cycle 7,238 and the first frame word near
+       cycle 8,273, so about 30% of the window is start-up. Full load then
        reads about 10% low and idle about one point high.
      - high
      - The window follows the point count and opens after the first frame.
@@ -606,8 +611,9 @@ records as follows:
   of the advance, 6 · 224 = 1,344, and the sequencer asserts that no T0
   comes sooner. The requirements allow at most 1,344.
 * Last zoom update. The engine latency of the RTL at 256 points is 270
-  cycles, so the zoom pass starts at T0 + 1,061 (``Z = 2L + 2·256 + 9``), as
-  the specification's schedule gives. The figure of 2,089 itself and the
+  cycles, so the sequencer raises ``pass_start`` at T0 + 1,061
+  (``Z = 2L + 2·256 + 9``) and the zoom pass runs from T0 + 1,062, as the
+  specification's schedule gives. The figure of 2,089 itself and the
   release margin of 312 cycles are the specification's (Window schedule,
   Lag-buffer release) and were not measured again.
 * Macro words. The map and both accumulators address 512 entries (32 lags
@@ -622,13 +628,13 @@ records as follows:
   entries, up to 1,024. The zoom's lag position is 5 bits.
 * Six registers. Counted from the T0 of the window whose pass dumps a
   block, the pass descriptor loads at the end of T0 + 1,060 at 256 points
-  (one cycle before the pass starts), the next block can end at T0 + 1,345
-  (with ``N = 1``) and overwrite ``finished_mixed``, and the frame queue
-  takes the header at about T0 + 2,094, just before the first frame word at
-  T0 + 2,095. ``block_mixed`` can be set again by the next block's copy at
-  T0 + 1. The events come in the same order as at 128 points (T0 + 546,
-  T0 + 673 and about T0 + 1,070), so each of the six registers is needed
-  for the same reason.
+  (one cycle before the sequencer raises ``pass_start``), the next block can
+  end at T0 + 1,345 (with ``N = 1``) and overwrite ``finished_mixed``, and
+  the frame queue takes the header at about T0 + 2,096, just before the
+  first frame word at T0 + 2,097. ``block_mixed`` can be set again by the
+  next block's copy at T0 + 1. The events come in the same order as at 128
+  points (T0 + 546, T0 + 673 and about T0 + 1,070), so each of the six
+  registers is needed for the same reason.
 * Core. With 0.94 mm² of cells the rule of the specification (Core size)
   gives 3.648 mm² of core, 2,701 by 1,351 µm. Run 23 put 0.9636 mm² of
   cells into the same rule and fixed the core at 2,717.76 by 1,357.02 µm.

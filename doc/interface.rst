@@ -3,8 +3,10 @@ Lourmarin-DDM interface
 
 The block has three streams: samples in on ``smp_*``, replicas and
 configuration in on ``rep_*``, and map frames out on ``map_*``. All are
-synchronous to ``clk`` (122.76 MHz). A transfer on a valid/ready stream takes
-place in a cycle in which both valid and ready are high at the rising edge.
+synchronous to ``clk`` (122.76 MHz). A transfer takes place in the cycle
+that ends with the rising edge at which valid and ready (``smp_valid`` for
+samples) are high, so a word taken at the edge that registers a window's last
+sample is taken one cycle before T0 (see Windows).
 
 The block comes as two hard macros built from the same RTL. ``ddm`` runs
 128-point transforms and is the block of releases 1.0 to 1.2. ``ddm256``
@@ -148,7 +150,7 @@ names the slot of its last window. The figures of the two macros:
      - 2,089 cycles
      - 1,063 cycles
    * - T0 to the first word of a frame, when the window ends one
-     - 2,095 cycles
+     - 2,097 cycles
      - 1,071 cycles
    * - whole frame, header and data
      - 1,027 words
@@ -240,8 +242,10 @@ unknown, if ``rep_last`` comes on a word other than its last, if its last
 word comes without ``rep_last``, or if a configuration packet holds a lag
 offset above the largest. After a dropped packet the block discards words up
 to and including the next word with ``rep_last``. If the word that causes the
-drop carries ``rep_last`` itself, the dropped packet ends there. A replica that is dropped
-leaves its bank invalid, so no words of it reach a correlation.
+drop carries ``rep_last`` itself, the dropped packet ends there. A replica
+header with ``rep_last`` is dropped there, without holding ``rep_ready``, and
+leaves both banks as they are. Any other replica that is dropped leaves its
+bank invalid, so no words of it reach a correlation.
 
 Flow control
 ~~~~~~~~~~~~
@@ -249,7 +253,9 @@ Flow control
 ``rep_ready`` is low for one cycle after every header is accepted, while the
 block decodes it. After the header of a replica for a code whose idle bank
 already holds a valid replica for a later window, ``rep_ready`` stays low
-until T0 of that window frees the bank. Otherwise ``rep_ready`` is high.
+until cycle T0 + 3 of the T0 that frees the bank, also for a header taken in
+the cycle of that T0. Otherwise ``rep_ready`` is high. The hub may lower
+``rep_valid`` before its word is taken.
 
 Replica timing
 ~~~~~~~~~~~~~~
@@ -261,7 +267,7 @@ replica, and any other is stale.
 The replica for window ``w`` must be complete (last word accepted) before T0
 of window ``w``, and it can only be loaded after T0 of window ``w - 1``, when
 the banks swap. A replica that is not complete at T0 misses its window and is
-discarded later as stale.
+discarded when it completes.
 
 Map frames on ``map_*``
 -----------------------
@@ -325,9 +331,11 @@ the last data word. A whole frame is therefore 1,027 words long (515 in
 
 The four counters in header 1 count from reset. They are read at T0 of the
 window whose zoom pass makes the frame's last dump, before the skips decided
-at that T0 are added. Header 2 gives the lag offset of the frame's last
-window. A frame is sent only if some code was enabled in its last coherent
-block, so a block with both codes disabled produces no frame.
+at that T0 are added. A drop counts from the word that causes it (the last
+word, for a lag offset above the largest), and a frame reads it if that word
+was taken two or more cycles before T0. Header 2 gives the lag offset of the
+frame's last window. A frame is sent only if some code was enabled in its
+last coherent block, so a block with both codes disabled produces no frame.
 
 Releases 1.0 and 1.1 send 0 in bits 3:0 of header 2. Release 1.2 is a
 metal-only change of the release 1.1 layout that fills bits 3 and 1:0, and
@@ -461,6 +469,11 @@ frame:
      - number of data words sent in the frame, an even number below 1,024
        (below 512 in ``ddm``)
 
+The first dump writes map entry ``e`` in cycle T0 + 1,070 + 2e of the window
+whose pass makes it (T0 + 556 + 2e in ``ddm``). If the readout has not
+fetched entry ``e`` by then, the frame ends after 2e data words. The readout
+fetches at most three entries ahead of the word on the port.
+
 A frame has a trailer only when it is truncated. The next frame starts with
 its header, intact.
 
@@ -469,8 +482,10 @@ Flow control
 
 Once ``map_valid`` is high, ``map_data`` and ``map_last`` hold until the word
 is taken. With ``map_ready`` held high the block sends one word a cycle from
-the first header word to the last word of a frame. The hub may take words at
-any pace; a frame is lost only by truncation.
+the first header word to the last word of a frame, except for at most one
+cycle without a word early in the first dump of the next incoherent block, in
+a frame still being sent then. The hub may take words at any pace; a frame is
+lost only by truncation.
 
 Where requests meet
 -------------------
@@ -494,11 +509,13 @@ Where requests meet
      - discarded when the skip is decided, or at once if it completes later
    * - a header arrives while the idle bank holds a future replica of its
        code
-     - the header is taken, ``rep_ready`` stays low until the bank is freed,
-       and then the payload is written
+     - the header is taken, ``rep_ready`` stays low until cycle T0 + 3 of
+       the T0 that frees the bank, also for a header taken in the cycle of
+       that T0, and then the payload is written
    * - ``map_valid`` and ``map_ready`` high in one cycle
      - the word is taken and the next word, if any, is offered in the next
-       cycle
+       cycle, but for the one cycle without a word that Flow control under
+       Map frames on ``map_*`` allows
    * - a first dump reaches an entry not yet read out
      - the frame is truncated with a trailer
    * - a first dump reaches a frame that has not started
@@ -521,7 +538,12 @@ Reset
 While ``rst_n`` is low, and in the cycle in which the synchronized reset is
 released, ``rep_ready`` and ``map_valid`` are low and ``smp_valid`` is
 ignored. A transfer is therefore never accepted on any port while the logic
-behind it is in reset. After reset the configuration is at its reset values
-(both codes disabled, ``N = M = 1``, offset 0, grid 0), sample and slot
-numbers start from 0, and frame numbers start from 0. With ``test_mode`` high
-the synchronizer is bypassed.
+behind it is in reset. With ``test_mode`` high the synchronizer is bypassed.
+After ``rst_n`` rises, the first sample can be taken at the third rising edge
+and the first ``rep_*`` word at the fourth (with ``test_mode`` high, at the
+first and the second). A low pulse on ``rst_n`` of any length resets the
+block.
+
+After reset the configuration is at its reset values (both codes disabled,
+``N = M = 1``, offset 0, grid 0), sample and slot numbers start from 0, and
+frame numbers start from 0.

@@ -330,25 +330,30 @@ The steps of one window, from the RTL and measured in simulation, are:
    * - lags of code B captured
      - T0 + 1062
      - T0 + 1310
-   * - zoom pass, both codes (``Z = 1061``)
+   * - ``pass_start`` (``Z = 1061``)
      - T0 + 1061
-     - T0 + 2084
+     - T0 + 1061
+   * - zoom pass, both codes
+     - T0 + 1062
+     - T0 + 2085
    * - last accumulator write
      -
      - T0 + 2089
    * - first frame word, when the pass ends a frame
-     - T0 + 2095
+     - T0 + 2097
      -
    * - next window's forward input
      - T0 + 1348 or later
      -
 
 Lag position ``m`` of a code reaches its buffer two cycles after the engine
-puts it out, so code B's lag ``m`` lands at ``T0 + 1062 + 8m``. The zoom pass
-starts exactly when code B's lag position 0 lands (``Z = 2L + 2·256 + 9``), and
-from there the zoom reads position ``m`` at ``T0 + 1061 + 32m``, which leaves
-``24m`` cycles of slack. The latency from T0 to the last zoom update is 2,089
-cycles, against the limit of 2,688.
+puts it out, so code B's lag ``m`` lands at ``T0 + 1062 + 8m``. The sequencer
+raises ``pass_start`` in cycle ``T0 + Z`` (``Z = 2L + 2·256 + 9``), and the
+zoom pass runs from the next cycle, exactly when code B's lag position 0
+lands. From there the zoom reads position ``m`` from ``T0 + 1062 + 32m``,
+which leaves ``24m`` cycles of slack. The latency from T0 to the last zoom
+update is 2,089 cycles, against the limit of 2,688, and a frame's first word
+leaves eight cycles later, at T0 + 2097.
 
 In the 128-point build the same rules give ``L = 141`` and ``Z = 547``. The
 forward input runs from T0 + 4 to T0 + 131, inverse A from T0 + 277 and
@@ -374,13 +379,13 @@ Lag-buffer release
 
 The zoom visits entries in the order ``e = 16·m + b`` (lag position ``m``,
 bin ``b``), two cycles an entry, so lag position ``m`` is last read at
-``T0 + 1092 + 32m``. The next window rewrites lag position ``m`` of code A at
+``T0 + 1093 + 32m``. The next window's lag position ``m`` of code A lands at
 ``T0' + 806 + 8m``, with ``T0' ≥ T0 + 1344``. The margin is therefore
-``1058 - 24m`` cycles, smallest at ``m = 31``, where it is 312 cycles in the
-RTL (152 cycles at 128 points). The RTL asserts that no lag is rewritten
-before its last zoom read, with a flag for each lag that the zoom has yet to
-read, since code B's lags are still being written while the pass reads the
-first positions.
+``1056 - 24m`` cycles between the last read and the new lag, smallest at
+``m = 31``, where it is 312 cycles (152 cycles at 128 points). The RTL
+asserts that no lag is rewritten before its last zoom read, with a flag for
+each lag that the zoom has yet to read, since code B's lags are still being
+written while the pass reads the first positions.
 
 Lag offset changes
 ~~~~~~~~~~~~~~~~~~
@@ -1135,9 +1140,10 @@ registers do this:
        being sent
 
 The record gate opens at T0 + 1 of every window, the pass gate in the cycle
-before each zoom pass, the frame gate when a dump completes a frame and the
-active gate when a frame starts. Reset clears the first four registers. The
-two bits of the map have no reset, like the words they belong to.
+before the sequencer raises ``pass_start``, the frame gate when a dump
+completes a frame and the active gate when a frame starts. Reset clears the
+first four registers. The two bits of the map have no reset, like the words
+they belong to.
 
 ``shadow_load`` is high in the cycle in which the shadow registers load, so
 a packet whose last word is taken in the cycle of a T0 loads them at T0 + 1,
@@ -2220,9 +2226,12 @@ the RTL hold the derivative to it. The figures:
    * - engine latency ``L``
      - 270 cycles
      - RTL constant
-   * - start of the zoom pass ``Z``
+   * - ``pass_start``, cycle ``Z``
      - T0 + 1,061
      - RTL constant
+   * - zoom pass, from the cycle after ``pass_start``
+     - T0 + 1,062 to T0 + 2,085
+     - follows from ``Z``, 512 entries of two cycles
    * - T0 spacing
      - 1,344 cycles
      - at most 1,344, the bench's ``window_cycles``. The RTL asserts that
@@ -2231,7 +2240,7 @@ the RTL hold the derivative to it. The figures:
      - T0 + 2,089
      - at most 2,688
    * - first frame word
-     - T0 + 2,095
+     - T0 + 2,097
      - at most 2,688, the bench's ``window_latency_cycles``
    * - lag-buffer release margin, smallest at ``m = 31``
      - 312 cycles
@@ -2242,12 +2251,11 @@ the RTL hold the derivative to it. The figures:
        reading 2
 
 The bench measures the latency to the frame header, which follows the last
-zoom update by a few cycles, so its figure bounds that latency from above.
+zoom update by eight cycles, so its figure bounds that latency from above.
 At sustained full load the schedule puts both bench figures at 1,344 and
-2,095 cycles, against 672 and 1,071 for ``ddm`` (run 18). The bench read
-1,344 and 2,097 at 256 points (run 25). The two cycles above the schedule
-are not explained here. The figure is the largest over the workload run,
-well inside the limit. Since T0 comes
+2,097 cycles, against 672 and 1,071 for ``ddm`` (run 18), and the bench read
+1,344 and 2,097 at 256 points (run 25). The figure is the largest over the
+workload run, well inside the limit. Since T0 comes
 every 1,344 cycles, ``ddm256`` runs at the throughput limit of the
 requirements, with no margin.
 

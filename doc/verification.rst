@@ -106,8 +106,14 @@ Checks in the bench
   and no frame is left unfinished at its end.
 * ``map_data`` and ``map_last`` hold while ``map_valid`` is high and
   ``map_ready`` is low.
-* While ``map_ready`` stays high from the first header word of a frame, the
-  words of that frame come one a cycle.
+* With ``map_ready`` held high the block sends one word a cycle from the
+  first header word to the last word of a frame, except for at most one
+  cycle without a word early in the first dump of the next incoherent block,
+  in a frame still being sent then (interface document, Flow control under
+  Map frames on ``map_*``). The bench checks that while ``map_ready`` stays
+  high from the cycle in which the first header word of a frame is offered,
+  the words of that frame come one a cycle. A frame whose first header word
+  waits for ``map_ready`` is not checked for gaps.
 * ``rep_ready`` is low in the cycle after each header word is taken.
 * While ``rst_n`` is low, ``rep_ready`` and ``map_valid`` are low.
 * A watchdog ends every case.
