@@ -221,6 +221,22 @@ arose:
      - The engine result reaches a lag buffer only in its own code's lag
        cycles.
      - Power runs on the placed netlist.
+   * - P5
+     - A replica whose last word was taken in the cycle of T0 of its window,
+       followed at once by the next window's replicas, cost both codes that
+       next window. It was decoded in the ``window_update`` cycle, in which
+       ``window_slot`` still names the window whose T0 has just passed, so
+       the completion check found it in time and marked it valid in the idle
+       bank. It then held the next header of its code until the following
+       T0 discarded it as stale. A replica for the slot that the record
+       built at that T0 skips did the same.
+     - medium
+     - In the ``window_update`` cycle the completion check compares with the
+       following slot (``window_slot + 1``, or ``+ 2`` with ``slot_skip``),
+       so such a replica is discarded as it completes.
+     - Case ``late_replica`` (run ``replicas``) at 128 and 256 points, run
+       28. Without the fix it fails at frame 4, header 1 (``expected
+       01000000, got 02010000``).
 
 Review of the clock tree above the gates
 ----------------------------------------
@@ -387,10 +403,14 @@ Review of the release 1.2 change
 --------------------------------
 
 Release 1.2 adds the mixed-settings bit and the layout revision to header 2
-by a metal-only change of the release 1.1 layout (specification, Release
-1.2: mixed-settings status). The plan of that change, from the RTL patch to
-the ECO on the final database of release 1.1, was reviewed by working cases
-through it. Five findings came back, and every fix is in the plan.
+and puts them into release 1.1's layout by a change of the metal layers only
+(specification, Release 1.2: mixed-settings status). The plan of that
+change, from the RTL change to the ECO on the final database of release 1.1,
+was reviewed by working cases through it. Five findings came back, and
+every fix is in the plan. The fixes of K1 and K4 are in ddm's RTL and hold
+for every layout built from it. K2, K3 and K5 concern the spare cells of the
+metal change and hold for release 1.2's layout, since a layout built from
+the RTL places, scans and clocks the six registers like any other flops.
 
 .. list-table::
    :header-rows: 1
@@ -416,10 +436,11 @@ through it. Five findings came back, and every fix is in the plan.
        cleared by every copy into a record, a block is marked at its copies
        after the first, and the mark goes with the pass descriptor and the
        frame queue to its own frame.
-     - The mixed-settings cases, each in an existing run: ``mixed_single``,
-       ``mixed_pairs`` and ``mixed_single_block`` (``settings``),
-       ``mixed_meetings`` (``replicas``), ``mixed_truncated`` and
-       ``mixed_waiting`` (``ready``) and ``mixed_reset`` (``reset``).
+     - The mixed-settings cases, each in one of ddm's bench runs:
+       ``mixed_single``, ``mixed_pairs`` and ``mixed_single_block``
+       (``settings``), ``mixed_meetings`` (``replicas``), ``mixed_truncated``
+       and ``mixed_waiting`` (``ready``) and ``mixed_reset`` (``reset``).
+       The same runs at 256 points for ``ddm256``.
    * - K2
      - Too few spare flops stand near the units, and a far one cannot be
        clocked within the leaf rule. The north band holds 5 clusters and so
@@ -464,8 +485,9 @@ through it. Five findings came back, and every fix is in the plan.
        equivalence fails, or they take three more spare flops.
      - medium
      - The revision is a constant of the map's header-2 word.
-     - Every frame of every bench run, since the patched model writes bits
-       1:0 = 1 into every case.
+     - Every frame of every bench run, since the model writes bits 1:0 = 1
+       into every case of ``ddm`` and the copy's model 2 into every case of
+       ``ddm256``.
    * - K5
      - A spare inserted into the nearest chain makes shift paths that cross
        gate branches. Run 18 measured such crossings at +0.21 to +0.90 ns of
@@ -488,7 +510,6 @@ Checked and found to hold by that review:
 * The code enables change only at incoherent boundaries, so the flush pass
   reads a consistent record.
 * With ``M = 1`` every coherent boundary is an incoherent one.
-* One more bench run keeps CI under 20 minutes.
 * The new flops behind gates are clocked about once a window, so open
   service stays near 68.3% of full load (run 18).
 * The scan chains stay within 10% of each other with up to ten more flops,
@@ -501,8 +522,8 @@ Release 2.0 adds ``ddm256``, a second hard macro built from the same RTL at
 256 points, with the ports, clock and budgets of ``ddm`` and the function of
 release 1.2 (specification, Release 2.0: the 256-point derivative ddm256).
 The plan of that job, from the sources of the derivative to its sign-off
-beside the two released layouts, was reviewed by working cases through it.
-Five findings came back, and every fix is in the plan.
+beside the two layouts of ``ddm`` then released, was reviewed by working
+cases through it. Five findings came back, and every fix is in the plan.
 
 .. list-table::
    :header-rows: 1
@@ -514,22 +535,25 @@ Five findings came back, and every fix is in the plan.
      - Fix
      - Covered by
    * - L1
-     - A derivative built from the released RTL drops the function of
+     - A derivative built from release 1.1's RTL drops the function of
        release 1.2. With ``N = 1`` and ``M = 2``, a configuration packet
        that completes 10 cycles after T0 of the second window of a block
-       sets header 2 bit 3 in the next frame of ``ddm_eco1``, while such a
-       ``ddm256`` sends 0 there, and its bits 1:0 read 0, the revision of
-       the base layout.
+       sets header 2 bit 3 in the next frame of release 1.2's layout, while
+       such a ``ddm256`` sends 0 there, and its bits 1:0 read 0, the
+       revision of the base layout.
      - high
-     - The sources of the derivative take the change of release 1.2, with
-       layout revision 2 in the RTL and in the model. The released RTL and
-       the patch of release 1.2 stay as they were released.
-     - The K1 and K4 cases at 256 points, bit-exact to the patched model on
+     - The sources of the derivative carry the function of release 1.2,
+       with layout revision 2 in the RTL and in the model. They are made
+       from ddm's sources, which carry the function themselves.
+     - The K1 and K4 cases at 256 points, bit-exact to the copy's model on
        the RTL (bench of ``ddm256``'s sign-off configuration) and on the
        final netlist (gatesim of ``ddm256``'s sign-off run), with header 2
-       bits 1:0 reading 2 in every frame. Passed in run 25 (bench) and run
-       26 (gatesim, 24 items, on the final netlist). The case check found
-       revision 2 in all 247 frames.
+       bits 1:0 reading 2 in every frame. Release 2.0 passed in run 25
+       (bench) and run 26 (gatesim, 24 items, on its final netlist), with
+       revision 2 in all 247 frames. On the sources of release 2.1 the bench
+       passes in run 28 and the case check finds revision 2 in all 260
+       frames. The gatesim on the final netlist of release 2.1 is the
+       release 2.1 layout run.
    * - L2
      - Sign-off cannot see a 256-point block under the existing top,
        benches and cases. The top ``ddm`` defaults to 128 points and
@@ -545,9 +569,9 @@ Five findings came back, and every fix is in the plan.
        256-point cases in a folder of their own. Tables keyed by instance
        follow the derivative's names.
      - ``signoff run signoff/ddm256.toml --only lock,design,bench`` with top
-       ``ddm256``, and the bench and cases of ``ddm`` unchanged. Passed in
-       run 25 and in CI (commit 139d07c), where ddm's bench passes on its
-       own cases as well.
+       ``ddm256``, and the bench and cases of ``ddm`` untouched by the
+       derivation. Passed in run 25, in CI (commit 139d07c) and in run 28,
+       where ddm's bench passes on its own cases as well.
    * - L3
      - The power window is that of the 128-point schedule. The power check
        measures 16 windows of 672 cycles from cycle 4,032. At 256 points the
@@ -559,11 +583,13 @@ Five findings came back, and every fix is in the plan.
        The window of ``ddm`` stays as it is.
      - The power log at 256 points, with the window opening after the first
        frame and two consecutive spans of the full-load run agreeing within
-       1%. Run 26: the window opens at cycle 9,408 with frame 0 checked,
-       and the halves read 36.548 and 36.814 mW, 0.73% apart.
+       1%. Run 26, on release 2.0's layout: the window opens at cycle 9,408
+       with frame 0 checked, and the halves read 36.548 and 36.814 mW,
+       0.73% apart. For release 2.1, the release 2.1 layout run.
    * - L4
-     - ``make signoff`` outgrows a working session. ``ddm`` and
-       ``ddm_eco1`` take 89 to 153 minutes. The derivative's flow (about
+     - ``make signoff`` outgrows a working session. At release 2.0, the
+       branch of ``ddm`` (release 1.1's layout and the ECO of release 1.2)
+       takes 89 to 153 minutes. The derivative's flow (about
        54,000 placed cells, 44% more flops) takes an estimated 80 to 100
        minutes and its checks 40 to 100, so the whole target would take
        210 to 350 minutes in series, and two flows at 8 threads would ask
@@ -574,20 +600,23 @@ Five findings came back, and every fix is in the plan.
        derivative's bench and early sign-off run, and stays near its aim of
        20 minutes.
      - The run time and peak memory of ``make signoff`` with both branches
-       side by side. Run 26: both branches side by side in a clean clone,
-       118 minutes and 26.1 GB peak on the machine.
+       side by side. Run 26 (release 2.0): both branches side by side in a
+       clean clone, 118 minutes and 26.1 GB peak on the machine. For
+       release 2.1, whose branch of ``ddm`` builds a whole layout, the
+       release 2.1 layout run.
    * - L5
-     - The hash of the final database alone does not show that the released
-       layouts are unchanged. Naming the derivative's views changes the
-       stream, views and hand-off scripts, which run after the final
-       database is written. A slip in a default name could rename the GDS
-       top cell, the LEF macro or the Liberty cell of ``ddm`` or
-       ``ddm_eco1`` while the final database still matches
+     - At release 2.0, the hash of the final database alone does not show
+       that the released layouts are unchanged. Naming the derivative's
+       views changes the stream, views and hand-off scripts, which run after
+       the final database is written. A slip in a default name could
+       rename the GDS top cell, the LEF macro or the Liberty cell of
+       ``ddm`` or ``ddm_eco1`` while the final database still matches
        ``72e7b68f...``.
      - medium
-     - The release run compares the final database and the GDS of both
-       released layouts, and their hand-off files, with a build of
-       b6ff666.
+     - The release run of 2.0 compares the final database and the GDS of
+       both released layouts, and their hand-off files, with a build of
+       b6ff666. Release 2.1 builds new layouts of both macros, so the
+       comparison belongs to release 2.0 alone.
      - The SHA-256 of both released layouts' final databases, GDS and
        hand-off files against the build of the release 1.2 inputs. Run 26:
        the final databases, GDS and every hand-off file equal, but for the

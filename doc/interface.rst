@@ -9,10 +9,10 @@ samples) are high, so a word taken at the edge that registers a window's last
 sample is taken one cycle before T0 (see Windows).
 
 The block comes as two hard macros built from the same RTL. ``ddm`` runs
-128-point transforms and is the block of releases 1.0 to 1.2. ``ddm256``
-runs 256-point transforms and is release 2.0. Both have the ports below and
-follow the same rules. This document describes the 256-point design and
-gives the figures of ``ddm`` wherever they differ.
+128-point transforms and is the block of every release. ``ddm256`` runs
+256-point transforms and comes with releases 2.0 and 2.1. Both have the
+ports below and follow the same rules. This document describes the
+256-point design and gives the figures of ``ddm`` wherever they differ.
 
 Ports
 -----
@@ -337,11 +337,12 @@ was taken two or more cycles before T0. Header 2 gives the lag offset of the
 frame's last window. A frame is sent only if some code was enabled in its
 last coherent block, so a block with both codes disabled produces no frame.
 
-Releases 1.0 and 1.1 send 0 in bits 3:0 of header 2. Release 1.2 is a
-metal-only change of the release 1.1 layout that fills bits 3 and 1:0, and
-``ddm256`` carries the same function from its first layout. In a frame of
-revision 0, bit 3 is 0 and says nothing about the settings. Bit 2 is 0 in
-every release so far.
+Releases 1.0 and 1.1 send 0 in bits 3:0 of header 2. Every later layout
+fills bits 3 and 1:0. Release 1.2 put the function into release 1.1's
+layout of ``ddm`` by a change of the metal layers only, and the layouts of
+``ddm256`` and the layout of ``ddm`` in release 2.1 are built from RTL that
+carries it. In a frame of revision 0, bit 3 is 0 and says nothing about the
+settings. Bit 2 is 0 in every release so far.
 
 Bit 3 is set when the windows of the frame did not all take their Doppler
 grid and lag offset from the same configuration. Header 2 gives no grid and
@@ -393,9 +394,10 @@ and so on.
 Layout revision
 ~~~~~~~~~~~~~~~
 
-Bits 1:0 of header 2 name the layout that sends the frame. The value is a
-constant of the layout and is the same in every frame, the first one after
-reset included.
+Bits 1:0 of header 2 name the macro and the frame format of the layout
+that sends the frame. The value is a constant of the layout and is the same
+in every frame, the first one after reset included. It does not tell
+release 1.2's layout of ``ddm`` from release 2.1's.
 
 .. list-table::
    :header-rows: 1
@@ -414,14 +416,15 @@ reset included.
      - 512
    * - 1
      - ``ddm``
-     - ``ddm_eco1``, metal-only change of the base layout
-     - 1.2
+     - release 1.2's metal change of the base layout, and the layout of
+       release 2.1
+     - 1.2 and 2.1
      - mixed settings
      - 512
    * - 2
      - ``ddm256``
      - its own layout, 256 points
-     - 2.0
+     - 2.0 and 2.1
      - mixed settings
      - 1,024
    * - 3
@@ -431,10 +434,10 @@ reset included.
      -
      -
 
-The hub tells the three layouts apart on the port by these two bits. A
-frame of revision 0 or 1 has 16 lags and ends after 515 words, and a frame
-of revision 2 has 32 lags and ends after 1,027 words. The length of a
-truncated frame is given by its trailer in all three.
+The hub tells the macros and frame formats apart on the port by these two
+bits. A frame of revision 0 or 1 has 16 lags and ends after 515 words, and a
+frame of revision 2 has 32 lags and ends after 1,027 words. The length of a
+truncated frame is given by its trailer in every revision.
 
 The revision only arrives with the first frame, and a frame is only sent
 once a code is enabled. The hub must therefore know from the chip which
@@ -503,7 +506,7 @@ Where requests meet
    * - configuration packet completes in the cycle of the T0 that builds a
        record at a coherent boundary
      - the record keeps the old grid and offset, and the packet marks the
-       next copy instead (release 1.2), so header 2 bit 3 is set for the
+       next copy instead (from release 1.2), so header 2 bit 3 is set for the
        incoherent block in which that copy falls unless the copy opens it
    * - replica for a window whose slot is skipped
      - discarded when the skip is decided, or at once if it completes later

@@ -455,16 +455,19 @@ At T0 of slot ``w`` each code looks at its idle bank. A valid replica numbered
 discarded. A replica numbered above ``w`` stays. A code that is enabled and has
 no replica numbered ``w`` at T0 is skipped for the window (its products are
 zero) and the skip is counted. A replica that completes with a number below
-the next slot to be processed is discarded at once.
+the next slot to be processed is discarded at once. This includes a replica
+whose last word is taken in the cycle of T0 of its window, because that T0
+has already stepped the slot, and one for the slot that the record built at
+that T0 skips. Neither holds the header of the next replica of its code.
 
 Configuration packets set shadow registers. The Doppler grid and the lag
 offset are copied into the window record at the next boundary of a coherent
 block; the code enables and the integration lengths at the next boundary of
 an incoherent block. The record of a window is built at the T0 of the window
 before it, because the lag offset decides where the next window ends. Header 2
-of a frame carries no grid, and its bits 3:0 are 0 in release 1.1. Release
-1.2 fills them with a mark of a grid or offset change inside the incoherent
-block and with the layout revision (Release 1.2: mixed-settings status).
+of a frame carries no grid. Its bit 3 marks a grid or offset change inside
+the incoherent block, and bits 1:0 give the layout revision (Release 1.2:
+mixed-settings status).
 
 Samples are packed and written to the window ring whenever ``smp_valid`` is
 high, also with both codes disabled, so the first window after an idle period
@@ -1073,15 +1076,15 @@ spare flop left off the chains fails the scan check, which names what its
 Release 1.2: mixed-settings status
 ----------------------------------
 
-Release 1.2 changes the function of the release 1.1 layout in the metal
-layers only, with the spare cells above. Header 2 of every frame gains the
-mixed-settings bit (bit 3) and the layout revision (bits 1:0), as the
-interface document gives them (Map frames on ``map_*``). The sources of
-release 1.1 stay as they are. The change is a patch to the RTL, the model,
-the testbench and the design file (``eco/release_1_2.patch``), which the
-build applies to a copy of the sources for the bench and for the synthesis
-that equivalence compares with, and an ECO on the final database of release
-1.1.
+Header 2 of every frame carries the mixed-settings bit (bit 3) and the
+layout revision (bits 1:0), as the interface document gives them (Map frames
+on ``map_*``). Both came with release 1.2 and are part of ddm's RTL and
+model, so every layout built from them carries them. Release 1.2 itself put
+the function into release 1.1's layout by a change of the metal layers only,
+with the spare cells above. That layout stays buildable at its commit
+b6ff666. The files of the change (the patch ``eco/release_1_2.patch``, the
+ECO script ``eco/eco1.tcl``, its make file and ``signoff/ddm_eco1.toml``)
+stay in the tree outside the build and CI, and run at that commit.
 
 Mixed settings
 ~~~~~~~~~~~~~~
@@ -1150,10 +1153,11 @@ a packet whose last word is taken in the cycle of a T0 loads them at T0 + 1,
 in the same cycle as the copy into the record that T0 builds. The record
 takes the old values, and because the set wins over the clear, the flag then
 carries the packet to the next copy. ``settings_written`` takes the free
-clock, since the shadow load and the copy open two different gates and a new
-gate would be a base-layer cell. It is the one new flop clocked in every
-cycle, one more than the 51 counted in Flop-cycles a window, far inside the
-bound of about 230.
+clock, since the shadow load and the copy open two different gates, and a
+gate of its own would have been a base-layer cell in the metal change of
+release 1.2. It is the one flop of the function clocked in every cycle, one
+more than the 51 counted in Flop-cycles a window, far inside the bound of
+about 230.
 
 ``block_mixed`` is cleared at the copy that opens an incoherent block, so a
 packet that comes before that copy never marks the block. It can only be set
@@ -1193,107 +1197,32 @@ dropped one each carry their own.
 
 Carried in the next, current and previous records, as the other settings
 are, the mark would take seven registers (the flag, three record bits, and
-the bits of the pass descriptor and the frame queue). The north band, where
-the sequencer, the replica parser and the map stand, holds five clusters and
-so five spare flops. The sixth flop therefore comes from a nearby cluster,
-and it can only be clocked through a spare buffer (see Spare cells used).
+the bits of the pass descriptor and the frame queue). The count mattered for
+release 1.2, whose metal change took the registers from spare flops. The
+north band, where the sequencer, the replica parser and the map stand, holds
+five clusters and so five spare flops, and the sixth flop came from a nearby
+cluster, clocked through a spare buffer.
 
 Layout revision
 ~~~~~~~~~~~~~~~
 
 Bits 1:0 of header 2 are a constant of the header-2 word in the map
-(``LAYOUT_REVISION``, 1 in release 1.2), which replaces
+(``LAYOUT_REVISION``, 1 in ``ddm`` and 2 in ``ddm256``), which replaces
 ``active_settings[1:0]`` in the readout's word multiplexer. In the netlist it
-is a decode of the header-2 word kind into bit 0 of the word that the output
-register and the skid register load, and it needs no register. Bit 2 stays 0
-and is kept for a later change.
+is a decode of the header-2 word kind into bit 0 (``ddm``) or bit 1
+(``ddm256``) of the word that the output register and the skid register
+load, and it needs no register. The revision names the macro and its frame
+format, so ddm's layouts of release 1.2 and release 2.1 both send 1. Bit 2
+stays 0, and revision 3 is kept for a later layout.
 
 Spare cells used
 ~~~~~~~~~~~~~~~~
 
-The ECO (``eco/eco1.tcl``) takes 27 spare cells of six clusters: six flops,
-three ``sg13g2_buf_2``, 15 logic cells and three ``sg13g2_a22oi_1`` as antenna
-loads (run 21). Each used spare flop takes the name of its RTL register and each
-used logic spare an ``eco1_*`` name, so the scan, gated-flop and floorplan
-checks judge them as working cells, and ``spares_used.csv`` beside the ECO's
-database lists every one with its old name. The sign-off comparison with the
-start layout (``[frozen]``) compares base-layer cells by master and place, so
-a renamed spare is no base-layer change. Its clock-tree item, however, sees a
-renamed flop as removed and added, so the used spares are named as its
-exception.
-
-A spare flop far from the leaf of its gate takes its clock through a spare
-``sg13g2_buf_2`` of its own cluster, because a new buffer would be a
-base-layer cell. The ECO stops on a touched clock pin above 0.145 ns of
-estimated slew at the slow corner, the bound of the tree stage, or on a leaf
-net with more than 8 loads. Each used spare flop goes into the scan chain
-between two adjacent flops of its own clock branch, so that no new shift path
-crosses between gates.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Register
-     - Spare flop
-     - Clock source
-     - Scan chain link
-   * - ``settings_written``
-     - ``spare_27_flop_11`` (737, 1162)
-     - the early free leaf ``clock_split_net11372``, 99 µm
-     - ``u_sample_in.ring_write`` to ``u_sample_in.ring_enable``, through
-       the cluster's two ``sg13g2_buf_2``
-   * - ``block_mixed``
-     - ``spare_21_flop_11`` (1238, 898)
-     - ``clknet_leaf_42_u_sequencer.record_clk``, 81 µm
-     - ``u_sequencer.next_center[7]`` to ``u_sequencer.next_spacing[3]``
-   * - ``finished_mixed``
-     - ``spare_26_flop_11`` (1345, 1166)
-     - ``clknet_leaf_4_u_sequencer.record_clk``, 48 µm
-     - ``u_sequencer.next_block[6]`` to ``u_sequencer.next_block[5]``
-   * - ``pass_header_settings[3]``
-     - ``spare_15_flop_11`` (1266, 781)
-     - ``clknet_5_0__leaf_u_sequencer.pass_clk``, 61 µm
-     - ``u_sequencer.pass_spacing[14]`` to ``u_sequencer.pass_spacing[13]``
-   * - ``pending_settings[3]``
-     - ``spare_25_flop_11`` (1915, 1125)
-     - ``clknet_4_12__leaf_u_map.frame_clk``, 129 µm, through the cluster's
-       ``sg13g2_buf_2``
-     - ``u_map.pending_counts[26]`` to ``u_map.pending_number[5]``
-   * - ``active_settings[3]``
-     - ``spare_29_flop_11`` (1641, 1227)
-     - ``clknet_4_6__leaf_u_map.active_clk``, 11 µm
-     - ``u_map.active_counts[1]`` to ``u_map.active_counts[0]``
-
-Places are the cells' centres in µm, and distances are from the
-leaf's driver to the flop. Five clusters with a leaf of the right branch
-within 130 µm lie in the north band and the middle channel (15, 21, 25, 26
-and 29), one fewer than the registers. ``settings_written`` is clocked in
-every cycle, so it can take the early free clock of the SRAM strobes, and
-that branch has a leaf beside cluster 27. Its nearest chain link on the free
-tree joins two flops of the sample input, whose leaf lies one delay cell
-later, so two spare buffers between its output and the next flop hold the
-shift path.
-
-The logic of the cones is written in the spare kinds as follows, one cluster
-each: ``settings_written`` in cluster 15 (``nand2`` of ``window_update`` and
-``coherent_end``, ``a21oi`` with ``shadow_load``, ``inv``),
-``block_mixed`` in cluster 21 (``a21oi``, ``nor2``), ``finished_mixed`` in
-cluster 26 (``inv``, ``nor2`` with ``next_block == 0``, ``mux2``),
-``pass_header_settings[3]`` in cluster 15 (``inv``, ``nor2`` with
-``previous_block_first``), and the word of the map output in cluster 29 (an
-``inv`` and a ``nor2`` decode header 2 from ``word_kind``, a ``mux2`` puts
-``active_settings[3]`` on bit 3, a ``nor2`` and an ``inv`` OR the revision
-into bit 0). The existing nets are found from named registers and clock
-gates (the select of the muxes before ``next_center[0]`` and
-``next_coherent[0]``, the D input of ``current_block_first``, the enable of
-``u_shadow_gate``), and each tap takes the net of a buffer tree that has a
-free load nearest the cell.
-
-Three new nets that cross between the north band and the middle channel
-broke the antenna rule after the first detailed route. Each pin over the rule
-takes the four inputs of the unused ``a22oi`` of its cluster, which adds
-0.97 µm² of gate area to its piece, and the nets are routed again. The
-``a22oi`` outputs stay open, as a spare's do.
+The layouts built from the RTL use no spare cell. The metal change of release
+1.2 (``eco/eco1.tcl``) took 27 spare cells of six clusters for the six
+registers, their logic, three buffers and three antenna loads. Which cells
+it took, and how they are clocked and linked into the chains, belongs to
+that layout, and its commit and runs 20 to 22 record it.
 
 Floorplan
 ---------
@@ -1396,13 +1325,16 @@ Outline at RTL freeze
 
 The RTL is frozen at commit 0ba0ce5 (the zoom's gates one deep). From then on
 an RTL change needs a reason from a report, a review or a failing test, named
-in its commit. Two have been made since, both for the open-service power of
-release 1.1 (the map and zoom lines of the power breakdown in run 12): code
-B's half of the map's capture register and readout slots (41310a9) and code
-B's own accumulator address (74e7a28). They add ten flops and five clock
-gates (146), and the outline stays frozen. The floorplan stage of that RTL
-(runs 05 and 06) counts 0.7335 mm² of cells, without the synthesis buffers
-and the scan ties, and 0.9936 mm² of macros, 1.7271 mm² in all. At 53%:
+in its commit. Two were made for the open-service power of release 1.1 (the
+map and zoom lines of the power breakdown in run 12): code B's half of the
+map's capture register and readout slots (41310a9) and code B's own
+accumulator address (74e7a28). They add ten flops and five clock gates
+(146). The function of release 1.2 adds the six flops of Release 1.2:
+mixed-settings status and no gate, and the completion check of the replica
+input (Replicas and configuration, case ``late_replica``) adds no flop. The
+outline stays frozen. The floorplan stage of the frozen RTL (runs 05 and
+06) counts 0.7335 mm² of cells, without the synthesis buffers and the scan
+ties, and 0.9936 mm² of macros, 1.7271 mm² in all. At 53%:
 
 .. list-table::
    :header-rows: 1
@@ -1979,40 +1911,39 @@ It is the same RTL with ``FFT_POINTS = 256``, so the sections above apply to
 it with their 256-point figures, and this section gives what belongs to the
 derivative alone. Its ports, pin order and edges, clock, modes, port
 budgets, eight macros, scan, clock gating, supply grid and routing layers
-are those of ``ddm``. It carries the function of release 1.2 from its first
-layout: header 2 bit 3 as Release 1.2: mixed-settings status defines it, and
-bits 1:0 reading 2 in every frame (interface document, Layout revision).
-``ddm`` and ``ddm_eco1`` stay exactly as released.
+are those of ``ddm``. It carries the function of release 1.2 in every
+layout, with header 2 bit 3 as Release 1.2: mixed-settings status defines it
+and bits 1:0 reading 2 in every frame (interface document, Layout revision).
+Release 2.1 builds a new layout of it from the same sources as the new
+layout of ``ddm``.
 
 Sources
 ~~~~~~~
 
 The derivative has no source files of its own. The build makes them in
-``build/ddm256`` from the released files, in four steps:
+``build/ddm256`` from ddm's files, in three steps:
 
 1. It copies the RTL, the model, the testbenches and the design file.
-2. It applies the patch of release 1.2 (``eco/release_1_2.patch``) to the
-   copy, as it does for the copy that release 1.2 is checked with.
-3. ``scripts/derive_ddm256.py`` renames the top module to ``ddm256``, with
+2. ``scripts/derive_ddm256.py`` renames the top module to ``ddm256``, with
    ``FFT_POINTS`` defaulting to 256, and sets ``LAYOUT_REVISION`` to 2 in
-   the map and in the model. It points the design file at the copy, with
-   top ``ddm256``, and makes the testbench and the scan-shift and
-   four-state benches instantiate ``ddm256 dut``, the testbench reading the
-   copy's own case folder.
-4. The patched model writes the 256-point cases into that folder
-   (``generate_cases.py --points 256``).
+   the map and in the model. It makes the testbench and the scan-shift and
+   four-state benches instantiate ``ddm256 dut``, points the testbench at
+   the copy's own case folder, and rewrites the copy's design file field by
+   field, with top ``ddm256`` and the copy's sources, bench, cases and
+   model.
+3. The copy's model writes the 256-point cases into that folder
+   (``generate_cases.py --points 256``), and ``derive_ddm256.py --cases``
+   checks them (verification plan, The derivative ddm256).
 
-Every edit of step 3 must match its text exactly as often as expected, so a
-change in the released sources stops the build instead of giving a
-derivative that differs silently. The default of the top matters because
-sign-off reads the RTL at its defaults. The released RTL, the patch, and the
-bench and cases of ``ddm`` are left as they are.
+Every edit of step 2 must match its text exactly as often as expected, so a
+change in ddm's sources stops the build instead of giving a derivative that
+differs silently. The default of the top matters because sign-off reads the
+RTL at its defaults. The sources, bench and cases of ``ddm`` are left as
+they are.
 
-In ``ddm256`` the change of release 1.2 is synthesized from the patched RTL
-rather than wired from spare cells. Its six registers (Why six registers)
-are ordinary flops that the flow places, scans and gates like any other,
-and the layout revision is the constant of the header-2 word, 2 instead of
-1.
+The six registers of Why six registers are ordinary flops in ``ddm256``,
+which the flow places, scans and gates like any other, and the layout
+revision is the constant of the header-2 word, 2 instead of 1.
 
 The flow of ``ddm256`` is that of ``ddm`` run at the level ``ddm256``, in a
 build folder of its own. The flow reads the settings of ``ddm`` and then
@@ -2209,7 +2140,7 @@ Spare cells
 the 41,670 logic cells of run 23, and each cluster has its five ties as in
 Spare cells. The cells, their names (``spare_NN_...`` with ``NN`` from 00 to
 34), the spread in proportion to the logic and the rules of the checks are
-those of release 1.1. No spare is used in release 2.0.
+those of ``ddm``. No spare of ``ddm256`` is in use.
 
 Schedule at 256 points
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -2247,14 +2178,15 @@ the RTL hold the derivative to it. The figures:
      - the RTL asserts that no lag is rewritten before its last zoom read
    * - frame
      - 3 header words and 1,024 data words
-     - every frame compared with the patched model, bits 1:0 of header 2
+     - every frame compared with the copy's model, bits 1:0 of header 2
        reading 2
 
 The bench measures the latency to the frame header, which follows the last
 zoom update by eight cycles, so its figure bounds that latency from above.
 At sustained full load the schedule puts both bench figures at 1,344 and
 2,097 cycles, against 672 and 1,071 for ``ddm`` (run 18), and the bench read
-1,344 and 2,097 at 256 points (run 25). The figure is the largest over the
+1,344 and 2,097 at 256 points (run 25). On the sources of release 2.1 the
+bench reads the same four figures (run 28). The figure is the largest over the
 workload run, well inside the limit. Since T0 comes
 every 1,344 cycles, ``ddm256`` runs at the throughput limit of the
 requirements, with no margin.

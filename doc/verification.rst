@@ -46,34 +46,36 @@ Runs
      - R6, C1, C5
    * - ``reset``
      - reset in mid-packet and mid-frame, then an access on every input in
-       the first cycle after reset ends; from release 1.2 also
-       ``mixed_reset``, reset in the middle of a mixed block (see Header 2
-       status)
+       the first cycle after reset ends, and ``mixed_reset``, reset in the
+       middle of a mixed block (see Header 2 status)
      - K1, K4
    * - ``ready``
      - ``map_ready`` low for 40 cycles in mid-frame (``ready``), low for
        2,000 cycles in mid-frame with ``N = 2``, which truncates that frame
        and leaves the next one intact (``ready_stall``), and high every other
-       cycle with ``N = 2`` (``ready_half``); from release 1.2 also
-       ``mixed_truncated`` and ``mixed_waiting``, a truncated frame and the
-       frame that waits behind it, each with its own header 2 bit 3
+       cycle with ``N = 2`` (``ready_half``), and ``mixed_truncated`` and
+       ``mixed_waiting``, a truncated frame and the frame that waits behind
+       it, each with its own header 2 bit 3
      - R2, R7, C2, K1, K4
    * - ``replicas``
      - a late replica for each code, unknown tags, short and long packets of
        each kind, a lag offset one above the largest, lone headers with
-       ``rep_last``, and a hub that sends replicas ahead; from release 1.2
-       also ``mixed_meetings``, configuration packets completing in the
-       cycle of a T0 and one cycle before it
-     - R4, C3, K1, K4
+       ``rep_last`` and a hub that sends replicas ahead, then
+       ``mixed_meetings``, configuration packets completing in the cycle of
+       a T0 and one cycle before it, and ``late_replica``, a replica for a
+       plain slot and one for a skipped slot, each with its last word taken
+       in the cycle of the T0 that passes its slot and the next window's
+       replicas right behind
+     - R4, C3, K1, K4, P5
    * - ``settings``
      - changes of Doppler grid, code enables and integration lengths at block
        boundaries, and ``map_ready`` low for 1,008 cycles (one and a half
        windows) from word 512 of frame 5, the last frame without code B, so
        that frame 5 is still being sent during the second dump of frame 6
-       (code B on, ``N = 1``, ``M = 3``); from release 1.2 also
-       ``mixed_single``, ``mixed_pairs`` and ``mixed_single_block``,
-       configuration packets at each place in the blocks of frames with
-       ``N = 1``, ``N = 2`` and ``M = 1``
+       (code B on, ``N = 1``, ``M = 3``), and ``mixed_single``,
+       ``mixed_pairs`` and ``mixed_single_block``, configuration packets at
+       each place in the blocks of frames with ``N = 1``, ``N = 2`` and
+       ``M = 1``
      - R5, K1, K4
    * - ``offsets``
      - lag offset decreases 20 to 0, 110 to 55 and 111 to 0 (the largest),
@@ -145,10 +147,13 @@ Mutants
 -------
 
 The mutants check draws its mutants from the text of the RTL, so the same
-mutants come back until that text changes. At 128 points three of them
-survive all runs. None of them changes what the ports show for inputs that
-keep to the interface, so we answer them with the arguments below rather than
-with a test.
+mutants come back until that text changes. In the draw of the current RTL at
+128 points (run 28) two of them survive all runs, and one more, 28, is
+proved equivalent by the check itself (the write select of readout slot 2
+ignores bit 0 of ``write_slot``, which counts 0, 1 and 2 and never reaches
+3). Neither survivor changes what the ports show for inputs that keep to the
+interface, so we answer them with the arguments below rather than with a
+test.
 
 .. list-table::
    :header-rows: 1
@@ -156,12 +161,7 @@ with a test.
    * - Survivor
      - Change
      - Why no port shows it
-   * - 29, ``ddm_map.sv`` line 390
-     - The write select of readout slot 2 ignores bit 0 of ``write_slot``, so
-       the slot would also load with ``write_slot`` at 3.
-     - ``write_slot`` counts 0, 1 and 2 and then wraps to 0, so it is never
-       3.
-   * - 91, ``ddm_sequencer.sv`` line 138
+   * - 91, ``ddm_sequencer.sv`` line 139
      - ``forward_start`` ignores the code enables, so windows with both codes
        disabled are also transformed.
      - Such a window runs no inverse burst, so its spectrum is never read,
@@ -178,12 +178,6 @@ with a test.
        as the design does. In every other cycle the changed ``out_kind``
        goes with ``out_valid`` low, and the correlator and the lag buffers
        both qualify the kind with ``out_valid``.
-
-On the patched copy of release 1.2 the draw changes with the text of the
-changed files, and the same three mutations survive, as 28 (``ddm_map.sv``
-line 393), 91 (``ddm_sequencer.sv`` line 139) and 93 (``ddm_fft_stage.sv``
-line 119), with the same arguments (run 20, and the sign-off of ``ddm_eco1``
-in run 21).
 
 A third survivor of an earlier draw, 97 (``ddm_replica_in.sv``, the
 condition of ``config_last`` stuck at 1), let a replica cut after its fourth
@@ -363,30 +357,27 @@ for each of the 112 samples of the advance, and
 ``window_latency_cycles`` 1,071, eight cycles after the last zoom update at
 ``T0 + 1063``.
 
-Header 2 status (release 1.2)
------------------------------
+Header 2 status
+---------------
 
-Release 1.2 sets header 2 bit 3, mixed settings, in a frame whose incoherent
-block did not take its Doppler grid and lag offset from one configuration,
-and bits 1:0 to the layout revision, which is 1 in every frame. Bit 2 stays
-0. The release is a patch on the sources of release 1.1: ``make eco1-src``
-copies the RTL, the model, the bench and the design description into
-``build/eco1/``, applies the patch there, and writes every case again with
-the patched model, so every expected frame of every case carries the
-revision. The bench of the copy differs only in the folder it reads. Seven
-cases join four of the twelve runs, and no run is added:
+Header 2 bit 3, mixed settings, is set in a frame whose incoherent block did
+not take its Doppler grid and lag offset from one configuration, and bits
+1:0 carry the layout revision, which is 1 in every frame of ``ddm``. Bit 2
+stays 0. The model writes both into every expected frame, so every case
+checks the revision. Seven cases are written for bit 3, and they run in four
+of the twelve runs beside the other cases of those runs:
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Cases from release 1.2
+     - Cases
    * - ``reset``
      - ``reset,mixed_reset``
    * - ``ready``
      - ``ready,ready_stall,ready_half,mixed_truncated,mixed_waiting``
    * - ``replicas``
-     - ``replicas,mixed_meetings``
+     - ``replicas,mixed_meetings,late_replica``
    * - ``settings``
      - ``settings,mixed_single,mixed_pairs,mixed_single_block``
 
@@ -473,11 +464,12 @@ pattern that the case was written for, and stops if they differ:
        first frame is clean.
      - 0101
 
-Every frame of every case, new or old, has 1 in bits 1:0 and 0 in bit 2. Of
-the older cases only ``settings`` has a mixed frame (frame 7).
+Every frame of every case of ``ddm`` has 1 in bits 1:0 and 0 in bit 2. Of
+the cases not written for bit 3, only ``settings`` has a mixed frame (frame
+7).
 
 The truncated, waiting and overwritten frames above were seen in the runs of
-the patched RTL, since the model does not keep the readout queue. A third
+the RTL, since the model does not keep the readout queue. A third
 frame that completes while one frame is sent and another waits drops the
 waiting frame, whose number then never appears on the port (interface
 document, Where requests meet). The bench requires frame numbers to follow
@@ -486,8 +478,8 @@ header of the frame that takes a dropped frame's place. With ``map_ready``
 low for 3,000 cycles in ``mixed_waiting``, the run stops with ``frame 4
 arrived, frame 3 was next``.
 
-Each of these changes to the patched RTL fails a run, and with the RTL of the
-patch every run passes:
+Each of these changes to the logic of the bit fails a run, and with the RTL
+as it stands every run passes:
 
 .. list-table::
    :header-rows: 1
@@ -528,60 +520,87 @@ while a replica waits for its bank. It refuses to write a case in which a
 replica or configuration packet completes within 16 cycles of a T0, because
 the outcome would then depend on cycle detail that the model does not keep.
 
-From release 1.2 there is one exception. A configuration packet whose last
-word is taken in the cycle of a T0, or one cycle before it, has the outcome
-that the interface document gives (Where requests meet), and its header and
-its last word may come that close to the T0. Every other event keeps the
-margin, a dropped packet included. The model steps every T0 up to the cycle
-of a word before it applies the word, so a packet completing in the cycle of
-a T0 applies from the copy after that T0's copy and keeps its flag set, and
-one completing a cycle earlier is written before the copy. The bench offers
-words from cycles ``C0 + 6·i``, and T0 falls on ``C0 + 6·j + 1``, so
-``mixed_meetings`` and ``mixed_single_block`` send a dropped packet with an
-unknown tag and 18 to 23 payload words from a sample marker, which puts the
-configuration packet's last word on the cycle needed.
+There is one exception. A configuration packet or a replica whose last word
+is taken in the cycle of a T0, or one cycle before it, has the outcome that
+the interface document gives (Where requests meet), so its header, its last
+word and the header of the packet right after it may come that close to the
+T0. Every other event keeps the margin, a dropped packet included. The model
+steps every T0 up to the cycle of a word before it applies the word. A
+configuration packet completing in the cycle of a T0 therefore applies from
+the copy after that T0's copy and keeps its flag set, and one completing a
+cycle earlier is written before the copy. A replica completing in the cycle
+of a T0 finds the next slot already past its own and is discarded, and one
+completing a cycle earlier is in time for that T0.
 
-The derivative ddm256 (release 2.0)
------------------------------------
+The bench offers words from cycles ``C0 + 6·i``, and T0 falls on
+``C0 + 6·j + 1``. To put a configuration packet's last word on the cycle
+needed, ``mixed_meetings`` and ``mixed_single_block`` send a dropped packet
+with an unknown tag and 18 to 23 payload words from a sample marker.
+``late_replica`` puts a sample marker on the window's last sample and then
+sends the replica's last two words, the second of which is taken in the
+cycle of T0.
 
-``ddm256`` is the block at 256 points with the function of release 1.2, and
+Replicas completing at T0
+-------------------------
+
+``late_replica`` has ``N = M = 1``, both codes and a lag offset of 70. At a
+plain slot, code B's replica is in time and code A's completes in the cycle
+of the slot's T0, and both replicas for the next slot follow at once. Later
+a configuration lowers the offset to 20, so the record built at the next T0
+skips a slot. Code B's replica for the window of that T0 is in time, code A
+sends none for it, and code A's replica for the skipped slot completes in
+the cycle of that T0, again with both replicas for the slot after the skip
+right behind. Each late replica must be discarded as it completes, with no
+stall, so header 1 counts one code A skip for each of the two places, none
+for code B, and one skipped slot. The case has 16 windows and 13 frames at
+either point count.
+
+If the completion check compares with the sequencer's slot in the
+``window_update`` cycle instead of the following slot, the ``replicas`` run
+fails the case at 128 and at 256 points at frame 4, header 1 (``expected
+01000000, got 02010000``, one skip too many for each code). With the RTL as
+it stands all twelve runs pass at both point counts (run 28).
+
+The derivative ddm256
+---------------------
+
+``ddm256`` is the block at 256 points, made from the sources of ``ddm``, and
 header 2 bits 1:0 read 2, its layout revision (specification, Release 2.0:
 the 256-point derivative ddm256). It is checked with the bench, the runs and
-the cases of release 1.2, with the cases written again for 256 points. The
-bench and the cases of ``ddm`` and ``ddm_eco1`` are left as they are.
+the cases of ``ddm``, with the cases written again for 256 points. The
+derivation leaves the bench and the cases of ``ddm`` as they are.
 
 Cases and bench
 ~~~~~~~~~~~~~~~
 
-The build makes the sources of the derivative in ``build/ddm256/`` from a
-copy of the released sources with the patch of release 1.2. The patched
-model of that copy writes the 256-point cases into
-``build/ddm256/tests/cases/`` (``generate_cases.py --points 256``), and
-``scripts/derive_ddm256.py --points 256 --cases`` then checks them. Each case must be
-written for 256 points (index 10 of ``params.hex``), and each frame of
-``frames.hex`` must carry 2 in header 2 bits 1:0 and 0 in bit 2. For the
-cases of run 25 the check reports ``CASES PASS 21 cases at 256 points,
-revision 2 in all 247 frames``.
+The build copies the RTL, the model, the benches and the design file into
+``build/ddm256/`` and turns the copy into ``ddm256``. The copy's model
+writes the 256-point cases into ``build/ddm256/tests/cases/``
+(``generate_cases.py --points 256``), and ``scripts/derive_ddm256.py
+--points 256 --cases`` then checks them. Each case must be written for 256
+points (index 10 of ``params.hex``), and each frame of ``frames.hex`` must
+carry 2 in header 2 bits 1:0 and 0 in bit 2. In run 28 the check reports
+``CASES PASS 22 cases at 256 points, revision 2 in all 260 frames`` (21
+cases and 247 frames in run 25).
 
 The bench of the derivative is a copy of the locked bench. It differs from
 it only in the module that it instantiates (``ddm256 dut``) and in the
 folder that it reads the cases from. The scan-shift and four-state benches
-are copied with the same change of module. The twelve runs are those of
-release 1.2, with the seven cases of Header 2 status (release 1.2):
-``mixed_single``, ``mixed_pairs``, ``mixed_single_block``,
-``mixed_meetings``, ``mixed_truncated``, ``mixed_waiting`` and
-``mixed_reset``. They cover K1 and K4 of the design review (Review of the
-release 1.2 change) at 256 points.
+are copied with the same change of module. The twelve runs and their cases
+are those of ``ddm``, the seven cases of Header 2 status and
+``late_replica`` among them, so they cover K1 and K4 of the design review
+(Review of the release 1.2 change) and P5 (Project findings) at 256 points.
 
 Results at 256 points
 ~~~~~~~~~~~~~~~~~~~~~
 
-The function checks of run 25 ran on the sources of commit ea2ddf6. The
-bench was run by ``signoff run signoff/ddm256.toml --only
+The function checks of run 28 ran on the sources of commit 6e167a9, those
+of release 2.1. The bench was run by ``signoff run signoff/ddm256.toml --only
 lock,design,bench`` (``make ddm256-bench``), and the mutants and coverage by
-``make ddm256-function``.
+``make ddm256-function``. Run 25 gave the same figures on the sources of
+release 2.0, which had one line and two branches fewer to cover.
 
-.. list-table:: Function checks of ddm256, run 25
+.. list-table:: Function checks of ddm256, run 28
    :header-rows: 1
 
    * - Check
@@ -596,9 +615,6 @@ lock,design,bench`` (``make ddm256-bench``), and the mutants and coverage by
    * - ``bench_window_latency_cycles``
      - 2,097
      - at most 2,688
-   * - simulation time of the twelve runs
-     - 26.7 s
-     -
    * - mutants caught, whole design
      - 29 of 30 (96.7%)
      - at least 85%
@@ -606,17 +622,17 @@ lock,design,bench`` (``make ddm256-bench``), and the mutants and coverage by
      - 17 of 20 (85%)
      - at least 70%
    * - lines covered
-     - 1,079 of 1,079 (100%)
+     - 1,080 of 1,080 (100%)
      - at least 90%
    * - branches covered
-     - 553 of 554 (99.82%)
+     - 555 of 556 (99.82%)
      - at least 90%
 
 The latency figure comes eight cycles after the last zoom update at
-T0 + 2,089, as the figure of 1,071 does at 128 points after T0 + 1,063.
-One mutant of each draw was proved equivalent (27 and 93) and is not
-counted. The branch that no run takes is the ``else`` of ``if (word_valid)``
-at line 156 of ``ddm_replica_in.sv``, the same branch as at 128 points.
+T0 + 2,089, as the figure of 1,071 does at 128 points after T0 + 1,063. One
+mutant of each draw was proved equivalent (27 and 93) and is not counted.
+The branch that no run takes is the ``else`` of ``if (word_valid)`` at line
+156 of ``ddm_replica_in.sv``, the same branch as at 128 points.
 
 Stalls set for 256 points
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -660,9 +676,10 @@ Mutants at 256 points
 ~~~~~~~~~~~~~~~~~~~~~
 
 The draw at 256 points differs from that at 128 points, since the text of
-its RTL differs. Four mutants survive all runs in run 25. Two
-of them are the survivors 28 and 91 of ``ddm_eco1``, and the other two are
-in the engine, whose last stages change with the point count. None of them
+its RTL differs. Four mutants survive all runs in runs 25 and 28. Two of
+them are the mutations 28 and 91 of ddm's draw (28 is proved equivalent
+there), and the other two are in the engine, whose last stages change with
+the point count. None of them
 changes what the ports show for inputs that keep to the interface.
 
 .. list-table::
