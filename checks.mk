@@ -105,6 +105,8 @@ checks-selftest:
 	$(call checks_fails,power,$(PYTHON) scripts/power_figures.py --reports $(CHECKS_CASES)/power_bad.rpt)
 	$(call checks_reports,power,idle is 28.1% of full load)
 	$(call checks_reports,power,open service is 78.8% of full load)
+	$(call checks_fails,spef,$(PYTHON) scripts/spef_opens.py --check $(CHECKS_CASES)/spef_bad.spef)
+	$(call checks_reports,spef,1 nets of $(CHECKS_CASES)/spef_bad.spef have pins apart in their extracted network$(comma) e.g. tie_net)
 	@echo "selftest: every check fails on its bad input"
 
 # The floorplan check must also fail on spare cells wired wrong and on a tie with nine loads,

@@ -38,10 +38,11 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/route.stamp
 
 # Timing ECO on the routed block, with its own extraction
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/5_route.odb FORCE
-	$(call flow_stamp,$(FLOW_BUILD)/route.stamp flow/eco.tcl flow/parasitics.tcl flow/clock_report.tcl flow/clock_place.tcl flow/scan_hold.tcl $(FLOW_SDC) $(FLOW_COMMON),)
+	$(call flow_stamp,$(FLOW_BUILD)/route.stamp flow/eco.tcl flow/parasitics.tcl flow/clock_report.tcl flow/clock_place.tcl flow/scan_hold.tcl scripts/spef_opens.py $(FLOW_SDC) $(FLOW_COMMON),)
 
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/eco.stamp
 	$(call backend_run,eco_extract,$(OPENROAD) -exit -no_init flow/eco.tcl,ECO_SESSION=extract)
+	$(PYTHON) scripts/spef_opens.py $(FLOW_BUILD)/eco_slow.spef > $(FLOW_BUILD)/eco_opens.txt
 	$(call backend_run,eco,$(OPENROAD) -exit -no_init flow/eco.tcl)
 
 $(FLOW_BUILD)/finish.stamp: $(FLOW_BUILD)/5_eco.odb FORCE
@@ -52,7 +53,7 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/finish.stamp
 
 # Views: layout and constraints, then one session for each corner's parasitics and timing model
 $(FLOW_BUILD)/views.stamp: $(FLOW_BUILD)/6_final.gds FORCE
-	$(call flow_stamp,$(FLOW_BUILD)/finish.stamp flow/views.tcl flow/parasitics.tcl flow/clock_report.tcl constraints/ddm_func.sdc constraints/ddm_shift.sdc $(FLOW_COMMON),)
+	$(call flow_stamp,$(FLOW_BUILD)/finish.stamp flow/views.tcl flow/parasitics.tcl flow/clock_report.tcl scripts/spef_opens.py constraints/ddm_func.sdc constraints/ddm_shift.sdc $(FLOW_COMMON),)
 
 define run_views
 	$(call backend_run,views_layout,$(OPENROAD) -exit -no_init flow/views.tcl,VIEW_SESSION=layout)
@@ -61,6 +62,8 @@ define run_views
 	$(call backend_run,views_fast,$(OPENROAD) -exit -no_init flow/views.tcl,VIEW_SESSION=fast)
 endef
 
+# The final extraction must join every pin of every net, as sign-off's does
 $(VIEW_DIR)/$(FLOW_LEVEL)_fast.lib: $(FLOW_BUILD)/views.stamp
 	$(run_views)
+	$(PYTHON) scripts/spef_opens.py --check $(VIEW_DIR)/$(FLOW_LEVEL)_slow.spef || { rm -f $@; exit 1; }
 

@@ -204,9 +204,88 @@ unset_case_analysis $test_pins
 repair_design
 set_case_analysis 0 $test_pins
 repair_timing -setup -setup_margin 0.02 -skip_gate_cloning
+
+# Useful skew
+# A flop that still misses setup after the repair, and whose own paths have slack to spare,
+# takes its clock through a delay cell of its own, so that it captures later. In ddm256's run
+# 29 a product register of FFT stage 2's twiddle missed by 0.25 ns at sign-off: its data came
+# from across the sample ring, and its clock arrived 0.70 ns before the launch clock, while
+# its own paths had 0.59 ns to spare. Port flops keep their clock for the port budgets. The
+# delays are those of the tree stage's table (flow/cts.tcl).
+set skew_cells {sg13g2_dlygate4sd1_1 0.28 sg13g2_dlygate4sd2_1 0.38 sg13g2_dlygate4sd3_1 0.66}
+set port_cells {}
+foreach cell [port_flops] { lappend port_cells [get_full_name $cell] }
+set skewed 0
+foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0 -corner slow] {
+  set flop [[$end pin] instance]
+  set name [get_full_name $flop]
+  set clock_pin [get_pins -quiet $name/CLK]
+  if {$clock_pin eq "" || $name in $port_cells} continue
+  set miss [expr {-1e9 * [$end slack]}]
+  set spare [get_property [get_pins $name/Q] slack_max]
+  set chosen ""
+  foreach {cell delay} $skew_cells {
+    if {$delay >= $miss + 0.1} { set chosen $cell; break }
+  }
+  if {$chosen eq "" || $spare < $delay + 0.1} continue
+  set box [[sta::sta_to_db_inst $flop] getBBox]
+  insert_buffer -buffer_cell $chosen -load_pins $clock_pin -buffer_name useful_skew -net_name useful_skew_net \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  puts [format "eco: %s misses by %.3f ns with %.3f ns to spare after it, clocked through %s" $name $miss $spare $chosen]
+  incr skewed
+}
+puts "eco: $skewed flops clocked later"
+if {$skewed > 0} {
+  repair_timing -setup -setup_margin 0.02 -skip_gate_cloning
+}
 source $flow_dir/scan_hold.tcl
 repair_hold 0.05 ""
 report_timing_summary "after repair"
+
+# Open extractions
+# Sign-off reads a net as open where its extracted network leaves a pin apart, which the
+# extraction does when the router starts a branch in the middle of another branch of the same
+# net (a tie net of ddm in run 29). Routed again, the net took the same shape, so the pins
+# apart move to a tie of their own beside the first of them. scripts/spef_opens.py lists
+# them from the extraction above, and the flow has no repair for a net with another driver.
+set handle [open $flow_build/eco_opens.txt]
+set opens [split [string trim [read $handle]] "\n"]
+close $handle
+proc pin_iterm {name} {
+  set slash [string last / $name]
+  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} { error "eco: no instance for the pin $name" }
+  return [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+}
+set split_ties 0
+foreach line $opens {
+  set pins [lassign $line name]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "eco: no net $name in the database" }
+  set driver [$net getFirstOutput]
+  set master [[$driver getInst] getMaster]
+  if {[$master getName] ni {sg13g2_tielo sg13g2_tiehi}} {
+    error "eco: net $name has an open extraction and is driven by [$master getName], not a tie"
+  }
+  set tie [odb::dbInst_create $block $master open_tie_$split_ties]
+  set tie_net [odb::dbNet_create $block open_tie_${split_ties}_net]
+  [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
+  foreach pin $pins {
+    set iterm [pin_iterm $pin]
+    $iterm disconnect
+    $iterm connect $tie_net
+  }
+
+  # beside the first pin, clear of the halo where the pin is on a macro's edge
+  set first [pin_iterm [lindex $pins 0]]
+  set box [$first getBBox]
+  set y [$box yMin]
+  if {[[[$first getInst] getMaster] isBlock]} { set y [expr {[$box yMax] + int(($macro_halo + 2.0) * $dbu)}] }
+  $tie setLocation [$box xMin] $y
+  $tie setPlacementStatus PLACED
+  incr split_ties
+}
+puts "eco: [llength $opens] nets with an open extraction, $split_ties ties added"
 
 # Only new and resized cells may move
 foreach inst [$block getInsts] {
