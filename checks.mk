@@ -128,3 +128,6 @@ check-floorplan-selftest-spare:
 	$(call checks_reports,floorplan_used_spare,FAIL flop clocks: 1 of 18 flops clocked from a tie or from nothing)
 	$(call checks_reports,floorplan_used_spare,/CLK on sg13g2_tielo spare_00_tielo_0)
 	@echo "selftest: the spare cells wired wrong, and the used spares left on their ties, fail as they should"
+	$(call checks_fails,floorplan_pending,$(PYTHON) scripts/check_floorplan.py $(CHECKS_CASES)/floorplan_bad.def --pending $(CHECKS_CASES)/pending_stale)
+	$(call checks_reports,floorplan_pending,FAIL pending row: floorplan-ddm-floorplan_bad-max-signal-layer matches no failing item)
+	@echo "selftest: a pending row under which nothing fails is rejected"

@@ -82,10 +82,11 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/place.stamp
 ci-flow: $(FLOW_BUILD)/3_place.odb
 	$(call flow_run,check,$(OPENROAD) -exit -no_init flow/check.tcl)
 	@cat $(FLOW_BUILD)/check.rpt
-	$(PYTHON) scripts/check_floorplan.py $(if $(filter 1,$(STITCH_SCAN)),--require-scan) --level $(FLOW_LEVEL) $(FLOW_BUILD)/3_place.odb
+	$(PYTHON) scripts/check_floorplan.py $(if $(filter 1,$(STITCH_SCAN)),--require-scan) --level $(FLOW_LEVEL) \
+	  --pending signoff/pending $(FLOW_BUILD)/3_place.odb
 
 check-floorplan: $(FLOW_BUILD)/3_place.odb
-	$(PYTHON) scripts/check_floorplan.py --level $(FLOW_LEVEL) $(FLOW_BUILD)/3_place.odb
+	$(PYTHON) scripts/check_floorplan.py --level $(FLOW_LEVEL) --pending signoff/pending $(FLOW_BUILD)/3_place.odb
 
 # The check must fail on a layout that breaks the rules, and on a 2:1 outline a little larger
 # than the frozen one, which only the frozen die and core catch

@@ -57,15 +57,30 @@ def expand_pins(rows):
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, pending=None, prefix=""):
         self.lines = []
         self.failed = 0
         self.open = []
+        self.pending = pending or {}
+        self.prefix = prefix
+        self.used = set()
 
     def item(self, ok, name, detail=""):
+        key = self.prefix + "-" + name.replace(" ", "-")
+        if not ok and key in self.pending:
+            self.lines.append("OPEN %s: %s (signoff/pending %s: %s)" % (name, detail, key, self.pending[key]))
+            self.open.append(name)
+            self.used.add(key)
+            return
         self.lines.append("%s %s%s" % ("PASS" if ok else "FAIL", name, ": " + detail if detail else ""))
         if not ok:
             self.failed += 1
+
+    def stale(self):
+        """A pending row of this check under which nothing fails must go."""
+        for key in sorted(self.pending):
+            if key.startswith(self.prefix + "-") and key not in self.used:
+                self.item(False, "pending row", "%s matches no failing item, so it must be removed" % key)
 
     def note(self, name, detail):
         self.lines.append("OPEN %s: %s" % (name, detail))
@@ -507,6 +522,8 @@ def main():
     parser.add_argument("database", help="placed .odb, or a .def read with the kit's LEFs")
     parser.add_argument("--require-scan", action="store_true", help="fail, rather than report, unstitched chains")
     parser.add_argument("--level", default="ddm", help="a derivative whose settings file follows ddm's")
+    parser.add_argument("--pending", help="the project's pending list; a row keyed floorplan-LEVEL-DATABASE-ITEM "
+                        "(DATABASE the file name without its extension) keeps that item open")
     args = parser.parse_args()
 
     if odb is None:
@@ -519,7 +536,15 @@ def main():
     settings = read_settings(*files)
     block = load(args.database, settings)
     dbu = block.getDbUnitsPerMicron()
-    report = Report()
+    pending = {}
+    if args.pending:
+        with open(args.pending) as handle:
+            for line in handle:
+                fields = line.split(None, 1)
+                if fields and not fields[0].startswith("#") and ":" not in fields[0]:
+                    pending[fields[0]] = fields[1].strip() if len(fields) > 1 else ""
+    stem = os.path.splitext(os.path.basename(args.database))[0]
+    report = Report(pending, "floorplan-%s-%s" % (args.level, stem))
     die, core = check_outline(block, dbu, settings, report)
     tiers, blockages = check_macros(block, dbu, settings, core, report)
     boxes = check_tiers(tiers, blockages, dbu, settings, core, report)
@@ -529,6 +554,7 @@ def main():
     check_clocks(block, report)
     check_ties(block, report)
     check_spares(block, report, args.database)
+    report.stale()
 
     print("\n".join(report.lines))
     if report.failed:
