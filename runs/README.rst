@@ -278,3 +278,21 @@ reached, timing is at the slow corner in mode func (setup) and the fast corner
      - 0
      - 0 deck markers
      - 1.045
+   * - 28 bench before and after the late-replica mend, both point counts
+     - 6e167a9
+     - before: ``late_replica`` fails; after: function checks pass
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 29 first build of release 2.1, make signoff from an empty build
+     - 6e167a9
+     - GDS of ddm and ddm256, SIGNOFF FAIL on each (ddm parasitics, ddm256 slack), 81 min
+     - -0.254 (ddm256); +0.222 (ddm)
+     - -0.254 (ddm256)
+     - +0.069 (ddm256); +0.070 (ddm)
+     - 0
+     - 0 router, 0 deck markers
+     - 1.031 (ddm256); 0.805 (ddm)
