@@ -552,8 +552,8 @@ cases through it. Five findings came back, and every fix is in the plan.
        (bench) and run 26 (gatesim, 24 items, on its final netlist), with
        revision 2 in all 247 frames. On the sources of release 2.1 the bench
        passes in run 28 and the case check finds revision 2 in all 260
-       frames. The gatesim on the final netlist of release 2.1 is the
-       release 2.1 layout run.
+       frames. The gatesim on the final netlist of release 2.1 passed in
+       run 30 (24 items).
    * - L2
      - Sign-off cannot see a 256-point block under the existing top,
        benches and cases. The top ``ddm`` defaults to 128 points and
@@ -585,7 +585,8 @@ cases through it. Five findings came back, and every fix is in the plan.
        frame and two consecutive spans of the full-load run agreeing within
        1%. Run 26, on release 2.0's layout: the window opens at cycle 9,408
        with frame 0 checked, and the halves read 36.548 and 36.814 mW,
-       0.73% apart. For release 2.1, the release 2.1 layout run.
+       0.73% apart. Run 30, on release 2.1's layout: the halves read 36.946
+       and 37.185 mW, 0.64% apart.
    * - L4
      - ``make signoff`` outgrows a working session. At release 2.0, the
        branch of ``ddm`` (release 1.1's layout and the ECO of release 1.2)
@@ -601,9 +602,9 @@ cases through it. Five findings came back, and every fix is in the plan.
        20 minutes.
      - The run time and peak memory of ``make signoff`` with both branches
        side by side. Run 26 (release 2.0): both branches side by side in a
-       clean clone, 118 minutes and 26.1 GB peak on the machine. For
-       release 2.1, whose branch of ``ddm`` builds a whole layout, the
-       release 2.1 layout run.
+       clean clone, 118 minutes and 26.1 GB peak on the machine. Run 30
+       (release 2.1), whose branch of ``ddm`` builds a whole layout: 81
+       minutes and 22.5 GB peak.
    * - L5
      - At release 2.0, the hash of the final database alone does not show
        that the released layouts are unchanged. Naming the derivative's

@@ -555,23 +555,25 @@ workload. Those gates can still see a slow edge on their clock pin (up to
 
 Ungated flops whose loads are only gate enables, reset pins, scan inputs or
 other such flops are left out of the branch balance and keep the early clock
-of the free tree. These are the two flops of the reset synchronizer, the read
-strobes of the eight SRAM wrappers (``read_issued``) and the replica parser's
-``config_last``. They feed gates whose own clock comes early, so delay cells
-in front of them only took setup margin (the synchronizer into the readout
-gate's enable missed setup by 0.57 ns at the tree stage before repair), and
-those cells toggled in every workload. The earlier launch moves the removal
-check at the reset pins instead. Hold repair at the tree stage meets it with
-one delay cell on the synchronizer output, which switches only at reset.
+of the free tree. They feed gates whose own clock comes early, so delay cells
+in front of them would only take setup margin and toggle in every workload.
+In the current RTL these are the read strobes of the eight SRAM wrappers
+(``read_issued``, run 30). The two flops of the reset synchronizer and the
+replica parser's ``config_last`` also reach the data input of
+``settings_written`` (through ``shadow_load``), so the tree balances them like
+other flops. In release 1.1's RTL they fed only gates and reset pins and kept
+the early clock too (the synchronizer into the readout gate's enable had
+missed setup by 0.57 ns at the tree stage before repair with delay cells in
+front of it).
 
-The reset tree below the synchronizer is built by placement's fanout repair
-from ``sg13g2_buf_1`` cells with edges of up to 0.58 ns at the slow corner, six
-of them in series on the way to the readout gate. With the early clock these
-drivers no longer limit setup or recovery, and the limit is the removal check
-at the fast corner on the shortest branch, three logic cells and no buffer
-from the synchronizer to ``u_zoom.stage[2]``. A rebuilt reset tree should
-therefore have the same depth to every reset pin rather than stronger
-drivers, because a faster tree would only take removal margin.
+In release 1.1's layout (run 18) the reset tree below the synchronizer was
+built by placement's fanout repair from ``sg13g2_buf_1`` cells with edges of
+up to 0.58 ns at the slow corner, six of them in series on the way to the
+readout gate. With the early clock these drivers did not limit setup or
+recovery, and the limit was the removal check at the fast corner on the
+shortest branch, three logic cells and no buffer from the synchronizer to
+``u_zoom.stage[2]``. In run 30, with the synchronizer balanced, the reset
+paths keep 1.6 ns of recovery slack at the slow corner.
 
 SRAM interface timing
 ---------------------

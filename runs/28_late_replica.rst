@@ -1,5 +1,5 @@
 Run 28: a replica completing in the cycle of its T0, before and after the mend
-===========================================================================
+==============================================================================
 
 Run 28 is the bench of both macros on the RTL, with the new case
 ``late_replica`` in the ``replicas`` run, once on the sources of commit

@@ -1,5 +1,5 @@
 Run 29: first build of release 2.1, make signoff from an empty build
-===================================================================
+====================================================================
 
 Run 29 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone
 of commit 6e167a9 with an empty ``build/`` and an empty ``HOME``: the first

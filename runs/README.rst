@@ -296,3 +296,12 @@ reached, timing is at the slow corner in mode func (setup) and the fast corner
      - 0
      - 0 router, 0 deck markers
      - 1.031 (ddm256); 0.805 (ddm)
+   * - 30 release 2.1 build, make signoff from an empty build, both branches
+     - f2a43c5
+     - GDS of ddm and ddm256, both SIGNOFF PASS, own checks pass, 81 min
+     - +0.253 (ddm); +0.020 (ddm256)
+     - 0.0
+     - +0.070 (ddm); +0.069 (ddm256)
+     - 0
+     - 0 router, 0 deck markers
+     - 0.805 (ddm); 1.031 (ddm256)

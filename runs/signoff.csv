@@ -1,34 +1,34 @@
 name,figure,value
 ddm,bench_window_cycles,672
 ddm,bench_window_latency_cycles,1071
-ddm,cell_area_um2,789816
+ddm,cell_area_um2,805392
 ddm,core_area_um2,3.26197e+06
 ddm,die_area_um2,3.34609e+06
-ddm,excepted_endpoints,1900
+ddm,excepted_endpoints,1912
 ddm,exceptions,8
-ddm,hold_slack_ns,0.062991
+ddm,hold_slack_ns,0.069985
 ddm,max_delays_ns,58.145
 ddm,period_ns,8.145
-ddm,power_mw,40.4093
-ddm,setup_slack_ns,0.271074
-ddm,synth_cells,84585
-ddm,timed_endpoints,24547
-ddm,wire_length_um,2.52446e+06
+ddm,power_mw,40.8654
+ddm,setup_slack_ns,0.253044
+ddm,synth_cells,85351
+ddm,timed_endpoints,24580
+ddm,wire_length_um,2.5774e+06
 ddm256,bench_window_cycles,1344
 ddm256,bench_window_latency_cycles,2097
-ddm256,cell_area_um2,1.04519e+06
+ddm256,cell_area_um2,1.03126e+06
 ddm256,core_area_um2,3.68805e+06
 ddm256,die_area_um2,3.77751e+06
-ddm256,excepted_endpoints,2050
+ddm256,excepted_endpoints,2048
 ddm256,exceptions,8
-ddm256,hold_slack_ns,0.065899
+ddm256,hold_slack_ns,0.069239
 ddm256,max_delays_ns,58.145
 ddm256,period_ns,8.145
-ddm256,power_mw,51.6853
-ddm256,setup_slack_ns,0.281916
-ddm256,synth_cells,101193
-ddm256,timed_endpoints,34643
-ddm256,wire_length_um,3.21548e+06
+ddm256,power_mw,52.0292
+ddm256,setup_slack_ns,0.020183
+ddm256,synth_cells,101198
+ddm256,timed_endpoints,34642
+ddm256,wire_length_um,3.28898e+06
 ddm_eco1,bench_window_cycles,672
 ddm_eco1,bench_window_latency_cycles,1071
 ddm_eco1,cell_area_um2,789816
