@@ -1320,7 +1320,12 @@ outline and prints the starting utilization that the netlist gives at it,
 52.95% for the frozen RTL. The floorplan check fails on any other die or
 core. It also fails if the starting utilization is more than 1.5 points away
 from 53% or the core more than 2% away from 2:1, so an RTL change that moves
-the cell area noticeably shows up there rather than in a new outline.
+the cell area noticeably shows up there rather than in a new outline. A row
+of the project's pending list (``signoff/pending``) keyed
+``floorplan-LEVEL-DATABASE-ITEM`` keeps one failing item open with its
+reason, and the check fails on such a row when nothing fails under it. The
+placed database of ``ddm256`` in release 2.1 stands there (51.4%, runs 29
+and 30).
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~

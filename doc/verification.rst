@@ -561,6 +561,18 @@ fails the case at 128 and at 256 points at frame 4, header 1 (``expected
 01000000, got 02010000``, one skip too many for each code). With the RTL as
 it stands all twelve runs pass at both point counts (run 28).
 
+Extraction of the final layout
+------------------------------
+
+Sign-off reads a net as open when its extracted network leaves a pin apart
+from the others, even where the wire is whole and LVS is clean (run 29). The
+views stage therefore runs ``scripts/spef_opens.py --check`` on the slow SPEF
+of every layout and stops if any net has a pin apart, and ``make
+checks-selftest`` shows the script failing on a hand-written SPEF with such a
+pin (``spef_bad.spef`` in the case folder's ``checks/``). The ECO stage runs
+the same script on its own extraction and moves the pins apart of a tie net
+to a tie of their own (one in ``ddm``, run 30).
+
 The derivative ddm256
 ---------------------
 
