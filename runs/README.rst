@@ -305,3 +305,12 @@ reached, timing is at the slow corner in mode func (setup) and the fast corner
      - 0
      - 0 router, 0 deck markers
      - 0.805 (ddm); 1.031 (ddm256)
+   * - 31 release runs of 2.1 (``--release`` on ``ddm`` and ``ddm256``) and hand-off
+     - 8ecb39c (release 2.1)
+     - SIGNOFF PASS for both, release bars, nothing open; HANDOFF PASS 14 files each
+     - +0.253 (ddm); +0.020 (ddm256)
+     - 0.0
+     - +0.070 (ddm); +0.069 (ddm256)
+     - 0
+     - 0 deck markers
+     - 0.805 (ddm); 1.031 (ddm256)
