@@ -103,6 +103,25 @@ Stage times were 46 s (synthesis), 104 s (placement), 251 s (tree), 841 s
 ``ddm256``. The sign-off runs took 1,598 s (``ddm``) and 1,941 s
 (``ddm256``), most of it DRC.
 
+``make power-breakdown`` on ``ddm``'s power runs, against release 1.1's
+layout (run 18), full load in mW:
+
+.. code-block:: text
+
+   kind                         run 18   run 30
+   clock free                    1.326    1.524
+   clock gated                   6.199    6.392
+   clock gates                   0.380    0.386
+   flops                        12.768   12.754
+   repair and hold buffers       3.776    3.752
+   logic                         5.391    5.625
+   total                        29.841   30.434
+
+The new layout of ``ddm`` takes 0.593 mW more at full load than release
+1.1's, most of it in the clock trees (+0.39 mW) and the logic (+0.23 mW).
+Open service is 68.4% of full load and idle 8.9%. The cause of the clock
+trees' share was not traced further.
+
 Not checked here: the placed database of ``ddm256`` reads 51.4% starting
 utilization in CI, under the floorplan check's bound, and stands in
 signoff/pending. make signoff checks ``ddm256``'s final layout (51.7%) and
