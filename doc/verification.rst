@@ -522,9 +522,10 @@ the outcome would then depend on cycle detail that the model does not keep.
 
 There is one exception. A configuration packet or a replica whose last word
 is taken in the cycle of a T0, or one cycle before it, has the outcome that
-the interface document gives (Where requests meet), so its header, its last
-word and the header of the packet right after it may come that close to the
-T0. Every other event keeps the margin, a dropped packet included. The model
+the interface document gives (Where requests meet), so its header and its
+last word may come that close to the T0, and after such a replica so may the
+header of the next packet, which its bank no longer holds back. Every other
+event keeps the margin, a dropped packet included. The model
 steps every T0 up to the cycle of a word before it applies the word. A
 configuration packet completing in the cycle of a T0 therefore applies from
 the copy after that T0's copy and keeps its flag set, and one completing a

@@ -602,13 +602,16 @@ class Scheduler:
 
         # A configuration packet or a replica completing at T0 or one cycle
         # before it has a defined outcome (the interface document, Where
-        # requests meet), so it, its header and the header of the packet right
-        # after it may come that close. Nothing else may.
+        # requests meet), so it and its header may come that close. So may the
+        # header right after such a replica, which its bank no longer holds
+        # back. Nothing else may.
         starts = set(int(cycle) for cycle in t0)
         meetings = set()
         for time, kind, number in self.events:
             if kind in ("config", "replica") and any(time + ahead in starts for ahead in MEETING_CYCLES):
-                meetings.update({(number, "header"), (number, kind), (number + 1, "header")})
+                meetings.update({(number, "header"), (number, kind)})
+                if kind == "replica":
+                    meetings.add((number + 1, "header"))
         for time, kind, number in self.events:
             if (number, kind) in meetings:
                 continue
