@@ -270,9 +270,11 @@ if {$skewed > 0 && !$clock_round} {
 # A path that still misses, because its capture flop has too little to spare after it for a
 # later clock, gets an earlier launch instead: the launching flop, where its own input paths
 # have slack to spare, takes its clock from a net higher up in its own clock tree, one buffer
-# at a time and never above a clock gate, until the gain covers the miss with 0.05 ns over,
-# and never further than its input slack allows with 0.1 ns kept, skipping a net whose driver
-# already has 8 loads. Each flop moves once. In
+# at a time, until the gain covers the miss with 0.05 ns over, and never further than its
+# input slack allows with 0.1 ns kept, skipping a net whose driver already has 8 loads. It
+# takes only a net that a clock buffer drives: a clock gate's output (sg13g2_slgcp_1) drives
+# its whole tree, and the new flop's wire there would make every flop below it later. Each
+# flop moves once. In
 # ddm256 the outputs of FFT stage 2 take their clock 0.8 ns after the product registers of its
 # twiddle, and have over 1 ns of input slack. Port flops keep their clock for the port budgets.
 set earlier 0
@@ -301,7 +303,7 @@ for {set pass 0} {$pass < 8} {incr pass} {
       if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
       set up [[[$driver getInst] findITerm A] getNet]
       set up_driver [$up getFirstOutput]
-      if {$up_driver eq "NULL"} break
+      if {$up_driver eq "NULL" || ![string match sg13g2_buf_* [[[$up_driver getInst] getMaster] getName]]} break
       set at [clock_arrival [get_pins [[$up_driver getInst] getName]/[[$up_driver getMTerm] getName]] slow]
       if {$at eq "" || $spare < $here - $at + 0.1} break
       set net $up
