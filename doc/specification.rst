@@ -1128,8 +1128,11 @@ times, each round on a new extraction. The first repairs as before. The
 other two change clocks only and aim at 0.05 ns of setup slack: a capture
 flop with slack to spare after it takes its clock through a delay cell, and
 the flop that launches a path which still misses takes its clock from
-higher up its own tree, below its clock gate, where its input paths have
-slack to spare.
+higher up its own tree, where its input paths have slack to spare. It moves
+only onto a net that a clock buffer drives with fewer than 8 loads, never
+onto its clock gate's output: the gate (``sg13g2_slgcp_1``) drives the whole
+tree below it, and the flop's wire there would make every flop of that tree
+later.
 
 Release 1.2: mixed-settings status
 ----------------------------------

@@ -332,3 +332,12 @@ reached, timing is at the slow corner in mode func (setup) and the fast corner
      - 0
      - 0 router markers
      - 0.805 (ddm); 1.036 (ddm256)
+   * - 34 make signoff from an empty build, ddm256's early launch on a clock gate
+     - 6eeb335; mend c5de3ff tried on its route database
+     - ddm SIGNOFF PASS (layout of run 30); ddm256 SIGNOFF FAIL (slack, clocks), 106 min; with the mend: slack, clocks and electrical pass
+     - -0.107 (ddm256); +0.206 with the mend; +0.253 (ddm)
+     -
+     - -0.089 at slow (ddm256); +0.060 with the mend; +0.070 (ddm)
+     - 0
+     - 0 router markers
+     - 0.805 (ddm); 1.036 (ddm256)
