@@ -250,11 +250,11 @@ arose:
      - ``ddm256``'s flow gives every SRAM input a diffusion beside it, its
        tie's, a tie of its own or a diode of its own, and every gate that an
        SRAM output drives a diode beside its cell (specification, Antennas).
-       Open: the layout with the fix passes the antenna check (run 33) but
-       is not yet signed off.
+       Release 2.2 hands off that layout (run 35).
      - The project's antenna check on each GDS (verification plan, Antennas
-       of the GDS), run 32. On release 2.1's layout of ``ddm256`` it fails
-       with those two gates at 257.3.
+       of the GDS). On release 2.1's layout of ``ddm256`` it fails with those
+       two gates at 257.3 (run 32); on release 2.2's it passes, with no gate
+       inside an SRAM at or over 200 (run 35).
 
 Review of the clock tree above the gates
 ----------------------------------------

@@ -11,18 +11,22 @@ holds 46,127 placed cells (0.805 mm²) and eight SRAM macros of the kit (run
 pins. It is described under ddm256, and every other section gives the
 figures of ``ddm``.
 
-Every figure below comes from run 30, the release build of 2.1, which ran
-``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone of commit
-f2a43c5 with an empty build folder. Both macros are signed off in it
-(SIGNOFF PASS, with 0 DRC markers and a clean LVS for each), and release
-2.1, commit 8ecb39c, records the run. Where a figure of release 1.1 helps the
-comparison, it is given with its run, run 18, built from commit 961520f.
+Every figure of ``ddm`` below comes from run 30, the release build of 2.1,
+which ran ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean clone
+of commit f2a43c5 with an empty build folder. Run 35, the release build of
+2.2 (the same command on commit c5de3ff), rebuilt that layout of ``ddm``
+byte for byte and signed it off again, and gave ``ddm256`` a new layout,
+whose figures come from run 35. Both macros are signed off in it (SIGNOFF
+PASS, with 0 DRC markers and a clean LVS for each), and release 2.2
+records the run. Where a figure of release 1.1 helps the comparison, it is
+given with its run, run 18, built from commit 961520f.
 ``make handoff`` collects the files of ``ddm`` that these notes describe into
 ``build/handoff``, and ``make handoff-ddm256`` those of ``ddm256`` (see
 Views).
 
-Release 2.1 gives both macros new layouts, each a full run of the flow from
-one set of sources. The RTL carries the function of release 1.2, so bit 3 of
+Release 2.1 gave both macros new layouts, each a full run of the flow from
+one set of sources; release 2.2 keeps that layout of ``ddm`` and gives
+``ddm256`` a new one with antenna diodes at its SRAMs (see ddm256). The RTL carries the function of release 1.2, so bit 3 of
 header 2 marks a frame with mixed settings and bits 1:0 give the layout
 revision, which is 1 for ``ddm`` (Lourmarin-DDM interface, section "Layout
 revision"). A replica whose last word is taken in the cycle of its own
@@ -594,8 +598,13 @@ ddm256
 transforms (Lourmarin-DDM specification, section "Release 2.0: the 256-point
 derivative ddm256"). It makes a map of 32 lags by 16 Doppler bins for each
 code, where ``ddm`` makes 16 lags, and it takes one window every 1,344 cycles
-instead of 672. Its layout of release 2.1 is a new one from the sources of
-``ddm``, in the outline of release 2.0 (commit 07e8665). The chip can place
+instead of 672. Its layout of release 2.2 is a new one from the sources of
+``ddm``, in the outline of release 2.0 (commit 07e8665). Every input of its
+SRAMs has a diffusion beside it, and every gate that an SRAM output drives
+a diode beside its cell, against the antenna fault that release 2.1's
+layout of ``ddm256`` has inside its spectrum SRAM (see Not run or
+estimated). The diodes are inside the block and change nothing that the
+chip sees. The chip can place
 either macro beside a port of the hub.
 
 .. list-table:: The two macros
@@ -622,9 +631,9 @@ either macro beside a port of the hub.
    * - core, lower left corner at (10.08, 11.34) µm
      - 2,553.12 x 1,277.64 µm (3.2620 mm²)
      - 2,717.76 x 1,357.02 µm (3.6881 mm²)
-   * - utilization of the core by cells and macros (run 30)
+   * - utilization of the core by cells and macros (runs 30 and 35)
      - 55.15%
-     - 54.90%
+     - 55.02%
    * - SRAM macros
      - eight
      - the same eight
@@ -635,15 +644,14 @@ either macro beside a port of the hub.
      - ``make handoff``
      - ``make handoff-ddm256``
 
-Run 30 signs off ``ddm256`` with 54,169 placed cells (1.031 mm²), a static
-IR drop of 0.138% on ``VDD`` and 0.082% on ``VSS`` and, at the typical
-corner, 37.061 mW of cell power at full load, with open service at 68.6% and
-idle at 6.9% of it. It has 243 clock gates and eight scan chains of 992 or
-993 flops, 7,943 in all, with the 35 spare flops on no chain. The worst
-output keeps +1.053 ns of setup slack (``scan_out[0]``, slow) and +0.090 ns
-of hold slack (``map_data[12]``, fast) under the same budgets.
+Run 35 signs off ``ddm256`` with 54,906 placed cells (1.035 mm², 710 SRAM
+diodes included), a static IR drop of 0.140% on ``VDD`` and 0.082% on
+``VSS`` and, at the typical corner, 37.131 mW of cell power at full load,
+with open service at 68.6% and idle at 7.0% of it. It has 243 clock gates
+and eight scan chains of 992 or 993 flops, 7,943 in all, with the 35 spare
+flops on no chain.
 
-.. list-table:: Worst slack of ddm256, run 30 in sign-off (ns)
+.. list-table:: Worst slack of ddm256, run 35 in sign-off (ns)
    :header-rows: 1
 
    * - Corner
@@ -652,36 +660,38 @@ of hold slack (``map_data[12]``, fast) under the same budgets.
      - Shift setup or recovery
      - Shift hold
    * - slow (1.08 V, 125 °C)
-     - +0.020
-     - +0.192
-     - +21.292
-     - +0.202
+     - +0.206
+     - +0.112
+     - +21.268
+     - +0.112
    * - typical (1.20 V, 25 °C)
-     - +2.022
-     - +0.124
-     - +24.672
-     - +0.128
+     - +2.028
+     - +0.081
+     - +24.661
+     - +0.081
    * - fast (1.32 V, -40 °C)
-     - +2.704
-     - +0.069
-     - +26.594
-     - +0.069
+     - +2.708
+     - +0.060
+     - +26.586
+     - +0.060
 
-The clock reaches the registers of ``ddm256`` 2.65 ns after ``clk`` on
+The clock reaches the registers of ``ddm256`` 2.64 ns after ``clk`` on
 average at the slow corner and 1.11 ns at the fast corner, and its port
-registers lie within 0.299 ns of that mean at the slow corner (sign-off of
-run 30). A port of the hub that serves a ``ddm256`` therefore needs an
+registers lie within 0.293 ns of that mean at the slow corner (sign-off of
+run 35). A port of the hub that serves a ``ddm256`` therefore needs an
 advance of its own, 0.54 ns (slow) and 0.21 ns (fast) less than a port that
 serves a ``ddm``.
 
-One flop of ``ddm256`` takes its clock later than its neighbours. The timing
-ECO clocks ``u_fft.g_stage[2].g_twiddle.u_twiddle.product_re_low$_DFF_P_``
-through a delay cell of its own (an ``sg13g2_dlygate4sd2_1`` named
-``useful_skew*``), which gives its setup path from across the sample ring
-the time that it lacked. The flop's clock arrives at 2.626 ns at the slow
-corner, where the other 112 flops of that twiddle unit take theirs between
-2.269 and 2.558 ns. Its setup path is the worst of the macro, at +0.020 ns
-(func, slow). It is no port register, so it matters to no port budget.
+Some flops of ``ddm256`` take their clock later or earlier than their
+neighbours. The timing ECO gives 16 flops a clock through a delay cell of
+their own (``sg13g2_dlygate4sd1_1`` to ``sd3_1``, named ``useful_skew*``),
+so that they capture later: seven product registers of FFT stage 2's
+twiddle, eight of FFT stage 4's and ``u_zoom.bin_phase[13]``. Two output
+registers of FFT stage 2, ``out_re[5]`` and ``out_im[5]``, take their clock
+from a buffer higher up their own tree, about 0.18 ns earlier at the slow
+corner (run 35). The twiddle paths of those stages cross the sample ring,
+and these clocks give them the time that they lacked. None of these flops
+is a port register, so they matter to no port budget.
 
 The outline of ``ddm256`` was fixed at its first synthesis (run 23) and does
 not grow. Its die is 12.9% larger than that of ``ddm``, 164.64 µm wider and
@@ -760,11 +770,11 @@ cell:
 The power runs are the three workloads of Power figures, taken at 256
 points. Their window follows the 256-point schedule and opens after the
 first frame of the full-load run is out (Lourmarin-DDM design review,
-section "Review of the release 2.0 job", L3). In run 30 the two halves of
+section "Review of the release 2.0 job", L3). In run 35 the two halves of
 the full-load window are 0.64% apart.
 
-The sign-off report of run 30 names the GDS of ``ddm256`` that it checked
-(``f2acaa80...``), and it is the file of run 30's build. The limits listed
+The sign-off report of run 35 names the GDS of ``ddm256`` that it checked
+(``354eedcd...``), and it is the file of run 35's build. The limits listed
 under Not run or estimated hold for ``ddm256`` as well, because it is built
 and checked by the same flow with the same kit.
 
@@ -831,7 +841,7 @@ ratio does not stop the hand-off, since ``power/figures.txt`` carries the
 verdict. ``make handoff-collect`` copies files built before, and
 ``FLOW_BUILD`` and ``CHECKS_BUILD`` tell it where they are.
 
-.. list-table:: Hand-off views of release 2.1, all from run 30's build
+.. list-table:: Hand-off views of ``ddm``, from run 30's build (release 2.1) and run 35's (release 2.2), whose layouts are the same
    :header-rows: 1
 
    * - File
@@ -914,13 +924,14 @@ Not run or estimated
 * Sign-off's antenna check reads OpenROAD's ``check_antennas``, which does
   not see the metal and gates inside the SRAMs. The project's antenna check
   reads each GDS whole, by a stricter copy of the kit's deck (Lourmarin-DDM
-  verification plan, section "Antennas of the GDS"). On release 2.1's
-  layouts (run 32) it lists two gates inside ``ddm``'s spectrum SRAM at
-  202.0 on Metal3, which that reading lets stand (up to 220), and it fails
-  ``ddm256``: two gates inside its spectrum SRAM, beside the address pins
-  ``A_ADDR[2]``, ``A_ADDR[7]`` and ``A_ADDR[6]``, reach 257.3 on Metal3
-  against the kit's 200. A layout of ``ddm256`` with antenna diodes at its
-  SRAMs is not yet signed off.
+  verification plan, section "Antennas of the GDS"), and lets a ratio up
+  to 220 stand. On release 2.2's layouts (run 35) it passes both macros,
+  with two gates inside ``ddm``'s spectrum SRAM at 202.0 on Metal3 and two
+  gates of one ``sg13g2_nor4_1`` of ``ddm256`` at 200.2 on Metal4 standing,
+  over the kit's 200. Release 2.1's layout of ``ddm256`` fails it: two gates
+  inside its spectrum SRAM, beside the address pins ``A_ADDR[2]``,
+  ``A_ADDR[7]`` and ``A_ADDR[6]``, reach 257.3 on Metal3 (run 32). Release
+  2.2 replaces that layout.
 * The kit has nominal extraction rules only. The slow and fast SPEF are the
   nominal extraction with its capacitance scaled by 1.12 and 0.88.
 * The fast corner uses cells at -40 °C and SRAMs at -55 °C, because the kit

@@ -596,6 +596,13 @@ edits no longer matches exactly once. ``make check-antenna`` runs it on
 ``ddm``'s GDS, ``make ddm256-checks`` on ``ddm256``'s, and ``make signoff``
 runs both.
 
+On release 2.1's GDS of ``ddm256`` the check fails: two gates inside its
+spectrum SRAM reach 257.3 on Metal3 (run 32). On the layouts of release 2.2
+(run 35) it passes both macros: ``ddm`` with two gates inside its spectrum
+SRAM standing at 202.0 on Metal3 (``ddm``'s flow adds no SRAM diodes), and
+``ddm256`` with two gates of ``_104048_`` (``sg13g2_nor4_1``) standing at
+200.2 on Metal4 and none inside an SRAM at or over 200.
+
 ``make check-antenna-selftest`` (in ``make ci`` and ``make signoff``) writes
 two small layouts with ``antenna_gates.py`` of the case folder's
 ``checks/``: two gates of 0.065 µm² on bare Metal1 plates of 20 and

@@ -341,3 +341,12 @@ reached, timing is at the slow corner in mode func (setup) and the fast corner
      - 0
      - 0 router markers
      - 0.805 (ddm); 1.036 (ddm256)
+   * - 35 release 2.2 build, make signoff from an empty build
+     - c5de3ff
+     - SIGNOFF PASS ddm (layout of run 30) and ddm256, every own check passing, 110 min
+     - +0.253 (ddm); +0.206 (ddm256)
+     - 0.0
+     - +0.070 (ddm); +0.060 (ddm256)
+     - 0
+     - 0 router, 0 deck markers
+     - 0.805 (ddm); 1.035 (ddm256)

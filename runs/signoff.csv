@@ -16,19 +16,19 @@ ddm,timed_endpoints,24580
 ddm,wire_length_um,2.5774e+06
 ddm256,bench_window_cycles,1344
 ddm256,bench_window_latency_cycles,2097
-ddm256,cell_area_um2,1.03126e+06
+ddm256,cell_area_um2,1.03548e+06
 ddm256,core_area_um2,3.68805e+06
 ddm256,die_area_um2,3.77751e+06
 ddm256,excepted_endpoints,2048
 ddm256,exceptions,8
-ddm256,hold_slack_ns,0.069239
+ddm256,hold_slack_ns,0.060144
 ddm256,max_delays_ns,58.145
 ddm256,period_ns,8.145
-ddm256,power_mw,52.0292
-ddm256,setup_slack_ns,0.020183
+ddm256,power_mw,52.0826
+ddm256,setup_slack_ns,0.206195
 ddm256,synth_cells,101198
 ddm256,timed_endpoints,34642
-ddm256,wire_length_um,3.28898e+06
+ddm256,wire_length_um,3.29385e+06
 ddm_eco1,bench_window_cycles,672
 ddm_eco1,bench_window_latency_cycles,1071
 ddm_eco1,cell_area_um2,789816
