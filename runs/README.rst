@@ -350,3 +350,12 @@ reached, timing is at the slow corner in mode func (setup) and the fast corner
      - 0
      - 0 router, 0 deck markers
      - 0.805 (ddm); 1.035 (ddm256)
+   * - 36 release runs of 2.2 (``--release`` on ``ddm`` and ``ddm256``) and hand-off
+     - b7d0f3b (release 2.2)
+     - SIGNOFF PASS for both, release bars; HANDOFF PASS 14 files each
+     - +0.253 (ddm); +0.206 (ddm256)
+     - 0.0
+     - +0.070 (ddm); +0.060 (ddm256)
+     - 0
+     - 0 deck markers
+     - 0.805 (ddm); 1.035 (ddm256)
