@@ -1,5 +1,5 @@
 Run 35: release 2.2 build, make signoff from an empty build of c5de3ff
-=====================================================================
+======================================================================
 
 Run 35 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone
 of commit c5de3ff beside the project's folder, with an empty ``build/`` and
